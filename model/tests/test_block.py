@@ -1,0 +1,372 @@
+# Block model: burst control, registers and timing
+
+import time
+
+from limpkin_model import Block, Tracker, frequency_from_estimate, pack_grant, pack_record, unpack_record
+from limpkin_model import unpack_report
+from limpkin_model.stimulus import add_burst, add_noise, burst_symbols, to_cycles
+from scene import Scene, lane_samples
+
+THRESHOLD = 0x0001
+LOOP = 0x0002
+PERM_LO = 0x0003
+PERM_HI = 0x0004
+PERM_APPLY = 0x0005
+PERM_STATUS = 0x0006
+TIMEBASE = 0x0007
+DROPPED = 0x0008
+QUEUE = 0x0009
+REC_CMD = 0x0010
+REC_STATUS = 0x0011
+REC_DATA0 = 0x0012
+
+
+def reports_of(block):
+    return [unpack_report(word) for word in block.reports]
+
+
+def test_register_reset_values_and_masks():
+    block = Block(4)
+    assert block.read_register(0x0000) == 0x4C4B4348
+    assert block.read_register(THRESHOLD) == 10
+    assert block.read_register(LOOP) == 0x27
+    assert block.read_register(PERM_LO) == 0x76543210
+    assert block.read_register(PERM_HI) == 0xFEDCBA98
+    for address in (PERM_APPLY, PERM_STATUS, TIMEBASE, DROPPED, QUEUE, REC_CMD, REC_STATUS, 0x000A, 0x0016, 0xFFFF):
+        assert block.read_register(address) == 0, hex(address)
+
+    block.write_register(THRESHOLD, 0xFFFFFFFF)
+    block.write_register(LOOP, 0x1234)
+    block.write_register(0x0000, 0)
+    block.write_register(REC_DATA0 + 3, 0xDEADBEEF)
+    assert block.read_register(THRESHOLD) == 0x1F
+    assert block.read_register(LOOP) == 0x34
+    assert block.read_register(0x0000) == 0x4C4B4348
+    assert block.read_register(REC_DATA0 + 3) == 0xDEADBEEF
+
+
+def single_burst_scene(channel=6, onu=33, first=300, length=100, offset=0.004):
+    scene = Scene(560)
+    scene.burst(channel, first, length, offset=offset)
+    scene.grant(pack_grant(channel, onu, first - 4, length), 100)
+    scene.write(0, THRESHOLD, 12)
+    return scene
+
+
+def test_single_burst_outputs_report_and_writeback():
+    channel, onu, first, length = 6, 33, 300, 100
+    scene = single_burst_scene(channel, onu, first, length)
+    block = Block(4)
+    block.preload_record(onu, pack_record(0, 0x123456, 512, 0))
+
+    # the write-back lands three frames after the last sample reaches the tracker
+    last = first + length - 1
+    seen = {}
+
+    def check(block, n):
+        seen[n] = block.record(onu)
+
+    scene.run(block, check=check)
+    assert seen[last + 80] == seen[0]
+    assert seen[last + 81] != seen[0]
+
+    reports = reports_of(block)
+    assert len(reports) == 1
+    report = reports[0]
+    assert (report.channel, report.onu, report.status, report.frame) == (channel, onu, 0, first + 16)
+    assert abs(report.freq - 0.004 * 65536) < 1400
+
+    # one output per burst sample, slot 6 is lane 1 position 2
+    outputs = block.eq_outputs
+    assert [entry[0] for entry in outputs] == [4 * k + 2 + 320 for k in range(first, first + length)]
+    assert all(entry[1] == 1 and entry[4] == channel and entry[6] == onu for entry in outputs)
+    assert [entry[5] for entry in outputs] == [1] + [0] * (length - 1)
+
+    # the same samples through a lone tracker
+    samples = lane_samples(scene, channel)
+    tracker = Tracker()
+    expected = []
+    for k in range(first, first + length):
+        load = (0x123456, frequency_from_estimate(report.freq), 512) if k == first else None
+        result = tracker.step(samples[k], True, k == first, load, 7, 2)
+        expected.append((result.i, result.q))
+    assert [(entry[2], entry[3]) for entry in outputs] == expected
+    tracker.step((0, 0), False, False)
+
+    record = unpack_record(block.record(onu))
+    assert (record.freq, record.phase, record.gain, record.timing) == (tracker.freq, tracker.phase, 512, first + 16)
+
+
+def test_full_datapath_output_cycles():
+    # a tone through filter and FFT, with a burst granted on its channel
+    frames = 420
+    signal = [0j] * (8 * frames)
+    add_burst(signal, 3, 150, burst_symbols(120), 60.0)
+    add_noise(signal, 0.7)
+    block = Block(4)
+    block.write_register(THRESHOLD, 5)
+    block.grant(pack_grant(3, 1, 150, 120), 10)
+    block.run(to_cycles(signal))
+    reports = reports_of(block)
+    assert len(reports) == 1 and reports[0].status == 0
+    best = reports[0].frame
+    cycles = [entry[0] for entry in block.eq_outputs]
+    assert cycles == [4 * k + 3 + 320 for k in range(best - 16, best - 16 + 120)]
+    assert block.complete_before == 4 * (frames - 78) + 320
+
+
+def test_late_missed_and_not_detected():
+    scene = Scene(400)
+    scene.grant(pack_grant(2, 10, 150, 40), 60)
+    scene.grant(pack_grant(4, 11, 300, 40), 100)
+    block = scene.run()
+    reports = reports_of(block)
+    assert [(r.channel, r.onu, r.status, r.frame) for r in reports] == [(2, 10, 2, 150), (4, 11, 3, 300)]
+    assert [event[0] for event in block.report_events] == [61, 300 + 45]
+
+
+def test_busy_acquisition_stage_misses_next_grant():
+    scene = Scene(420)
+    scene.burst(3, 200, 60)
+    scene.burst(3, 244, 60)
+    scene.grant(pack_grant(3, 1, 196, 40), 20)
+    scene.grant(pack_grant(3, 2, 240, 60), 30)
+    scene.write(0, THRESHOLD, 12)
+    block = scene.run()
+    reports = reports_of(block)
+
+    # the first burst's takeover (acquisition frame 264) comes after the second window opens (248)
+    assert [(r.onu, r.status) for r in reports] == [(2, 2), (1, 0)]
+    assert [event[0] for event in block.report_events] == [240 + 8 + 14, 216 + 62]
+
+
+def test_back_to_back_bursts_keep_their_state_apart():
+    scene = Scene(700)
+    scene.burst(8, 200, 120, offset=0.003)
+    scene.burst(8, 350, 120, offset=-0.002)
+    scene.grant(pack_grant(8, 5, 196, 120), 20)
+    scene.grant(pack_grant(8, 6, 346, 120), 40)
+    scene.write(0, THRESHOLD, 12)
+    block = Block(4)
+    block.preload_record(5, pack_record(0, 0, 256, 0))
+    block.preload_record(6, pack_record(0, 0x800000, 300, 0))
+    scene.run(block)
+    reports = reports_of(block)
+    assert [(r.onu, r.status, r.frame) for r in reports] == [(5, 0, 216), (6, 0, 366)]
+    onus = [entry[6] for entry in block.eq_outputs]
+    assert onus == [5] * 120 + [6] * 120
+    assert unpack_record(block.record(5)).timing == 216
+    assert unpack_record(block.record(6)).timing == 366
+    assert unpack_record(block.record(6)).gain == 300
+
+
+def test_takeover_before_writeback_is_missed():
+    # the first burst's write-back lands in frame 319 + 81, the second takes over in 321 + 78
+    scene = Scene(600)
+    scene.burst(8, 200, 120)
+    scene.burst(8, 321, 100)
+    scene.grant(pack_grant(8, 5, 196, 120), 20)
+    scene.grant(pack_grant(8, 6, 318, 100), 40)
+    scene.write(0, THRESHOLD, 12)
+    block = Block(4)
+    block.preload_record(6, pack_record(1, 2, 3, 4))
+    scene.run(block)
+    reports = reports_of(block)
+    assert [(r.onu, r.status, r.frame) for r in reports] == [(5, 0, 216), (6, 2, 318)]
+    assert [event[0] for event in block.report_events] == [216 + 62, 321 + 78]
+    assert all(entry[6] == 5 for entry in block.eq_outputs)
+    assert block.record(6) == pack_record(1, 2, 3, 4)
+
+
+def test_report_queue_drops_when_full():
+    scene = Scene(200)
+    for index in range(20):
+        scene.grant(pack_grant(index % 16, index, 100 + index, 40), 50)
+    block = Block(4)
+    block.set_report_drain(0)
+    scene.run(block)
+    assert len(block.reports) == 16
+    assert block.read_register(DROPPED) == 4
+    assert [unpack_report(word).onu for word in block.reports] == list(range(16))
+
+
+def test_queue_register_counts_waiting_grants():
+    scene = Scene(60)
+    scene.grant(pack_grant(1, 1, 1000, 40), 5)
+    scene.grant(pack_grant(1, 2, 1100, 40), 5)
+    scene.grant(pack_grant(1, 3, 1200, 40), 5)
+    block = scene.run(until=5)
+    assert block.read_register(QUEUE) == 0
+    block.frame_bins(scene.frame_bins(5))
+    assert block.read_register(QUEUE) == 3
+    block.frame_bins(scene.frame_bins(6))
+    assert block.read_register(QUEUE) == 2
+
+
+def test_permutation_apply_moves_channel_to_new_slot():
+    scene = Scene(560)
+    table = list(range(16))
+    table[0], table[5] = 5, 0
+    low = sum(channel << (4 * i) for i, channel in enumerate(table[:8]))
+    scene.write(10, PERM_LO, low)
+    scene.write(10, PERM_APPLY, 1)
+    scene.burst(5, 300, 50)
+    scene.grant(pack_grant(5, 9, 296, 50), 120)
+    scene.write(0, THRESHOLD, 12)
+    statuses = {}
+
+    def check(block, n):
+        statuses[n] = block.read_register(PERM_STATUS)
+
+    block = scene.run(check=check)
+
+    # applied at frame 10 for data frame -1, tracker side from frame 77 on
+    assert statuses[10] == 0b101
+    assert statuses[76] == 0b101
+    assert statuses[77] == 0b100
+    outputs = block.eq_outputs
+    assert len(outputs) == 50
+    assert all(entry[1] == 0 and entry[4] == 5 for entry in outputs)
+    assert outputs[0][0] == 4 * 300 + 0 + 320
+
+
+def test_permutation_refusals():
+    scene = Scene(400)
+    scene.burst(2, 200, 80)
+    scene.grant(pack_grant(2, 4, 196, 80), 20)
+    scene.write(0, THRESHOLD, 12)
+
+    # repeated channel
+    scene.write(30, PERM_LO, 0x76543211)
+    scene.write(30, PERM_APPLY, 1)
+
+    # channel 2 busy with its grant
+    scene.write(60, PERM_LO, 0x76543012)
+    scene.write(60, PERM_APPLY, 1)
+    statuses = {}
+
+    def check(block, n):
+        statuses[n] = block.read_register(PERM_STATUS)
+
+    block = scene.run(check=check)
+    assert statuses[30] == 0b010
+    assert statuses[60] == 0b010
+    assert len(block.eq_outputs) == 80
+    assert all(entry[4] == 2 and entry[1] == 0 and (entry[0] - 320) % 4 == 2 for entry in block.eq_outputs)
+
+    # idle again after the write-back, and a second apply waits for the tracker side
+    block.write_register(PERM_LO, 0x76543012)
+    block.write_register(PERM_APPLY, 1)
+    assert block.read_register(PERM_STATUS) == 0b001
+    block.frame_bins([(0, 0)] * 16)
+    assert block.read_register(PERM_STATUS) == 0b101
+    block.write_register(PERM_LO, 0x76543210)
+    block.write_register(PERM_APPLY, 1)
+    block.frame_bins([(0, 0)] * 16)
+    assert block.read_register(PERM_STATUS) == 0b011
+
+
+def test_record_commands_through_registers():
+    block = Block(4)
+    for index, word in enumerate((0x11111111, 0x22222222, 0x33333333, 0x44444444)):
+        block.write_register(REC_DATA0 + index, word)
+    block.write_register(REC_CMD, 0x100 | 77)
+    assert block.read_register(REC_STATUS) == 0x01 | 0x04 | (77 << 8)
+    block.frame_bins([(0, 0)] * 16)
+    assert block.read_register(REC_STATUS) == 0x02 | 0x04 | (77 << 8)
+    assert block.record(77) == 0x44444444333333332222222211111111
+
+    for index in range(4):
+        block.write_register(REC_DATA0 + index, 0)
+    block.write_register(REC_CMD, 77)
+    block.write_register(REC_CMD, 0x100 | 78)
+    block.frame_bins([(0, 0)] * 16)
+    assert block.read_register(REC_STATUS) == 0x02 | (77 << 8)
+    assert [block.read_register(REC_DATA0 + index) for index in range(4)] == [
+        0x11111111, 0x22222222, 0x33333333, 0x44444444]
+    assert block.record(78) == 0
+
+
+def test_record_command_waits_for_live_onu():
+    scene = single_burst_scene(channel=6, onu=33, first=300, length=100)
+    scene.write(370, REC_CMD, 33)
+    status = {}
+
+    def check(block, n):
+        status[n] = block.read_register(REC_STATUS)
+
+    block = Block(4)
+    block.preload_record(33, pack_record(0, 0, 256, 0))
+    scene.run(block, check=check)
+
+    # the burst is live from its reload until the write-back at frame 399 + 81
+    assert status[479] & 1 == 1
+    assert status[480] & 3 == 2
+    words = [block.read_register(REC_DATA0 + index) for index in range(4)]
+    assert sum(word << (32 * index) for index, word in enumerate(words)) == block.record(33)
+    assert unpack_record(block.record(33)).timing == 316
+
+
+def test_stale_record_when_onu_live_elsewhere():
+    scene = Scene(640)
+    scene.burst(2, 200, 200)
+    scene.burst(9, 300, 60)
+    scene.grant(pack_grant(2, 7, 196, 200), 20)
+    scene.grant(pack_grant(9, 7, 296, 60), 40)
+    scene.write(0, THRESHOLD, 12)
+    block = Block(4)
+    block.preload_record(7, pack_record(0, 0x400000, 256, 0))
+    scene.run(block)
+    reports = reports_of(block)
+    assert [(r.channel, r.status) for r in reports] == [(2, 0), (9, 1)]
+
+    # both bursts started from the stored record; the later write-back wins
+    assert unpack_record(block.record(7)).timing == 216
+    first_nine = [entry for entry in block.eq_outputs if entry[4] == 9][0]
+    assert first_nine[0] == 4 * 300 + 1 + 320 and first_nine[5] == 1
+
+
+def test_reset_keeps_records_only():
+    scene = single_burst_scene()
+    block = Block(4)
+    block.preload_record(33, pack_record(0, 0, 256, 0))
+    scene.run(block)
+    record = block.record(33)
+    block.write_register(THRESHOLD, 3)
+    block.grant(pack_grant(1, 1, 2000, 40), block.frame_number)
+    block.reset()
+    assert block.record(33) == record
+    assert block.read_register(THRESHOLD) == 10
+    assert block.read_register(TIMEBASE) == 0
+    assert block.eq_outputs == [] and block.reports == []
+    assert len(block.epochs) == 1 and len(block.epochs[0]["eq_outputs"]) == 100
+
+
+def test_twenty_thousand_cycles_run_quickly():
+    frames = 5000
+    signal = [0j] * (8 * frames)
+    block = Block(4)
+    block.write_register(THRESHOLD, 5)
+    grants = []
+    for channel in range(16):
+        block.preload_record(channel, pack_record(0, 0, 256, 0))
+        start = 200 + 3 * channel
+        while start + 250 < frames:
+            add_burst(signal, channel, start, burst_symbols(150, seed=start), 20.0, offset=0.001 * channel)
+            grants.append((start - 150, pack_grant(channel, channel, start, 150)))
+            start += 150 + 48
+    add_noise(signal, 1.0)
+    cycles = to_cycles(signal)
+    for arrival, word in sorted(grants):
+        block.grant(word, arrival)
+    began = time.time()
+    block.run(cycles)
+    elapsed = time.time() - began
+    statuses = [unpack_report(word).status for word in block.reports]
+    print(f"20000 cycles in {elapsed:.2f} s, {len(block.eq_outputs)} outputs, {len(block.reports)} reports, "
+          f"{statuses.count(0)} detected")
+    assert block.frame_number == frames
+    assert len(block.reports) == len(grants)
+    assert statuses.count(0) > len(grants) // 2
+    assert len(block.eq_outputs) == 150 * statuses.count(0)
+    assert elapsed < 30.0
