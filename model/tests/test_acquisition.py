@@ -49,8 +49,8 @@ def test_scale_range_and_shift():
     assert scale((-32768, -32768)) == (-64, -64)
     generator = random.Random(2)
     for _ in range(5000):
-        length = generator.randint(0, 16)
-        y = tuple(max(-32768, generator.randint(-(1 << length), (1 << length) - 1)) for _ in range(2))
+        length = generator.randint(0, 15)
+        y = tuple(generator.randint(-(1 << length), (1 << length) - 1) for _ in range(2))
         w = scale(y)
         assert all(-128 <= part <= 127 for part in w)
 
