@@ -1,0 +1,54 @@
+# Synthesis of the block
+
+set out $::env(SYNTH_DIR)
+set_thread_count $::env(THREADS)
+puts "synthesis: $::env(DESIGN_TOP) at $::env(THREADS) threads"
+
+# Slow corner, the macros last since the first library sets the units
+foreach library $::env(SLOW_LIBS) {
+  read_liberty $library
+}
+foreach library $::env(MACRO_LIBS) {
+  read_liberty $library
+}
+
+# Cells kept out
+# DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops and clock gates come only from the scan step and the RTL
+set_dont_use $::env(DONT_USE)
+
+# Registers as written, storing the value of the source
+# Constant and equal registers stay, so that the register check of sign-off can pair every register of the RTL
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Sources
+set options {}
+foreach folder $::env(RTL_INCLUDES) {
+  lappend options -include $folder
+}
+foreach define $::env(RTL_DEFINES) {
+  lappend options -define $define
+}
+read_rtl -top $::env(DESIGN_TOP) {*}$options {*}$::env(RTL_FILES)
+link_design
+
+# Clock gates as instantiated
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+puts "synthesis: [llength $gates] clock gates kept"
+if {[llength $gates]} {
+  set_dont_touch $gates
+}
+
+# Functional constraints
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Build
+synthesize -stages $out/stages
+
+# Reports and netlist
+report_results
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate > $out/estimate.txt
+write_netlist $::env(SYNTH_NETLIST)

@@ -1,0 +1,55 @@
+# Tool commands
+
+GATESYN = gatesyn
+LAYPNR = laypnr
+POPPY = poppy
+EQCHECK = eqcheck
+
+# Versions, part of every stage's key
+TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) --version)
+
+# Synthesis, by tools/synth.tcl
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# Layout: runs one flow script and logs it under the build folder
+LAYOUT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD_DIR)/logs/$(basename $(@F)).log
+
+# Simulation of a file list and a C model
+SIMULATE = $(POPPY) sim --seed $(SEED)
+
+# Equivalence of the placed netlist with the RTL
+# The reference leaves out the scan outputs, scan_en is held low, and both clocks are listed, so crossings and
+# glitches are left to the sign-off crossing check. The checker refuses inputs in its working folder and paths
+# through links, so it runs in the real folder with its inputs one folder below.
+EQUIVALENCE_DIR = $(realpath $(BUILD_DIR))/equivalence
+
+REFERENCE = $(GATESYN) ref --top $(DESIGN_TOP) $(foreach library,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(library)) \
+	$(foreach folder,$(RTL_INCLUDES),-I $(folder)) $(foreach define,$(RTL_DEFINES),-D $(define)) \
+	--remove-port scan_out --threads $(THREADS) -o $(EQUIVALENCE_DIR)/inputs/reference.v $(RTL_FILES)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+define EQUIVALENCE_JOB
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/placed.v', 'inputs/reference.v.boxes']
+verilog_design1_top: '$(DESIGN_TOP)'
+verilog_design2_top: '$(DESIGN_TOP)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(foreach library,$(SLOW_LIBS) $(MACRO_LIBS),'$(library)'))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'reg_clk']
+constants: {scan_en: 0}
+control_rule: off
+hints: ['inputs/stages']
+threads: $(THREADS)
+budget_wall_s: 1800
+report_json: 'report.json'
+log_file: 'equivalence.log'
+endef
+export EQUIVALENCE_JOB
+
+EQUIVALENCE = (cd $(EQUIVALENCE_DIR) && printf '%s\n' "$$EQUIVALENCE_JOB" > job.yaml && $(EQCHECK) --config job.yaml)
