@@ -1,0 +1,112 @@
+# Floorplan
+
+set start netlist
+source flow/setup.tcl
+source flow/regions.tcl
+
+# Outline
+# The rows and sites are whole numbers inside the outline, so that nothing is lost to snapping
+lassign $::env(OUTLINE) outline_width outline_height
+set margin 1.08
+set rows [expr {int(($outline_height - 2 * $margin) / 0.27)}]
+set sites [expr {int(($outline_width - 2 * $margin) / 0.054)}]
+initialize_floorplan -rows $rows -sites $sites -core_space $margin -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+align_tracks
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set spans [region_spans]
+puts "floorplan: core $core_left $core_bottom $core_right $core_top, $rows rows"
+dict for {name span} $spans {
+  puts [format "floorplan: region %-8s %6.1f to %6.1f um" $name {*}$span]
+}
+
+# Memories
+# Each has a 2 um halo. Its pins lie on the west edge in R0, so MY turns them east.
+# A memory's M4 pins sit on tracks when its y is a multiple of the M4 pitch, so every y is rounded down to it.
+set halo 2.0
+set channel 10.0
+proc track_floor {y} {
+  expr {floor($y / 0.048) * 0.048}
+}
+
+# Delay lines
+# Lanes 0 and 1 lie west of the FFT and lanes 2 and 3 east of it. Each memory takes the far end of its lane,
+# with its pins towards the FFT, whose data it stores, and the lane's logic in the channel between.
+foreach lane {0 1 2 3} {
+  set names [memories "u_lane$lane.u_delay.*" fakeregfile_128x64]
+  if {[llength $names] != 1} {
+    fail "lane $lane has [llength $names] delay line memories, not one"
+  }
+  set master [[$block findInst $names] getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  lassign [dict get $spans lane$lane] x0 x1
+  if {$lane < 2} {
+    set x [expr {$x0 + $halo}]
+    set orient MY
+  } else {
+    set x [expr {$x1 - $halo - $width}]
+    set orient R0
+  }
+  place_macro -macro_name $names -location [list $x [track_floor [expr {$core_top - $height}]]] -orientation $orient
+}
+
+# Record banks and grant queue
+# The two banks stand at the ends of the controller region with their pins facing the logic channel between them.
+# The grant queue stands below the west bank, its pins facing the same channel, and against the south edge, so
+# that the corridor between it and the bank is as wide as it can be for the wires between lanes and controller.
+set banks [memories "u_ctrl.*" fakeram_256x64]
+set queue [memories "u_ctrl.*" fakeram7_128x64]
+if {[llength $banks] != 2 || [llength $queue] != 1} {
+  fail "the controller has [llength $banks] record banks and [llength $queue] grant queues, not two and one"
+}
+lassign [dict get $spans control] x0 x1
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set bank_bottom [track_floor [expr {$core_top - $bank_height}]]
+place_macro -macro_name [lindex $banks 0] -location [list [expr {$x0 + $halo}] $bank_bottom] -orientation MY
+place_macro -macro_name [lindex $banks 1] -location [list [expr {$x1 - $bank_width}] $bank_bottom] -orientation R0
+place_macro -macro_name $queue -location [list [expr {$x0 + $halo}] [track_floor [expr {$core_bottom + 0.048}]]] -orientation MY
+
+check_macros $halo $channel
+
+# Pins
+# The front end lies north over the filter, the equalizer south under each lane, the MAC links and the register
+# port east below the east record bank, and the test port west.
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] {get_name $port}
+}
+proc edge_span {span} {
+  format "%.2f-%.2f" {*}$span
+}
+set_io_pin_constraint -pin_names [port_names fe_*] -region top:[edge_span [dict get $spans filter]]
+set_io_pin_constraint -pin_names [port_names rst_n] -region top:[edge_span [dict get $spans fft]]
+
+# The clock enters at the centroid of the four lanes, which the FFT region is centred on
+set centroid [expr {([tcl::mathop::+ {*}[dict get $spans lane0] {*}[dict get $spans lane1] {*}[dict get $spans lane2] {*}[dict get $spans lane3]]) / 8.0}]
+set_io_pin_constraint -pin_names clk -region top:[edge_span [list [expr {$centroid - 1}] [expr {$centroid + 1}]]]
+foreach lane {0 1 2 3} {
+  set_io_pin_constraint -pin_names [port_names eq${lane}_*] -region bottom:[edge_span [dict get $spans lane$lane]]
+}
+set east_ports [port_names {grant_* report_* reg_*}]
+set_io_pin_constraint -pin_names $east_ports -region right:[edge_span [list 0 [expr {$bank_bottom - $halo}]]]
+set_io_pin_constraint -pin_names [port_names scan_*] -region left:*
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# Taps and row cuts around the memories
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Scan flops
+source flow/scan_swap.tcl
+
+write_db $build/floorplan.odb
+puts "floorplan: done in [expr {[clock seconds] - $stage_start}] s"
