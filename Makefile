@@ -162,3 +162,144 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# ------------------------------------------------------------------------------------------------------------------
+# Finishing, hand-off views and the block's own checks
+# ------------------------------------------------------------------------------------------------------------------
+
+.PHONY: finish gds views picture signoff-checks ci-checks
+.PHONY: check-clock-slew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown
+
+# Open tools
+KLAYOUT ?= klayout
+OPENROAD ?= openroad
+ICARUS ?= iverilog
+ICARUS_RUN ?= vvp
+
+# Stage that finishing starts from: routed, or eco after a change on the routed database
+FINISH_FROM ?= routed
+
+VIEW_DIR = $(BUILD_DIR)/views
+CHECK_DIR = $(BUILD_DIR)/checks
+TYPICAL_LIBS = $(call corner_libs,TT)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+PICTURE_WIDTH = 720
+
+# The memories have no layout, so they are streamed as empty cells under their names
+GDS_ALLOW_EMPTY = ^(fakeram|fakeregfile)
+
+export FINISH_FROM VIEW_DIR CHECK_DIR TYPICAL_LIBS
+
+finish: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+picture: $(BUILD_DIR)/layout.png
+views: $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib $(VIEW_DIR)/$(DESIGN_TOP)_ff.lib
+
+# Fill, taps kept, final database, DEF and netlist
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/$(FINISH_FROM).odb FORCE
+	$(call content_key,$< $(BUILD_DIR)/placed.def $(FLOW_COMMON) flow/finish.tcl,$(LAYOUT_SETTINGS) $(FINISH_FROM))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
+	time $(LAYOUT) flow/finish.tcl
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+	@test -f $@
+
+# GDS, merged from the cells' layouts with the platform's layer map
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream_gds.py
+	time $(KLAYOUT) -zz -rd def_file=$< -rd out_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS)" \
+		-rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd top=$(DESIGN_TOP) -r flow/stream_gds.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
+
+# Picture
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
+	time QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD_DIR)/logs/picture.log flow/picture.tcl
+
+# Constraints for the timing views, without the input drivers
+VIEW_SDC_FILES = $(patsubst constraints/%,$(VIEW_DIR)/constraints/%,$(SDC_FILES))
+
+$(VIEW_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+# Abstract, netlists and constraints
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/final.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	time $(LAYOUT) flow/abstract.tcl
+
+$(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).sdc: $(VIEW_DIR)/$(DESIGN_TOP).lef
+	@test -f $@
+
+# Timing view and parasitics, one corner a session
+$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb flow/views.tcl flow/checks.tcl $(VIEW_SDC_FILES)
+	@mkdir -p $(@D)
+	time VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/$(SDC) $(LAYOUT) flow/views.tcl
+
+$(VIEW_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_DIR)/$(DESIGN_TOP)_%.lib
+	@test -f $@
+
+# Checks
+# Each runs afresh every time. The layout checks read the database of CHECK_STAGE.
+CHECK_CORNERS = SS TT FF
+CHECK_MODES = func shift
+clock_slew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/clock_slew_$(corner)_$(mode).pass))
+SIGNOFF_CHECKS = check-clock-slew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown
+CHECK_STAGE ?= final
+
+# Clock tree slew, a session for each corner and mode
+check-clock-slew:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/clock_slew_*.summary
+	@failed=0; for run in $(clock_slew_runs); do $(MAKE) --no-print-directory $$run || failed=1; done; \
+		echo "clock slew, worst pin of each corner and mode:"; cat $(CHECK_DIR)/clock_slew_*.summary; \
+		test $$failed = 0
+
+$(CHECK_DIR)/clock_slew_%.pass: FORCE
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	@rm -f $@
+	CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$(@:.pass=.rpt) \
+		$(LAYOUT) scripts/clock_slew.tcl
+	@touch $@
+
+check-slvt:
+	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/slvt_share.tcl
+
+check-utilization:
+	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/utilization.tcl
+
+check-floorplan:
+	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/floorplan.tcl
+
+check-scan-shift:
+	@mkdir -p $(CHECK_DIR)
+	ICARUS=$(ICARUS) ICARUS_RUN=$(ICARUS_RUN) CELL_MODELS=$(CELL_MODELS) NETLIST=$(BUILD_DIR)/$(CHECK_STAGE).v \
+		SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt WORK_DIR=$(CHECK_DIR)/scan_shift scripts/scan_shift.sh
+
+check-reset-unknown:
+	@mkdir -p $(CHECK_DIR)
+	SIMULATOR="$(SIMULATE_X)" WORK_DIR=$(CHECK_DIR)/reset_unknown scripts/reset_unknown.sh
+
+# All checks on the final layout, each run to its end
+signoff-checks: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v
+	@passed=0; failed=0; failures=; \
+	for check in $(SIGNOFF_CHECKS); do \
+		echo "=== $$check"; \
+		if $(MAKE) --no-print-directory $$check CHECK_STAGE=final; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	done; \
+	echo "signoff checks failed:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed = 0
+
+# Floorplan and scan targets on the placed design, with the utilization of the starting placement
+ci-checks: $(BUILD_DIR)/placed.odb
+	CHECK_STAGE=placed UTILIZATION_TARGET=46 $(LAYOUT) scripts/floorplan.tcl
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi
