@@ -7,8 +7,7 @@ module limpkin_tb;
   localparam int MESSAGE_LIMIT = 12;
   localparam int ACK_TIMEOUT = 64;
   localparam int POLL_LIMIT = 256;
-  localparam int POWER_ON_CLOCK_CYCLES = 20;
-  localparam int POWER_ON_REGISTER_CYCLES = 10;
+  localparam int RECORD_CANDIDATES = 8;
   localparam int TAIL_CYCLES = 340;
   localparam int PROGRESS_CYCLES = 4000;
   localparam int LATENCY = 320;
@@ -42,6 +41,7 @@ module limpkin_tb;
   // register operation start conditions
   localparam int WHEN_CYCLE = 0;
   localparam int WHEN_REGISTER_RELEASE = 1;
+  localparam int WHEN_NEXT = 2;
 
   // transfer results
   localparam int TRANSFER_DONE = 0;
@@ -146,6 +146,12 @@ module limpkin_tb;
   } grant_t;
 
   typedef struct {
+    logic [127:0] mask;
+    logic [127:0] value [RECORD_CANDIDATES];
+    int count;
+  } record_expect_t;
+
+  typedef struct {
     int segment;
     int when;
     int cycle;
@@ -153,7 +159,8 @@ module limpkin_tb;
     logic [15:0] address;
     logic [31:0] first_value;
     logic [31:0] second_value;
-    logic [127:0] record;
+    logic [31:0] third_value;
+    record_expect_t record;
     int line;
   } operation_t;
 
@@ -170,7 +177,7 @@ module limpkin_tb;
 
   typedef struct {
     int onu;
-    logic [127:0] record;
+    record_expect_t record;
   } record_t;
 
   typedef struct {
@@ -195,6 +202,9 @@ module limpkin_tb;
 
   int taps = 4;
   int power_on_reset = 1;
+  int power_on_clock_cycles = 40;
+  int power_on_register_cycles = 8;
+  int clock_period_ps = 889;
   int checked_from = 0;
   int cycle_limit = 100000;
   int figures = 0;
@@ -221,6 +231,11 @@ module limpkin_tb;
   int record_checks [256];
   int record_failures [256];
   int abandoned_operations = 0;
+
+  // acknowledge of an anchored transfer against its clk reset
+  int anchor_operation = -1;
+  bit anchor_acknowledged = 1'b0;
+  bit anchor_reset_after_ack = 1'b0;
 
   // clk side state
   int clock_segment = 0;
@@ -356,6 +371,9 @@ module limpkin_tb;
       case (key)
         "taps": taps = value;
         "power_on_reset": power_on_reset = value;
+        "power_on_clk_cycles": power_on_clock_cycles = value;
+        "power_on_reg_cycles": power_on_register_cycles = value;
+        "clock_period_ps": clock_period_ps = value;
         "checked_from": checked_from = value;
         "cycle_limit": cycle_limit = value;
         "figures": figures = value;
@@ -424,8 +442,7 @@ module limpkin_tb;
     string kind_token;
     logic [31:0] segment;
     logic [31:0] cycle;
-    logic [31:0] values [3];
-    logic [127:0] record;
+    logic [31:0] values [4];
     operation_t operation;
     int count;
     int line_number = 0;
@@ -445,6 +462,8 @@ module limpkin_tb;
       operation.line = line_number;
       if (when_token == "reg_release") begin
         operation.when = WHEN_REGISTER_RELEASE;
+      end else if (when_token == "next") begin
+        operation.when = WHEN_NEXT;
       end else if ($sscanf(when_token, "%h", cycle) == 1) begin
         operation.when = WHEN_CYCLE;
         operation.cycle = int'(signed'(cycle));
@@ -455,7 +474,13 @@ module limpkin_tb;
       case (operation.kind)
         "W": count = $sscanf(line, "%h %s %s %h %h", segment, when_token, kind_token, values[0], values[1]) - 3;
         "R", "P", "B": count = $sscanf(line, "%h %s %s %h %h %h", segment, when_token, kind_token, values[0], values[1], values[2]) - 4;
-        "K": count = $sscanf(line, "%h %s %s %h %h", segment, when_token, kind_token, values[0], record) - 3;
+        "E": count = $sscanf(line, "%h %s %s %h %h %h %h", segment, when_token, kind_token, values[0], values[1], values[2], values[3]) - 5;
+        "K": begin
+          count = $sscanf(line, "%h %s %s %h", segment, when_token, kind_token, values[0]) - 2;
+          if (!parse_record(line, 4, operation.record)) begin
+            count = 0;
+          end
+        end
         "F": count = 2;
         default: count = 0;
       endcase
@@ -473,9 +498,14 @@ module limpkin_tb;
           operation.first_value = values[1];
           operation.second_value = values[2];
         end
+        "E": begin
+          operation.address = values[0][15:0];
+          operation.first_value = values[1];
+          operation.second_value = values[2];
+          operation.third_value = values[3];
+        end
         "K": begin
           operation.first_value = values[0];
-          operation.record = record;
         end
         default: begin
         end
@@ -528,6 +558,59 @@ module limpkin_tb;
     $fclose(handle);
   endtask
 
+  // next word of a line from a position, empty at the end
+  function automatic string next_word(string line, inout int position);
+    int first;
+    while (position < line.len() && (line[position] == " " || line[position] == "\n")) begin
+      position++;
+    end
+    first = position;
+    while (position < line.len() && line[position] != " " && line[position] != "\n") begin
+      position++;
+    end
+    return (position > first) ? line.substr(first, position - 1) : "";
+  endfunction
+
+  // RECORD alone, or MASK followed by whole candidate values, after the first fields words
+  function automatic bit parse_record(string line, int fields, output record_expect_t wanted);
+    logic [127:0] values [RECORD_CANDIDATES + 1];
+    string word;
+    int position = 0;
+    int count = 0;
+    wanted.mask = '1;
+    wanted.count = 0;
+    foreach (wanted.value[index]) begin
+      wanted.value[index] = '0;
+    end
+    for (int field = 0; field < fields; field++) begin
+      void'(next_word(line, position));
+    end
+    while (1) begin
+      word = next_word(line, position);
+      if (word.len() == 0) begin
+        break;
+      end
+      if (count > RECORD_CANDIDATES || $sscanf(word, "%h", values[count]) != 1) begin
+        return 1'b0;
+      end
+      count++;
+    end
+    if (count == 1) begin
+      wanted.value[0] = values[0];
+      wanted.count = 1;
+      return 1'b1;
+    end
+    if (count < 2) begin
+      return 1'b0;
+    end
+    wanted.mask = values[0];
+    for (int index = 1; index < count; index++) begin
+      wanted.value[index - 1] = values[index];
+    end
+    wanted.count = count - 1;
+    return 1'b1;
+  endfunction
+
   function automatic longint eq_key(int segment, int cycle, int lane);
     return (longint'(segment) <<< 40) | (longint'(cycle) <<< 2) | longint'(lane);
   endfunction
@@ -537,7 +620,6 @@ module limpkin_tb;
     string line;
     logic [31:0] values [8];
     logic [63:0] word;
-    logic [127:0] record;
     record_t final_record;
     swap_t swap;
 
@@ -573,12 +655,12 @@ module limpkin_tb;
     handle = open_case_file("expect_records.txt");
     if (handle != 0) begin
       while (next_line(handle, line)) begin
-        if ($sscanf(line, "%h %h", values[0], record) != 2 || values[0] > 255) begin
+        if ($sscanf(line, "%h", values[0]) != 1 || values[0] > 255
+            || !parse_record(line, 1, final_record.record)) begin
           unparsed("expect_records.txt", line);
           continue;
         end
         final_record.onu = int'(values[0]);
-        final_record.record = record;
         final_records.push_back(final_record);
       end
       $fclose(handle);
@@ -634,15 +716,15 @@ module limpkin_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 0.889;
-    end
-    clock_high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
-    clock_low_ns = real'($rtoi(period_ns * 1000.0 + 0.5)) / 1000.0 - clock_high_ns;
     case_folder = {"tests/cases/", test_name, "/"};
 
     // case files
     load_info();
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = real'(clock_period_ps) / 1000.0;
+    end
+    clock_high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    clock_low_ns = real'($rtoi(period_ns * 1000.0 + 0.5)) / 1000.0 - clock_high_ns;
     load_cycles();
     load_grants();
     load_operations();
@@ -663,11 +745,11 @@ module limpkin_tb;
       reg_rst_n = 1'b0;
       clock_reset_seen = 1'b1;
       clock_reset_active = 1'b1;
-      clock_reset_length = POWER_ON_CLOCK_CYCLES;
+      clock_reset_length = power_on_clock_cycles;
       drain_base = -1000;
       register_reset_seen = 1'b1;
       register_reset_active = 1'b1;
-      register_reset_length = POWER_ON_REGISTER_CYCLES;
+      register_reset_length = power_on_register_cycles;
     end
     case_loaded = 1'b1;
   end
@@ -1059,11 +1141,13 @@ module limpkin_tb;
         fail(CATEGORY_CASE, $sformatf("reset line %0d applied late, in segment %0d cycle %0d", reset_index, clock_segment, edges_high - 4));
       end
       start_reset_line(resets[reset_index].kind);
+      anchor_reset_after_ack = 1'b0;
       start_reset(resets[reset_index].kind, resets[reset_index].clock_length, resets[reset_index].register_length);
     end
     if (clock_anchor_active) begin
       if (clock_anchor_count == 0) begin
         clock_anchor_active = 1'b0;
+        anchor_reset_after_ack = anchor_acknowledged;
         start_reset(clock_anchor_kind, clock_reset_length, clock_anchor_register_length);
       end else begin
         clock_anchor_count--;
@@ -1152,6 +1236,8 @@ module limpkin_tb;
       return;
     end
     start_reset_line(resets[reset_index].kind);
+    anchor_operation = number;
+    anchor_acknowledged = 1'b0;
     if (resets[reset_index].kind == RESET_REGISTER) begin
       register_anchor_active = 1'b1;
       register_anchor_count = resets[reset_index].offset;
@@ -1189,6 +1275,9 @@ module limpkin_tb;
         return;
       end
       if (reg_ack === 1'b1) begin
+        if (number == anchor_operation) begin
+          anchor_acknowledged = 1'b1;
+        end
         break;
       end
       waited++;
@@ -1230,12 +1319,17 @@ module limpkin_tb;
     result = TRANSFER_DONE;
   endtask
 
-  // record read check
-  task automatic check_record(int onu, logic [127:0] record, int number, output int result);
+  // record read check: every word with a nonzero mask, against each candidate
+  task automatic check_record(int onu, record_expect_t wanted, int number, output int result);
     logic [31:0] data;
+    logic [31:0] mask;
     int polls = 0;
     bit checked = segment_checked(clock_segment);
     bit failed = 1'b0;
+    bit [RECORD_CANDIDATES-1:0] matching = '0;
+    for (int index = 0; index < wanted.count; index++) begin
+      matching[index] = 1'b1;
+    end
     transfer(1'b1, ADDRESS_REC_CMD, 32'(onu), number, 1'b1, data, result);
     if (result != TRANSFER_DONE) begin
       return;
@@ -1258,13 +1352,28 @@ module limpkin_tb;
       end
     end
     for (int word = 0; word < 4 && !failed; word++) begin
+      mask = wanted.mask[32 * word +: 32];
+      if (mask == '0) begin
+        continue;
+      end
       transfer(1'b0, ADDRESS_REC_DATA0 + 16'(word), '0, number, 1'b0, data, result);
       if (result != TRANSFER_DONE) begin
         return;
       end
-      if (data !== record[32 * word +: 32]) begin
+      for (int index = 0; index < wanted.count; index++) begin
+        if ((data & mask) !== (wanted.value[index][32 * word +: 32] & mask)) begin
+          matching[index] = 1'b0;
+        end
+      end
+      if (matching == '0) begin
         if (checked) begin
-          fail(CATEGORY_RECORD, $sformatf("record %0d word %0d %h, expected %h", onu, word, data, record[32 * word +: 32]));
+          if (wanted.count == 1) begin
+            fail(CATEGORY_RECORD, $sformatf("record %0d word %0d %h, expected %h under mask %h",
+                                            onu, word, data, wanted.value[0][32 * word +: 32] & mask, mask));
+          end else begin
+            fail(CATEGORY_RECORD, $sformatf("record %0d word %0d %h under mask %h matches none of its %0d candidates",
+                                            onu, word, data & mask, mask, wanted.count));
+          end
         end
         failed = 1'b1;
       end
@@ -1295,6 +1404,9 @@ module limpkin_tb;
     end
     while (1) begin
       if (reg_rst_n) begin
+        if (operation.when == WHEN_NEXT) begin
+          break;
+        end
         if (operation.when == WHEN_REGISTER_RELEASE && register_release_count > previous_release_count) begin
           break;
         end
@@ -1307,8 +1419,8 @@ module limpkin_tb;
     checked = segment_checked(clock_segment);
     where = $sformatf("regops line %0d", operation.line);
 
-    // skip ended segments
-    if (operation.segment < clock_segment) begin
+    // skip ended segments; a next operation follows its predecessor across a clk reset
+    if (operation.when != WHEN_NEXT && operation.segment < clock_segment) begin
       if (segment_checked(operation.segment)) begin
         fail(CATEGORY_CASE, $sformatf("%s: not started before its segment ended", where));
       end
@@ -1325,6 +1437,19 @@ module limpkin_tb;
         if (result == TRANSFER_DONE && checked && (data & operation.second_value) !== operation.first_value) begin
           fail(CATEGORY_REGISTER, $sformatf("%s: address %h read %h, expected %h under mask %h",
                                             where, operation.address, data, operation.first_value, operation.second_value));
+        end
+      end
+      "E": begin
+        // only the first value once the anchored transfer was acknowledged before its clk reset
+        transfer(1'b0, operation.address, '0, number, 1'b1, data, result);
+        if (result == TRANSFER_DONE && checked) begin
+          if (anchor_reset_after_ack && (data & operation.third_value) !== operation.first_value) begin
+            fail(CATEGORY_REGISTER, $sformatf("%s: address %h read %h, expected %h under mask %h, because the reset followed the acknowledge",
+                                              where, operation.address, data, operation.first_value, operation.third_value));
+          end else if ((data & operation.third_value) !== operation.first_value && (data & operation.third_value) !== operation.second_value) begin
+            fail(CATEGORY_REGISTER, $sformatf("%s: address %h read %h, expected %h or %h under mask %h",
+                                              where, operation.address, data, operation.first_value, operation.second_value, operation.third_value));
+          end
         end
       end
       "B": begin

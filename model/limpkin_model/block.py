@@ -9,7 +9,7 @@ from .constants import (
     ADDR_PERM_STATUS, ADDR_QUEUE, ADDR_REC_CMD, ADDR_REC_DATA0, ADDR_REC_STATUS, ADDR_THRESHOLD,
     ADDR_TIMEBASE, CHANNELS, CYCLES_PER_FRAME, EVENT_FRAME_OFFSET, GRANT_DEPTH, GRANT_LEAD, ID_VALUE,
     KI_RESET, KP_RESET, NOT_DETECTED_FRAME, PERM_FRAME_OFFSET, POPS_PER_FRAME, PREAMBLE_DIFFS,
-    RELOAD_MARGIN_FRAMES, REPORT_DEPTH, REPORTS_PER_FRAME, SLOTS, STATUS_DETECTED, STATUS_MISSED,
+    REPORT_DEPTH, REPORTS_PER_FRAME, SLOTS, STATUS_DETECTED, STATUS_MISSED,
     STATUS_NOT_DETECTED, STATUS_STALE, THRESHOLD_RESET, TOTAL_LATENCY, TRACK_FRAME_OFFSET, WINDOW_CLOSE,
     WINDOW_OPEN, WRITEBACK_FRAMES,
 )
@@ -20,6 +20,14 @@ from .tracker import Tracker, frequency_from_estimate
 from .words import LATE_BIT, pack_record, pack_report, unpack_grant, unpack_record
 
 WORD_MASK = (1 << 32) - 1
+
+# A reload still waiting RELOAD_LEAD cycles before takeover is issued as a
+# plain read. That cycle sits in frame first + 67 at the takeover's position
+# within the frame, so decide it at the start of that frame, before the frame's
+# write-backs land. On one slot a write-back event of that frame falls in the
+# deadline cycle itself, and the write-back issues only after it.
+RELOAD_LEAD = 44
+RELOAD_DEADLINE = TRACK_FRAME_OFFSET - RELOAD_LEAD // CYCLES_PER_FRAME
 
 
 class Burst:
@@ -40,6 +48,7 @@ class Burst:
         self.last = None
         self.record = None
         self.reloaded = False
+        self.owner = False
         self.stale = False
         self.frozen = None
         self.writeback_frame = None
@@ -48,6 +57,10 @@ class Burst:
     def __repr__(self):
         return (f"Burst(channel={self.channel}, onu={self.onu}, start={self.start}, length={self.length}, "
                 f"best={self.best}, first={self.first})")
+
+    @property
+    def deadline(self):
+        return self.first + RELOAD_DEADLINE
 
 
 class Block:
@@ -63,18 +76,27 @@ class Block:
     2. a requested permutation apply is decided, the new table taking data
        frame m - 11 on
     3. the permutation takes data frame m - 11
-    4. write-backs due in frame m land (last sample in tracker frame L, L + 81)
-    5. a waiting record command runs if its ONU is free
-    6. reloads run, in channel order, until two frames before takeover
-    7. the trackers take data frame m - 78, takeovers first (a burst whose
-       channel still holds a burst or its write-back is reported missed)
-    8. windows open for acquisition frame n = m - 14 (missed if the
+    4. a reload whose deadline frame (first + 67) is m and whose ONU is
+       still owned, or has a record command waiting, reads the record as
+       it stands and marks its burst stale
+    5. write-backs due in frame m land (last sample in tracker frame L,
+       L + 81); a stale burst writes nothing
+    6. a waiting record command runs if its ONU has no owner
+    7. reloads run, in channel order, for ONUs with no owner and no record
+       command waiting
+    8. the trackers take data frame m - 78, takeovers first (a burst whose
+       channel still holds a burst, or whose write-back lands in frame m or
+       later, is reported missed)
+    9. windows open for acquisition frame n = m - 14 (missed if the
        acquisition stage is busy), then the acquisition units take frame n
-    9. detection events of acquisition frame m - 16 arrive, and a window
-       with S + 29 = m - 16 ends as not detected
-    10. up to four grants pop
-    11. grants accepted during frame m join the queue
-    12. the MAC takes up to four reports (set_report_drain)
+    10. detection events of acquisition frame m - 16 arrive, and a window
+        with S + 29 = m - 16 ends as not detected
+    11. up to four grants pop
+    12. grants accepted during frame m join the queue
+    13. the MAC takes up to four reports (set_report_drain)
+
+    An ONU is owned by a burst from its reload until its write-back lands.
+    A stale burst never owns its ONU.
     """
 
     def __init__(self, taps=4):
@@ -119,6 +141,7 @@ class Block:
         self.next_stage = [None] * CHANNELS
         self.acquisition_stage = [None] * CHANNELS
         self.tracking_stage = [None] * CHANNELS
+        self.stage_free_from = [0] * CHANNELS
         self.writeback_pending = []
         self.report_occupancy = 0
         self.report_drain = REPORTS_PER_FRAME
@@ -164,15 +187,19 @@ class Block:
                 self.perm_refused = 0
                 self.perm_applied = 0
         elif address == ADDR_REC_CMD:
-            # ignored while a command is in progress
+            # ignored while a command is in progress; a write takes its data now
             if not self.record_busy:
                 self.record_onu = data & 0xFF
                 self.record_write = (data >> 8) & 1
                 self.record_busy = 1
                 self.record_done = 0
-                self.record_command = (self.record_onu, self.record_write)
+                value = 0
+                for index, word in enumerate(self.record_data):
+                    value |= word << (32 * index)
+                self.record_command = (self.record_onu, self.record_write, value)
         elif ADDR_REC_DATA0 <= address < ADDR_REC_DATA0 + 4:
-            self.record_data[address - ADDR_REC_DATA0] = data
+            if not self.record_busy:
+                self.record_data[address - ADDR_REC_DATA0] = data
 
     def read_register(self, address):
         if address == ADDR_ID:
@@ -239,6 +266,7 @@ class Block:
         m = self.frame_number
         self._perm_apply(m)
         self._permute(m)
+        self._reload_deadlines(m)
         self._land_writebacks(m)
         self._record_command(m)
         self._reloads(m)
@@ -320,40 +348,55 @@ class Block:
         self.report_events.append((m, word, False))
 
     # records
-    def _busy_onus(self):
+    def _owned_onus(self):
         onus = set()
-        for burst in self.acquisition_stage:
-            if burst is not None and burst.reloaded:
-                onus.add(burst.onu)
-        for burst in self.tracking_stage:
-            if burst is not None:
-                onus.add(burst.onu)
+        for stage in (self.acquisition_stage, self.tracking_stage):
+            for burst in stage:
+                if burst is not None and burst.owner:
+                    onus.add(burst.onu)
         for burst in self.writeback_pending:
-            onus.add(burst.onu)
+            if burst.owner:
+                onus.add(burst.onu)
         return onus
+
+    def _reload_waits(self, onu):
+        if onu in self._owned_onus():
+            return True
+        return self.record_command is not None and self.record_command[0] == onu
+
+    def _reload(self, burst, stale):
+        burst.record = self.records[burst.onu]
+        burst.reloaded = True
+        burst.stale = stale
+        burst.owner = not stale
+
+    def _reload_deadlines(self, m):
+        for burst in self.acquisition_stage:
+            if burst is None or burst.reloaded or m < burst.deadline:
+                continue
+            if self._reload_waits(burst.onu):
+                self._reload(burst, stale=True)
 
     def _land_writebacks(self, m):
         remaining = []
         for burst in self.writeback_pending:
-            if burst.writeback_frame <= m:
+            if burst.writeback_frame > m:
+                remaining.append(burst)
+                continue
+
+            # a stale burst frees its stage here but writes nothing
+            if not burst.stale:
                 phase, freq, gain = burst.frozen
                 self.records[burst.onu] = pack_record(freq, phase, gain, burst.best)
-            else:
-                remaining.append(burst)
         self.writeback_pending = remaining
 
     def _record_command(self, m):
         if self.record_command is None:
             return
-        onu, write = self.record_command
-        if onu in self._busy_onus():
+        onu, write, value = self.record_command
+        if onu in self._owned_onus():
             return
-
-        # write data is taken from REC_DATA when the command runs
         if write:
-            value = 0
-            for index, word in enumerate(self.record_data):
-                value |= word << (32 * index)
             self.records[onu] = value
         else:
             value = self.records[onu]
@@ -368,19 +411,11 @@ class Block:
             if burst is None or burst.reloaded:
                 continue
 
-            # slot frozen: the channel's previous burst written back
-            if self.tracking_stage[channel] is not None or self._writeback_waiting(channel):
-                continue
-            if burst.onu in self._busy_onus():
-                continue
-            if self.record_command is not None and self.record_command[0] == burst.onu:
-                continue
-
-            # too close to takeover: the burst reads the record then instead
-            if m > burst.first + TRACK_FRAME_OFFSET - RELOAD_MARGIN_FRAMES:
-                continue
-            burst.record = self.records[burst.onu]
-            burst.reloaded = True
+            # the preload copy waits for the ONU alone, never for the slot
+            if not self._reload_waits(burst.onu):
+                self._reload(burst, stale=False)
+            elif m >= burst.deadline:
+                self._reload(burst, stale=True)
 
     # tracker side
     def _track(self, m):
@@ -396,14 +431,15 @@ class Block:
             burst = self.acquisition_stage[channel]
             if burst is not None and burst.first == k:
                 self.acquisition_stage[channel] = None
-                if self.tracking_stage[channel] is not None or self._writeback_waiting(channel):
-                    # the tracking stage holds one burst until its write-back, so a
-                    # burst that reaches it earlier is dropped and reported missed
+                if self.tracking_stage[channel] is not None or m < self.stage_free_from[channel]:
+                    # The stage is free only from the frame after its write-back,
+                    # because on one slot the write-back event and a takeover in the
+                    # same frame fall in the same cycle. The dropped burst releases
+                    # its ONU.
                     self._report(m, channel, burst.onu, STATUS_MISSED, burst.start_word)
                 else:
                     if not burst.reloaded:
-                        burst.record = self.records[burst.onu]
-                        burst.stale = True
+                        self._reload(burst, stale=True)
                     burst.slot = slot
                     self.tracking_stage[channel] = burst
                     status = STATUS_STALE if burst.stale else STATUS_DETECTED
@@ -429,6 +465,7 @@ class Block:
                 burst.writeback_frame = burst.last + TRACK_FRAME_OFFSET + WRITEBACK_FRAMES
                 self.writeback_pending.append(burst)
                 self.tracking_stage[channel] = None
+                self.stage_free_from[channel] = burst.writeback_frame + 1
         outputs.sort()
         self.eq_outputs.extend(outputs)
 

@@ -307,23 +307,213 @@ def test_record_command_waits_for_live_onu():
     assert unpack_record(block.record(33)).timing == 316
 
 
-def test_stale_record_when_onu_live_elsewhere():
-    scene = Scene(640)
-    scene.burst(2, 200, 200)
-    scene.burst(9, 300, 60)
-    scene.grant(pack_grant(2, 7, 196, 200), 20)
-    scene.grant(pack_grant(9, 7, 296, 60), 40)
-    scene.write(0, THRESHOLD, 12)
+def tracked_from(scene, channel, first, length, record, freq, kp=7, ki=2):
+    """Outputs of a lone tracker that takes a burst over from a record."""
+    samples = lane_samples(scene, channel)
+    fields = unpack_record(record)
+    tracker = Tracker()
+    outputs = []
+    for k in range(first, first + length):
+        load = (fields.phase, frequency_from_estimate(freq), fields.gain) if k == first else None
+        result = tracker.step(samples[k], True, k == first, load, kp, ki)
+        outputs.append((result.i, result.q))
+    tracker.step((0, 0), False, False)
+    return outputs, pack_record(tracker.freq, tracker.phase, fields.gain, first + 16)
+
+
+def outputs_of(block, onu):
+    return [(entry[2], entry[3]) for entry in block.eq_outputs if entry[6] == onu]
+
+
+def test_reload_waits_only_for_the_onu():
+    # ONU 6 follows ONU 5 on channel 8 and reloads at its detection event
+    # (frame 388), before channel 8 has written ONU 5 back (frame 400)
+    host = pack_record(0x1234, 0x6A0000, 280, 77)
+
+    def scene_with(write):
+        scene = Scene(640)
+        scene.burst(8, 200, 120, offset=0.002)
+        scene.burst(8, 352, 100, offset=-0.001)
+        scene.grant(pack_grant(8, 5, 196, 120), 20)
+        scene.grant(pack_grant(8, 6, 348, 100), 40)
+        scene.write(0, THRESHOLD, 12)
+        if write:
+            for index in range(4):
+                scene.write(392, REC_DATA0 + index, (host >> (32 * index)) & 0xFFFFFFFF)
+            scene.write(392, REC_CMD, 0x100 | 6)
+        return scene
+
+    status = {}
+
+    def check(block, n):
+        status[n] = block.read_register(REC_STATUS)
+
+    preload = pack_record(0, 0x200000, 300, 0)
+    reference = Block(4)
+    reference.preload_record(6, preload)
+    scene_with(False).run(reference)
     block = Block(4)
-    block.preload_record(7, pack_record(0, 0x400000, 256, 0))
-    scene.run(block)
+    block.preload_record(6, preload)
+    scene_with(True).run(block, check=check)
+
+    # the burst keeps the record it reloaded, and the host write lands after its write-back
+    assert [(r.onu, r.status) for r in reports_of(block)] == [(5, 0), (6, 0)]
+    assert outputs_of(block, 6) == outputs_of(reference, 6)
+    assert status[531] & 1 == 1
+    assert status[532] & 3 == 2
+    assert block.record(6) == host
+    assert unpack_record(reference.record(6)).timing == 368
+
+
+def test_record_data_held_while_command_busy():
+    scene = single_burst_scene(channel=6, onu=33, first=300, length=100)
+    first = pack_record(0x11, 0x222222, 333, 0x44)
+    second = pack_record(0x55, 0x666666, 777, 0x88)
+    for index in range(4):
+        scene.write(350, REC_DATA0 + index, (first >> (32 * index)) & 0xFFFFFFFF)
+    scene.write(350, REC_CMD, 0x100 | 33)
+    for index in range(4):
+        scene.write(360, REC_DATA0 + index, (second >> (32 * index)) & 0xFFFFFFFF)
+    words = {}
+
+    def check(block, n):
+        words[n] = [block.read_register(REC_DATA0 + index) for index in range(4)]
+
+    block = Block(4)
+    block.preload_record(33, pack_record(0, 0, 256, 0))
+    scene.run(block, check=check)
+    assert sum(word << (32 * index) for index, word in enumerate(words[400])) == first
+    assert block.read_register(REC_STATUS) == 0x06 | (33 << 8)
+    assert block.record(33) == first
+
+
+def test_stale_burst_is_never_written_back():
+    # ONU 7 on channel 2 and, overlapping it, channel 9; channel 9 ends last
+    scene = Scene(640)
+    scene.burst(2, 200, 200, offset=0.003)
+    scene.burst(9, 300, 150, offset=-0.002)
+    scene.grant(pack_grant(2, 7, 196, 200), 20)
+    scene.grant(pack_grant(9, 7, 296, 150), 40)
+    scene.write(0, THRESHOLD, 12)
+
+    # a record read once channel 2 has written back, while channel 9 still tracks
+    scene.write(490, REC_CMD, 7)
+    status = {}
+
+    def check(block, n):
+        status[n] = block.read_register(REC_STATUS)
+
+    block = Block(4)
+    preload = pack_record(0, 0x400000, 256, 0)
+    block.preload_record(7, preload)
+    scene.run(block, check=check)
     reports = reports_of(block)
     assert [(r.channel, r.status) for r in reports] == [(2, 0), (9, 1)]
 
-    # both bursts started from the stored record; the later write-back wins
-    assert unpack_record(block.record(7)).timing == 216
-    first_nine = [entry for entry in block.eq_outputs if entry[4] == 9][0]
-    assert first_nine[0] == 4 * 300 + 1 + 320 and first_nine[5] == 1
+    # channel 9 read the record at its deadline, before channel 2's write-back
+    expected, _ = tracked_from(scene, 9, 300, 150, preload, reports[1].freq)
+    assert [(entry[2], entry[3]) for entry in block.eq_outputs if entry[4] == 9] == expected
+
+    # the final record is channel 2's, and the stale burst owns nothing
+    _, written = tracked_from(scene, 2, 200, 200, preload, reports[0].freq)
+    assert block.record(7) == written
+    assert status[490] & 3 == 2
+    words = [block.read_register(REC_DATA0 + index) for index in range(4)]
+    assert sum(word << (32 * index) for index, word in enumerate(words)) == written
+
+
+def takeover_scene(gap, read_at=None):
+    # ONU 5 on channel 8 ends in tracker frame 319 and writes back in frame 400
+    scene = Scene(600)
+    scene.burst(8, 200, 120)
+    scene.burst(8, 320 + gap, 100)
+    scene.grant(pack_grant(8, 5, 196, 120), 20)
+    scene.grant(pack_grant(8, 6, 316 + gap, 100), 40)
+    scene.write(0, THRESHOLD, 12)
+    if read_at is not None:
+        scene.write(read_at, REC_CMD, 6)
+    return scene
+
+
+def test_takeover_needs_the_write_back_landed():
+    status = {}
+
+    def check(block, n):
+        status[n] = block.read_register(REC_STATUS)
+
+    # gap of 2: takeover in frame 400, the frame of the write-back
+    block = Block(4)
+    block.preload_record(6, pack_record(1, 2, 3, 4))
+    takeover_scene(2, read_at=380).run(block, check=check)
+    reports = reports_of(block)
+    assert [(r.onu, r.status, r.frame) for r in reports] == [(5, 0, 216), (6, 2, 318)]
+    assert [event[0] for event in block.report_events] == [216 + 62, 400]
+    assert all(entry[6] == 5 for entry in block.eq_outputs)
+    assert block.record(6) == pack_record(1, 2, 3, 4)
+
+    # ONU 6 reloaded at its detection (frame 359) and is released by the missed takeover
+    assert status[400] & 1 == 1
+    assert status[401] & 3 == 2
+
+    # gap of 3: takeover in frame 401
+    block = Block(4)
+    block.preload_record(6, pack_record(1, 2, 3, 4))
+    takeover_scene(3).run(block)
+    assert [(r.onu, r.status) for r in reports_of(block)] == [(5, 0), (6, 0)]
+    assert sum(1 for entry in block.eq_outputs if entry[6] == 6) == 100
+
+
+def deadline_scene(gap):
+    # ONU 7 on channel 3 ends in tracker frame 319, its write-back lands in frame 400
+    scene = Scene(560)
+    scene.burst(3, 200, 120, offset=0.002)
+    scene.burst(9, 319 + gap, 60, offset=-0.003)
+    scene.grant(pack_grant(3, 7, 196, 120), 20)
+    scene.grant(pack_grant(9, 7, 315 + gap, 60), 40)
+    scene.write(0, THRESHOLD, 12)
+    return scene
+
+
+def test_reload_deadline():
+    preload = pack_record(0, 0x300000, 260, 0)
+    for gap, status in ((10, 1), (14, 1), (15, 0)):
+        scene = deadline_scene(gap)
+        block = Block(4)
+        block.preload_record(7, preload)
+        scene.run(block)
+        reports = reports_of(block)
+        assert [(r.channel, r.status) for r in reports] == [(3, 0), (9, status)], gap
+
+        # the deadline is frame first + 67, checked before that frame's write-backs land
+        _, written = tracked_from(scene, 3, 200, 120, preload, reports[0].freq)
+        start = preload if status else written
+        expected, after = tracked_from(scene, 9, 319 + gap, 60, start, reports[1].freq)
+        assert [(entry[2], entry[3]) for entry in block.eq_outputs if entry[4] == 9] == expected, gap
+        assert block.record(7) == (written if status else after), gap
+
+
+def test_reset_writes_records_whole_or_not_at_all():
+    preload = pack_record(0, 0, 256, 0)
+    records = []
+    for frames in (480, 481):
+        block = Block(4)
+        block.preload_record(33, preload)
+        single_burst_scene().run(block, until=frames)
+        block.reset()
+        records.append(block.record(33))
+
+    # the write-back lands in frame 480, whole
+    assert records[0] == preload
+    assert unpack_record(records[1]).timing == 316 and unpack_record(records[1]).gain == 256
+
+    # a reload before the reset owns nothing after it
+    block = Block(4)
+    block.preload_record(33, preload)
+    single_burst_scene().run(block, until=360)
+    block.reset()
+    block.write_register(REC_CMD, 33)
+    block.frame_bins([(0, 0)] * 16)
+    assert block.read_register(REC_STATUS) == 0x02 | (33 << 8)
 
 
 def test_reset_keeps_records_only():
