@@ -1,4 +1,4 @@
-// Limpkin-CHN shared constants
+// Limpkin-CHN constants
 package limpkin_pkg;
 
   // pipeline latencies in clk cycles

@@ -1,0 +1,407 @@
+// ONU record write-back, reload and register access
+module record_engine (
+  input  logic         clk,
+  input  logic         rst,
+
+  // write-back of each lane's selected slot
+  input  logic [3:0]   lane_writeback,
+  input  logic [31:0]  writeback_onu,
+  input  logic [95:0]  writeback_phase,
+  input  logic [95:0]  writeback_freq,
+  input  logic [47:0]  writeback_gain,
+  input  logic [127:0] writeback_frame,
+  output logic [3:0]   writeback_taken,
+  input  logic [15:0]  writeback_issue,
+
+  // slot state
+  input  logic [15:0]  track_owner,
+  input  logic [127:0] track_onu,
+  input  logic [15:0]  held,
+  input  logic [127:0] held_onu,
+
+  // reloads
+  input  logic [15:0]  reload_waiting,
+  input  logic [15:0]  reload_request,
+  input  logic [15:0]  reload_late,
+  input  logic [15:0]  reload_fresh,
+  output logic [15:0]  reload_load,
+  output logic         reload_stale,
+  output logic [23:0]  reload_phase,
+  output logic [11:0]  reload_gain,
+
+  // register commands
+  input  logic         command_valid,
+  input  logic [7:0]   command_onu,
+  input  logic         command_write,
+  input  logic [127:0] command_data,
+  output logic         command_busy,
+  output logic         command_done,
+  output logic [127:0] command_read_data
+);
+
+  // reads in flight, by slot
+  logic [15:0] reading;
+  logic [15:0] reading_fresh;
+
+  // An ONU is owned from the issue of its reload to the issue of its write-back.
+  logic [15:0] owned;
+  logic [7:0]  owned_onu [16];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      owned[i] = track_owner[i] | (held[i] & (reload_fresh[i] | reading_fresh[i]));
+      owned_onu[i] = track_owner[i] ? track_onu[8*i +: 8] : held_onu[8*i +: 8];
+    end
+  end
+
+  // register command waiting to run
+  logic       command_pending;
+  logic [7:0] pending_onu;
+  logic       pending_write;
+  logic       command_reading;
+
+  // Candidates go through two register stages, a pick and an ownership check, before they issue.
+  // Reloads past their deadline come first, then reloads and the command in turn.
+  logic [15:0] late_seen;
+  logic [15:0] request_seen;
+  logic [15:0] late_request;
+  logic [15:0] candidate_request;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_seen <= '0;
+      request_seen <= '0;
+    end else begin
+      late_seen <= reload_late & ~reading;
+      request_seen <= reload_request & ~reading;
+    end
+  end
+
+  // a slot whose read issued in the last cycle may still be picked, and the issue check drops it
+  assign late_request = late_seen;
+  assign candidate_request = request_seen;
+
+  // round-robin pick of the reloads from the pointer on, and fixed priority for the late ones
+  logic [3:0]  pointer;
+  logic [15:0] upper;
+  logic [15:0] round;
+  logic [15:0] round_grant;
+  logic [15:0] late_grant;
+  logic [15:0] pick_grant;
+  logic        pick_late;
+  logic        pick_valid;
+  logic        pick_command;
+  logic [3:0]  pick_slot;
+  logic [7:0]  pick_onu;
+  logic        candidate_was_command;
+
+  // lowest set bit, through a prefix OR of log depth
+  function automatic logic [15:0] lowest(logic [15:0] request);
+    logic [15:0] below;
+    below = {request[14:0], 1'b0};
+    for (int step = 1; step < 16; step = step * 2) begin
+      below = below | (below << step);
+    end
+    return request & ~below;
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      upper[i] = candidate_request[i] & (4'(i) >= pointer);
+    end
+  end
+
+  assign round = (upper != 16'd0) ? upper : candidate_request;
+  assign round_grant = lowest(round);
+  assign late_grant = lowest(late_request);
+  assign pick_late = late_request != 16'd0;
+  assign pick_valid = candidate_request != 16'd0;
+  assign pick_grant = pick_late ? late_grant : round_grant;
+  assign pick_command = ~pick_late & command_pending & ~command_reading & (~pick_valid | ~candidate_was_command);
+
+  always_comb begin
+    pick_slot = 4'd0;
+    pick_onu = 8'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (pick_grant[i]) begin
+        pick_slot = pick_slot | 4'(i);
+        pick_onu = pick_onu | held_onu[8*i +: 8];
+      end
+    end
+  end
+
+  // pick stage
+  logic       pick_stage_valid;
+  logic       pick_stage_late;
+  logic       pick_stage_command;
+  logic [3:0] pick_stage_slot;
+  logic [7:0] pick_stage_onu;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_stage_valid <= 1'b0;
+      candidate_was_command <= 1'b0;
+      pointer <= 4'd0;
+    end else begin
+      pick_stage_valid <= pick_late | pick_command | pick_valid;
+      if (~pick_late & (pick_command | pick_valid)) begin
+        candidate_was_command <= pick_command;
+      end
+      if (~pick_late & ~pick_command & pick_valid) begin
+        pointer <= pick_slot + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_stage_late <= pick_late;
+    pick_stage_command <= pick_command;
+    pick_stage_slot <= pick_slot;
+    pick_stage_onu <= pick_command ? pending_onu : pick_onu;
+  end
+
+  // check stage, where an owner whose write-back issues now no longer counts
+  logic conflict;
+
+  always_comb begin
+    conflict = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      if (owned[i] & ~writeback_issue[i] & (owned_onu[i] == pick_stage_onu)) begin
+        conflict = 1'b1;
+      end
+    end
+    if (~pick_stage_command & command_pending & (pending_onu == pick_stage_onu)) begin
+      conflict = 1'b1;
+    end
+  end
+
+  logic       candidate_valid;
+  logic       candidate_late;
+  logic       candidate_command;
+  logic [3:0] candidate_slot;
+  logic [7:0] candidate_onu;
+  logic       candidate_conflict;
+  logic       candidate_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate_valid <= pick_stage_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_late <= pick_stage_late;
+    candidate_command <= pick_stage_command;
+    candidate_slot <= pick_stage_slot;
+    candidate_onu <= pick_stage_onu;
+    candidate_conflict <= conflict;
+    candidate_waiting <= reload_waiting[pick_stage_slot];
+  end
+
+  // A fresh reload issued in the cycle of the check owns its ONU only from the next cycle.
+  logic       owner_issued;
+  logic [7:0] owner_onu;
+  logic       taken;
+
+  assign taken = candidate_conflict | (owner_issued & (owner_onu == candidate_onu));
+
+  // a read past its deadline goes at once, stale if the ONU is taken
+  logic late_go;
+  logic candidate_go;
+
+  // A burst taken over since the check ignores its read when it lands.
+  assign late_go = candidate_valid & candidate_late & candidate_waiting & ~reading[candidate_slot];
+
+  // write-backs next, lowest lane first
+  logic       writeback_go;
+  logic [1:0] writeback_lane;
+
+  always_comb begin
+    writeback_taken = '0;
+    writeback_lane = 2'd0;
+    writeback_go = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if (lane_writeback[l] & ~late_go & ~writeback_go) begin
+        writeback_taken[l] = 1'b1;
+        writeback_lane = 2'(l);
+        writeback_go = 1'b1;
+      end
+    end
+  end
+
+  assign candidate_go = candidate_valid & ~candidate_late & ~writeback_go & ~taken
+                      & (candidate_command ? (command_pending & ~command_reading)
+                                           : (candidate_waiting & ~reading[candidate_slot]));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owner_issued <= 1'b0;
+    end else begin
+      owner_issued <= (late_go & ~taken) | (candidate_go & ~candidate_command);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owner_onu <= candidate_onu;
+  end
+
+  // registered access to both banks
+  logic         access_enable;
+  logic         access_write;
+  logic [7:0]   access_address;
+  logic [127:0] access_data;
+  logic [127:0] read_data;
+
+  logic         command_write_go;
+
+  assign command_write_go = candidate_go & candidate_command & pending_write;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_enable <= 1'b0;
+      access_write <= 1'b0;
+    end else begin
+      access_enable <= late_go | writeback_go | candidate_go;
+      access_write <= writeback_go | command_write_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writeback_go) begin
+      access_address <= writeback_onu[8*writeback_lane +: 8];
+    end else begin
+      access_address <= candidate_onu;
+    end
+
+    if (writeback_go) begin
+      access_data <= {32'd0, writeback_frame[32*writeback_lane +: 32], 4'd0, writeback_gain[12*writeback_lane +: 12],
+                      writeback_phase[24*writeback_lane +: 24], writeback_freq[24*writeback_lane +: 24]};
+    end else begin
+      access_data <= command_data;
+    end
+  end
+
+  sram_record u_bank0 (
+    .clk   (clk),
+    .ce    (access_enable),
+    .we    (access_write),
+    .addr  (access_address),
+    .wdata (access_data[63:0]),
+    .rdata (read_data[63:0])
+  );
+
+  sram_record u_bank1 (
+    .clk   (clk),
+    .ce    (access_enable),
+    .we    (access_write),
+    .addr  (access_address),
+    .wdata (access_data[127:64]),
+    .rdata (read_data[127:64])
+  );
+
+  // reads return three cycles after the issue
+  logic       issue_read;
+  logic       issue_command;
+  logic       issue_stale;
+  logic [3:0] issue_slot;
+  logic       return_valid [3];
+  logic       return_command [3];
+  logic       return_stale [3];
+  logic [3:0] return_slot [3];
+
+  assign issue_read = late_go | (candidate_go & ~(candidate_command & pending_write));
+  assign issue_command = candidate_command;
+  assign issue_stale = late_go & taken;
+  assign issue_slot = candidate_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < 3; i++) begin
+        return_valid[i] <= 1'b0;
+      end
+    end else begin
+      return_valid[0] <= issue_read;
+      return_valid[1] <= return_valid[0];
+      return_valid[2] <= return_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_command[0] <= issue_command;
+    return_stale[0] <= issue_stale;
+    return_slot[0] <= issue_slot;
+    for (int i = 1; i < 3; i++) begin
+      return_command[i] <= return_command[i-1];
+      return_stale[i] <= return_stale[i-1];
+      return_slot[i] <= return_slot[i-1];
+    end
+  end
+
+  // reload results to the slots
+  logic reload_return;
+
+  assign reload_return = return_valid[2] & ~return_command[2];
+  assign reload_stale = return_stale[2];
+  assign reload_phase = read_data[47:24];
+  assign reload_gain = read_data[59:48];
+
+  always_comb begin
+    reload_load = '0;
+    reload_load[return_slot[2]] = reload_return;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= '0;
+      reading_fresh <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (issue_read & ~issue_command & (issue_slot == 4'(i))) begin
+          reading[i] <= 1'b1;
+          reading_fresh[i] <= ~issue_stale;
+        end else if (reload_return & (return_slot[2] == 4'(i))) begin
+          reading[i] <= 1'b0;
+          reading_fresh[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // register command state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_pending <= 1'b0;
+      command_reading <= 1'b0;
+      command_done <= 1'b0;
+    end else begin
+      if (command_valid & ~command_busy) begin
+        command_pending <= 1'b1;
+        command_done <= 1'b0;
+      end
+      if (candidate_go & candidate_command) begin
+        command_pending <= 1'b0;
+        command_reading <= ~pending_write;
+        command_done <= pending_write;
+      end
+      if (return_valid[2] & return_command[2]) begin
+        command_reading <= 1'b0;
+        command_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_valid & ~command_busy) begin
+      pending_onu <= command_onu;
+      pending_write <= command_write;
+    end
+    if (return_valid[2] & return_command[2]) begin
+      command_read_data <= read_data;
+    end
+  end
+
+  assign command_busy = command_pending | command_reading;
+
+endmodule
