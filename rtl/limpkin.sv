@@ -1,6 +1,6 @@
 // Limpkin-CHN top level
 module limpkin #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   // clocks and resets
   input  logic        clk,
