@@ -53,3 +53,6 @@ endef
 export EQUIVALENCE_JOB
 
 EQUIVALENCE = (cd $(EQUIVALENCE_DIR) && printf '%s\n' "$$EQUIVALENCE_JOB" > job.yaml && $(EQCHECK) --config job.yaml)
+
+# Four-state simulation, every register starting unknown
+SIMULATE_X = $(POPPY) sim --seed $(SEED) --threads 1
