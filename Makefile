@@ -19,8 +19,8 @@ RTL_INCLUDES := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 RTL_HEADERS := $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.svh $(folder)/*.vh))
 
-# Outline in um, width and height; fixed from the netlist at RTL freeze
-OUTLINE ?= 360 72
+# Outline in um, width and height, fixed from the frozen netlist at 46% starting utilization
+OUTLINE ?= 451 90
 
 # Runs
 THREADS ?= 8
@@ -179,6 +179,9 @@ ICARUS_RUN ?= vvp
 # Stage that finishing starts from: routed, or eco after a change on the routed database
 FINISH_FROM ?= routed
 
+# Stage whose database the layout checks read
+CHECK_STAGE ?= final
+
 VIEW_DIR = $(BUILD_DIR)/views
 CHECK_DIR = $(BUILD_DIR)/checks
 TYPICAL_LIBS = $(call corner_libs,TT)
@@ -191,7 +194,7 @@ PICTURE_WIDTH = 720
 # The memories have no layout, so they are streamed as empty cells under their names
 GDS_ALLOW_EMPTY = ^(fakeram|fakeregfile)
 
-export FINISH_FROM VIEW_DIR CHECK_DIR TYPICAL_LIBS
+export FINISH_FROM VIEW_DIR CHECK_DIR TYPICAL_LIBS CHECK_STAGE
 
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
@@ -218,6 +221,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream_gds.py
 $(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	time QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
 		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD_DIR)/logs/picture.log flow/picture.tcl
+	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
 # Constraints for the timing views, without the input drivers
 VIEW_SDC_FILES = $(patsubst constraints/%,$(VIEW_DIR)/constraints/%,$(SDC_FILES))
@@ -248,7 +252,6 @@ CHECK_CORNERS = SS TT FF
 CHECK_MODES = func shift
 clock_slew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/clock_slew_$(corner)_$(mode).pass))
 SIGNOFF_CHECKS = check-clock-slew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown
-CHECK_STAGE ?= final
 
 # Clock tree slew, a session for each corner and mode
 check-clock-slew:
@@ -261,27 +264,27 @@ check-clock-slew:
 $(CHECK_DIR)/clock_slew_%.pass: FORCE
 	@mkdir -p $(@D) $(BUILD_DIR)/logs
 	@rm -f $@
-	CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$(@:.pass=.rpt) \
+	time CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$(@:.pass=.rpt) \
 		$(LAYOUT) scripts/clock_slew.tcl
 	@touch $@
 
 check-slvt:
-	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/slvt_share.tcl
+	time CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/slvt_share.tcl
 
 check-utilization:
-	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/utilization.tcl
+	time CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/utilization.tcl
 
 check-floorplan:
-	CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/floorplan.tcl
+	time CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/floorplan.tcl
 
 check-scan-shift:
 	@mkdir -p $(CHECK_DIR)
-	ICARUS=$(ICARUS) ICARUS_RUN=$(ICARUS_RUN) CELL_MODELS=$(CELL_MODELS) NETLIST=$(BUILD_DIR)/$(CHECK_STAGE).v \
+	time ICARUS=$(ICARUS) ICARUS_RUN=$(ICARUS_RUN) CELL_MODELS=$(CELL_MODELS) NETLIST=$(BUILD_DIR)/$(CHECK_STAGE).v \
 		SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt WORK_DIR=$(CHECK_DIR)/scan_shift scripts/scan_shift.sh
 
 check-reset-unknown:
 	@mkdir -p $(CHECK_DIR)
-	SIMULATOR="$(SIMULATE_X)" WORK_DIR=$(CHECK_DIR)/reset_unknown scripts/reset_unknown.sh
+	time SIMULATOR="$(SIMULATE_X)" WORK_DIR=$(CHECK_DIR)/reset_unknown scripts/reset_unknown.sh
 
 # All checks on the final layout, each run to its end
 signoff-checks: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v
@@ -297,9 +300,38 @@ signoff-checks: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v
 
 # Floorplan and scan targets on the placed design, with the utilization of the starting placement
 ci-checks: $(BUILD_DIR)/placed.odb
-	CHECK_STAGE=placed UTILIZATION_TARGET=46 $(LAYOUT) scripts/floorplan.tcl
+	time CHECK_STAGE=placed UTILIZATION_TARGET=46 $(LAYOUT) scripts/floorplan.tcl
 
 # Protocol models, outside CI
 .PHONY: model
 model:
 	$(MAKE) -C model/murphi
+
+# Unit benches
+UNIT_BENCHES = $(sort $(wildcard tests/unit/run_*.sh))
+
+.PHONY: unit
+unit:
+	@for bench in $(UNIT_BENCHES); do echo "=== $$bench"; bash $$bench || exit 1; done
+
+# Sign-off runs, each into its own folder
+SIGNOFF = signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS)
+
+.PHONY: ci signoff signoff-run
+ci:
+	python3 -m pytest -q model/tests
+	python3 model/coefficients.py --check
+	$(MAKE) unit
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(MAKE) ci-flow
+	$(MAKE) ci-checks
+	$(MAKE) equivalence
+	$(SIGNOFF) --early $(BUILD_DIR)/placed.def --out build/signoff-early
+
+# Everything from a clean checkout to GDS, then the sign-off command and the own checks
+signoff: $(BUILD_DIR)/final.gds views picture
+	$(MAKE) signoff-run
+	$(MAKE) signoff-checks
+
+signoff-run:
+	$(SIGNOFF) --out build/signoff/$(DESIGN_TOP)

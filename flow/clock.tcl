@@ -53,7 +53,7 @@ foreach iterm $memory_clocks {
     }
   }
   set driver [odb::dbInst_create $block $driver_master memory_clock_$index]
-  set net [odb::dbNet_create $block memory_clock_$index]
+  set net [odb::dbNet_create $block memory_clock_${index}_net]
   $net setSigType CLOCK
   [$driver findITerm A] connect [[$nearest findITerm A] getNet]
   [$driver findITerm Y] connect $net
