@@ -36,6 +36,25 @@ proc track_floor {y} {
   expr {floor($y / 0.048) * 0.048}
 }
 
+# A memory's signal pins are 24 nm stubs on its pin edge, 24 nm from M4 supply stripes that run inside it. Where
+# a via lands on a stub, its M4 enclosure can reach the stripe, and how far depends on where the M3 and M5
+# tracks (a common period of 0.144 um) cross the stub. A delay line placed at one phase of that period left 413
+# spacing faults at its pins, and its neighbour at another none, so every delay line is moved, by less than one
+# period away from its halo's neighbour, to the phase at which its pins routed clean.
+proc pin_phase_x {x width orient direction} {
+  set period 0.144
+  if {$orient eq "MY"} {
+    set edge [expr {$x + $width}]
+    set phase 0.132
+  } else {
+    set edge $x
+    set phase 0.027
+  }
+  set steps [expr {($edge - $phase) / $period}]
+  set steps [expr {$direction eq "east" ? ceil($steps) : floor($steps)}]
+  expr {round(($x + $phase + $steps * $period - $edge) * 1000) / 1000.0}
+}
+
 # Delay lines
 # Lanes 0 and 1 lie west of the FFT and lanes 2 and 3 east of it. Each memory takes the far end of its lane,
 # with its pins towards the FFT, whose data it stores, and the lane's logic in the channel between.
@@ -51,11 +70,13 @@ foreach lane {0 1 2 3} {
   if {$lane < 2} {
     set x [expr {$x0 + $halo}]
     set orient MY
+    set direction east
   } else {
     set x [expr {$x1 - $halo - $width}]
     set orient R0
+    set direction west
   }
-  place_macro -macro_name $names -location [list $x [track_floor [expr {$core_top - $height}]]] -orientation $orient
+  place_macro -macro_name $names -location [list [pin_phase_x $x $width $orient $direction] [track_floor [expr {$core_top - $height}]]] -orientation $orient
 }
 
 # Record banks and grant queue
