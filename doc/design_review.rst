@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reading the requirements and the
+plan only and working concrete cases through them. A second reading of the plan added
+the cases R-1 to R-4. Each row gives the failing case, its severity, the fix that the
+design now carries and the test or run in this repository that shows it. Test names
+are runs of the top-level testbench (``tb/limpkin_tb.sv``, plusarg ``+test=``) unless
+stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A channel carries B1 then B2 after the minimum guard with B3 queued. B2 is
+       detected before B1 has left the delay line, so a single burst state let B2's
+       ONU ID label B1's tail and its write-back.
+     - high
+     - Three stages per channel. Only the tracking stage drives write-back, reload and
+       the outputs.
+     - ``dr1_guard``; the controller pipeline model (see Protocol models)
+   * - DR-2
+     - Lane gates closed during power-up reset, so the lane's control flops never saw
+       the synchronous reset and the first grant found a stale peak flag.
+     - high
+     - Each lane gate is forced open while its reset is asserted, and the minimum reset
+       length covers the synchronizer, the reset stages and the gate.
+     - the four-state reset simulation; ``reset_both``
+   * - DR-3
+     - ONU 7 leaves channel 3 and is granted channel 9 128 cycles later. Channel 9
+       reloads the record before channel 3 writes it back, and a register write to the
+       record is lost in the same way.
+     - high
+     - A reload or record command waits while its ONU is live or has a write-back
+       pending. A burst whose reload cannot finish in time starts from the stored
+       record and reports status 1.
+     - ``dr3_shared_onu``; the message model
+   * - DR-4
+     - Cell and area estimates too small for the stated function (60,000 to 65,000
+       cells against 50,000).
+     - high
+     - Estimates rederived per unit, correlator input quantized to 4 bits, alignment
+       delay at the 33-bit input, outline recomputed. ``TAPS`` set at the first
+       synthesis.
+     - first synthesis, see the run table
+   * - DR-5
+     - A tree built to 60 ps of slew at the typical corner reads about 90 ps at the
+       slow one.
+     - medium
+     - The SDC limits clock-path slew to 80 ps, and the tree is built to it at the slow
+       corner. Each SRAM clock pin has its own driver.
+     - the clock slew script and sign-off's clocks check (not yet run on a routed
+       layout)
+   * - DR-6
+     - The tracker kept updating through the guard on noise, and write-backs depended
+       on arbitration order.
+     - medium
+     - The loop updates only on burst samples and is frozen two samples after the last
+       one. Write-back reads the frozen copy.
+     - ``workload`` (guard swap on all sixteen channels)
+   * - DR-7
+     - A permutation apply reached acquisition 64 frames before the delay lines, so
+       outputs were mislabelled and a draining burst was written back from the wrong
+       slot.
+     - medium
+     - Apply only with every affected slot idle and a one-to-one table, else refuse.
+       The output side changes 64 frames later.
+     - ``dr7_apply``
+   * - DR-8
+     - A grant for a closed lane waited behind another channel's grant and was first
+       seen 76 samples before its start, too late to fill the delay line.
+     - medium
+     - The lane gate is open while any grant for its channels is queued or active. A
+       grant must arrive 128 frames ahead or is reported missed.
+     - ``dr8_lead``
+   * - DR-9
+     - The controller region could not hold its three macros with halos and hold
+       buffer channels.
+     - medium
+     - Region widened to 80 um, record banks face a shared channel, 2 um halos, 10 um
+       channels.
+     - floorplan check in CI, global route overflow
+   * - DR-10
+     - Densest logic at the congested centre, with the FFT off the lanes' centroid.
+     - medium
+     - Regions sized for equal density, FFT between lanes 1 and 2.
+     - placed density per region and the congestion map in the trial placement record
+   * - DR-11
+     - MAC-link outputs against 490 ps with an ideal clock at the port.
+     - none as stated
+     - Budgets count from the mean clock arrival. Every port register must lie within
+       30 ps of the mean.
+     - sign-off's clocks and slack checks (not yet run on a routed layout)
+   * - DR-12
+     - The phase correction was placed in two units.
+     - low
+     - It belongs to the FFT's first stage.
+     - bit-exact comparison with the model in every run
+   * - R-1
+     - A fixed scale for the 4-bit differential product loses a quarter-amplitude ONU
+       (0.5 rounds to 0) or clips a full one to 45 degrees.
+     - high
+     - I and Q of each product are shifted together by their common bit length before
+       quantization, and the threshold compares the normalized metric with the
+       normalized energy.
+     - ``silent_levels`` (full and quarter amplitude)
+   * - R-2
+     - A silent ONU's grant kept its channel's next stage, then blocked the queue for
+       all channels.
+     - high
+     - A window that closes with no peak frees the next stage and sends a report with
+       status 3.
+     - ``silent_levels``
+   * - R-3
+     - After ``reg_rst_n`` alone, a record read that still waited on a live burst could
+       acknowledge the next request.
+     - high
+     - Record commands are acknowledged at once and report completion in REC_STATUS, so
+       every handshake is bounded, and each reset's minimum length covers it.
+     - ``reset_reg``, ``reset_sweep``, ``dr3_shared_onu``
+   * - R-4
+     - The plan offered both the record and the acquisition estimate as the tracker's
+       starting frequency.
+     - medium
+     - The tracker starts from the acquisition estimate. Phase, gain and timing come
+       from the record.
+     - ``silent_levels`` (ONU whose frequency drifted from its record)

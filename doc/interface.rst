@@ -1,0 +1,530 @@
+Limpkin-CHN interface specification
+===================================
+
+Limpkin-CHN takes complex IF samples from the receiver front end at two samples per
+cycle, splits them into sixteen subcarrier channels, finds each granted ONU burst by
+its preamble, corrects its carrier phase and frequency, and passes the samples to the
+subcarrier equalizer. This page gives everything that is visible at the ports and
+registers, to the bit and to the cycle, so that you can verify the block from it.
+
+All arithmetic is two's complement. Where a value is rounded, the rounding is
+convergent (round half to even) and is written ``rne(v, s)``, meaning ``v / 2^s``
+rounded to the nearest integer with ties to even. ``sat(v, w)`` clamps ``v`` to a
+``w``-bit signed range. A right shift of a signed value is arithmetic (floor). A
+complex sample is written (I, Q). Where it is packed into a word, I is in the low half.
+
+Ports
+-----
+
+Every port is registered next to its pin with no logic in between, so each input is
+sampled at a rising edge of its clock and each output changes just after one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - 1
+     -
+     - compute clock, 888.9 ps
+   * - ``rst_n``
+     - 1
+     - async
+     - compute reset, active low
+   * - ``reg_clk``
+     - 1
+     -
+     - register port clock, 5 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - 1
+     - async
+     - register port reset, active low
+   * - ``fe_valid``
+     - 1
+     - ``clk``
+     - both samples of this cycle are valid
+   * - ``fe_i0``, ``fe_q0``
+     - 8, 8
+     - ``clk``
+     - first sample of the cycle (the earlier one)
+   * - ``fe_i1``, ``fe_q1``
+     - 8, 8
+     - ``clk``
+     - second sample of the cycle
+   * - ``eqL_valid``
+     - 1
+     - ``clk``
+     - lane L (0 to 3) carries a burst sample
+   * - ``eqL_i``, ``eqL_q``
+     - 12, 12
+     - ``clk``
+     - corrected sample
+   * - ``eqL_chan``
+     - 4
+     - ``clk``
+     - channel of the sample
+   * - ``eqL_start``
+     - 1
+     - ``clk``
+     - first sample of a burst
+   * - ``eqL_onu``
+     - 8
+     - ``clk``
+     - ONU ID of the burst
+   * - ``grant_valid``, ``grant_ready``, ``grant_data``
+     - 1, 1, 64
+     - ``clk``
+     - burst grants from the MAC
+   * - ``report_valid``, ``report_ready``, ``report_data``
+     - 1, 1, 64
+     - ``clk``
+     - burst reports to the MAC
+   * - ``reg_req``, ``reg_we``
+     - 1, 1
+     - ``reg_clk``
+     - register request and write enable
+   * - ``reg_addr``, ``reg_wdata``
+     - 16, 32
+     - ``reg_clk``
+     - register address (word address) and write data
+   * - ``reg_ack``, ``reg_rdata``
+     - 1, 32
+     - ``reg_clk``
+     - acknowledge and read data
+   * - ``scan_en``
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - 17, 17
+     - both
+     - chains 0 to 15 on ``clk``, chain 16 on ``reg_clk``
+
+Both links use valid and ready in the usual way: a word moves at a rising edge where
+both are high. The block accepts no grant and offers no report while ``rst_n`` is
+asserted.
+
+Cycle numbering and latency
+---------------------------
+
+Call edge 1 the first rising edge of ``clk`` at which ``rst_n`` is sampled high after
+a reset. The reset reaches the logic four edges later, so input cycle 0 is the pair of
+samples on the ``fe_`` pins at edge 5, and input cycle t is sampled at edge 5 + t.
+Samples from before input cycle 0 count as invalid.
+
+In input cycle t, ``fe_i0``/``fe_q0`` is sample x[2t] and ``fe_i1``/``fe_q1`` is
+x[2t+1]. Frame m is input cycles 4m to 4m+3, which carry x[8m] to x[8m+7]. The frame
+number m is the block's timebase (32 bits, modulo 2^32).
+
+The latency is exactly 320 cycles: the output of input cycle t is in the output
+registers right after edge 5 + t + 320. Output cycle k (0 to 3) of frame m therefore
+shows, on lane L, slot 4L+k of frame m. A frame leaves every four cycles, without
+stall.
+
+If ``fe_valid`` is low, both samples of that cycle enter as zero and are invalid. A
+frame is valid only if every sample in its filter window (section `Filter`_) is valid.
+Outputs of an invalid frame show ``eqL_valid`` low.
+
+Filter
+------
+
+The filter is a 2x oversampled polyphase filterbank of 16 branches with ``TAPS`` taps
+each (``TAPS`` = 4 in this design, see the plan). Its prototype h[n], n = 0 to
+16·TAPS−1, holds 12-bit signed coefficients, which ``model/coefficients.py``
+generates from a Kaiser-windowed sinc and commits to ``rtl/pfb_coefficients.svh``.
+
+For branch p (0 to 15) of frame m, with I and Q taken separately::
+
+   acc = sum over t = 0 .. TAPS-1 of h[16t + p] * x[8m + 7 - p - 16t]
+   u[m][p] = rne(acc, 5)                                   16-bit signed
+
+The window of frame m is x[8m + 8 − 16·TAPS] to x[8m + 7].
+
+FFT and phase correction
+------------------------
+
+The FFT is a 16-point radix-4 transform in two stages. Because the window slides by
+half the number of branches, odd frames need a phase correction of (−1)^k on bin k.
+The block applies it at the FFT input: on odd frames (m odd) the FFT takes
+v[p] = u[m][(p + 8) mod 16], on even frames v[p] = u[m][p].
+
+With n = n1 + 4·n2 and k = k1 + 4·k2 (each 0 to 3)::
+
+   B[n1][k1]   = sum over n2 of v[n1 + 4 n2] * (-j)^(n2 k1)          exact
+   s1[n1][k1]  = rne(B[n1][k1] * W[n1 k1], 16)                         16-bit signed
+   C[k1][k2]   = sum over n1 of s1[n1][k1] * (-j)^(n1 k2)             exact
+   X[k1 + 4 k2] = rne(C[k1][k2], 2)                                    16-bit signed
+
+The twiddle W[e] for e = 0 to 9 has I = round(16384·cos(2πe/16)) and
+Q = round(−16384·sin(2πe/16)), with halves rounded away from zero, and the complex
+product is exact. Multiplying (a, b) by (−j)^e gives (a, b), (b, −a), (−a, −b) or
+(−b, a) for e mod 4 = 0, 1, 2, 3. Channel c is bin X[c]. The coefficient generator
+checks that no stage can overflow 16 bits.
+
+Slots and the permutation table
+-------------------------------
+
+A slot is an acquisition and tracking context, 4L+s for lane L and position s. The
+active permutation table maps each slot to a channel, one to one, and after reset it
+maps slot i to channel i. Lane L carries in cycle s of every frame the sample of the
+channel that the table gives for slot 4L+s. Outputs carry the channel in ``eqL_chan``.
+
+The table is changed through registers (section `Permutation apply`_).
+
+Acquisition
+-----------
+
+Each slot looks for the preamble of the burst that a grant announces. Let y[n] be the
+slot's sample of frame n.
+
+Differential product and quantization
+   Each sample is first scaled to 8 bits by its own size: with a = max(\|yI\|, \|yQ\|),
+   b the bit length of a (0 for a = 0) and s = max(0, b − 7), w[n] = (yI >> s,
+   yQ >> s). The product d[n] = w[n]·conj(w[n−1]) is exact (17 bits). Let a =
+   max(\|dI\|, \|dQ\|) and b its bit length. With s = max(0, b − 3), qI = dI >> s and
+   qQ = dQ >> s, both in −8 to 7. Scaling I and Q together keeps the angle at every
+   signal level, so weak and strong ONUs are detected alike.
+
+Preamble
+   17 QPSK symbols P[0] to P[16], P[0] = 1 + j, P[i+1] = P[i]·j^e[i], with
+   e = 3, 0, 1, 1, 2, 2, 1, 3, 2, 2, 1, 1, 0, 3, 1, 3. The differential pattern is
+   r[i] = j^e[i]. It was chosen for low correlation with every partial overlap of
+   itself, so that a window holding only part of the preamble stays below the
+   threshold.
+
+Correlation, metric and energy
+   C[n] = sum over i = 0..15 of q[n−15+i]·(−j)^e[i]. M[n] = \|CI\| + \|CQ\|
+   (0 to 256). E[n] = sum over the same 16 terms of \|qI\| + \|qQ\|. The floor of 64
+   on E in the threshold test keeps a window that holds only a few preamble terms after
+   silence from qualifying.
+
+Search window
+   For a grant with start frame S on the slot's channel, the slot is armed in frames
+   S+8 to S+24. When the window opens, any earlier candidate is cleared.
+
+Threshold and peak
+   Frame n qualifies if the slot is armed, M[n] ≥ 1, 16·M[n] ≥ T·max(E[n], 64) with T
+   from the THRESHOLD register, and M[n] is greater than the candidate held (if any). A
+   qualifying frame becomes the candidate. If the four frames after the candidate bring
+   no qualifying frame, the peak is confirmed four frames after it (up to S+28), and its
+   frame is the detection frame.
+
+Frequency estimate
+   An 8-step CORDIC gives the angle of C at the peak as a 16-bit signed value F in
+   units of 2^−16 turn per sample::
+
+      x = CI << 6; y = CQ << 6; z = 0
+      if x < 0: x = -x; y = -y; z = 32768
+      for i in 0..7:
+          if y >= 0: x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+          else:      x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+      F = z mod 65536, read as signed
+
+   with A = 8192, 4836, 2555, 1297, 651, 326, 163, 81.
+
+Tracking and the outputs
+------------------------
+
+Samples reach the tracker through a delay line of exactly 64 frames, so tracking
+starts at the burst's first preamble sample, first = detection frame − 16, and covers
+the grant's length in samples, preamble included.
+
+Each slot has a phase φ (24 bits, unit 2^−24 turn), a frequency f (24-bit signed,
+2^−24 turn per sample) and a gain g (12-bit unsigned, 256 is 1.0). At the burst's first
+sample φ and g are loaded from the ONU's record and f is loaded from the acquisition
+estimate, f = F << 8. The record's own frequency is not used, because the laser may
+have drifted since the ONU's last burst and the new estimate is the better start.
+
+For each burst sample y::
+
+   a  = phi[23:16]
+   c  = round(2047 cos(2 pi a / 256)),  s = round(2047 sin(2 pi a / 256))   halves away from zero
+   rI = rne(yI*c + yQ*s, 11),           rQ = rne(yQ*c - yI*s, 11)
+   outI = sat(rne(rI*g, 12), 12),       outQ = sat(rne(rQ*g, 12), 12)
+   dI = +1 if outI >= 0 else -1,        dQ = +1 if outQ >= 0 else -1
+   e  = dI*outQ - dQ*outI
+
+The loop applies the error of sample n to sample n+2 of the same burst. With e[−1] = 0
+and n = 0 the first burst sample::
+
+   phi[n+1] = (phi[n] + f[n] + (e[n-1] << KP)) mod 2^24
+   f[n+1]   = sat(f[n] + (e[n-1] << KI), 24)
+
+KP and KI come from the LOOP register. After the last burst sample L two more updates
+run, with e[L−1] and e[L]. The result is the slot's frozen state, which is written back
+to the ONU's record. Between bursts the state does not change.
+
+The output for a burst sample of a valid frame has ``eqL_valid`` = 1, ``eqL_i`` = outI,
+``eqL_q`` = outQ, ``eqL_chan`` the slot's channel, ``eqL_onu`` the burst's ONU and
+``eqL_start`` = 1 on the first sample. In every other output cycle all ``eqL_`` outputs
+are 0.
+
+Grants
+------
+
+.. list-table:: Grant word
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - channel
+     - channel of the burst
+   * - 11:4
+     - ONU
+     - ONU ID
+   * - 43:12
+     - start
+     - frame S of the burst's first preamble sample at the input
+   * - 59:44
+     - length
+     - burst length in samples, preamble included, at least 17
+   * - 63:60
+     - reserved
+     - ignored
+
+The MAC sends grants in start order. A grant must be accepted at the port at least 128
+frames before its start (S − arrival frame ≥ 128, modulo 2^32), or it is late. The
+queue holds 128 grants in arrival order. Grants of one channel must be at least 32
+frames apart (end of one burst to the start of the next), which is the 128-cycle guard.
+
+Each channel has three stages: next, acquisition and tracking. The grant at the head of
+the queue moves to its channel's next stage when that stage is empty, so a grant can
+wait behind another channel's. A grant that is late, or that reaches the head after its
+window has opened, is reported missed. The acquisition stage takes the grant from the
+next stage and arms the window. On detection it holds the burst's data and frees the
+next stage. If the window closes with no peak, the block reports the grant as not
+detected, frees the next stage and starts no tracking. The tracking stage takes the
+burst over at its first sample and drives the outputs and the record write-back.
+
+Reports
+-------
+
+.. list-table:: Report word
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - channel
+     -
+   * - 11:4
+     - ONU
+     -
+   * - 13:12
+     - status
+     - 0 detected, 1 detected but started from a stale record, 2 missed, 3 not detected
+   * - 37:14
+     - frame
+     - detection frame, low 24 bits (for status 2 and 3: the grant's start frame)
+   * - 53:38
+     - frequency
+     - estimate F (0 for status 2 and 3)
+   * - 62:54
+     - peak
+     - M at the peak (0 for status 2 and 3)
+   * - 63
+     - reserved
+     - 0
+
+A detected burst is reported when tracking takes it over. Missed and not-detected
+grants are reported when the block decides. Reports of one channel leave in that order.
+The order across channels is free. The report queue holds 16 words. When it is full,
+a report is dropped and counted in DROPPED.
+
+ONU records
+-----------
+
+Each of the 256 ONU IDs has a 128-bit record:
+
+.. list-table:: Record
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 23:0
+     - frequency f (frozen state of the ONU's last burst)
+   * - 47:24
+     - phase φ (frozen state)
+   * - 59:48
+     - gain g
+   * - 63:60
+     - 0
+   * - 95:64
+     - timing: detection frame of the ONU's last tracked burst
+   * - 127:96
+     - 0
+
+Records are not reset. Write them through the register port before the ONU's first
+burst.
+
+A slot owns an ONU's record from the moment it issues the reload until it issues the
+write-back. Only the owner writes the record back, so a record always holds the state
+of the ONU's last completed burst or of the host's last write:
+
+- A reload waits while its ONU is owned by any slot, or while a register command for
+  that ONU is waiting.
+- A register record command waits while its ONU is owned.
+- A reload still waiting 44 cycles before its burst's first sample leaves the delay
+  line is issued at once as a plain read. The burst starts from the record as it
+  stands, reports status 1, and is never written back. With grants that keep the
+  128-cycle guard this does not happen, even when all sixteen channels turn over at
+  once.
+- If a channel's tracking stage is still busy when the next burst is due to start,
+  the new burst is reported missed (status 2) and is not tracked.
+- A record is always written whole, in one cycle on both banks, so ``rst_n`` never
+  leaves half a record.
+
+Permutation apply
+-----------------
+
+Write the new table into PERM_LO and PERM_HI, then write 1 to PERM_APPLY. At the next
+frame boundary the block applies the table if it is one to one, if every slot whose
+channel changes is idle in all three stages for both its old and its new channel, and
+if no earlier apply is still on its way to the outputs. Otherwise the request is
+refused and the active table stays. An applied table acts on acquisition from the frame
+of the boundary, and on the outputs (``eqL_chan``) 64 frames later, when that frame
+leaves the delay line. PERM_STATUS shows the request until then.
+
+Lane clock gating
+-----------------
+
+Each lane has one clock gate for its acquisition and tracking logic. It is open while
+any grant for the lane's four channels is queued or in a stage, and while the lane's
+reset is asserted, so that the synchronous reset reaches every flop. The delay line and
+the output registers run on the free clock, and a closed lane shows ``eqL_valid`` low.
+
+Register port
+-------------
+
+The port uses a four-phase handshake. Set ``reg_addr``, ``reg_we`` and ``reg_wdata``,
+raise ``reg_req`` and hold all of them until ``reg_ack`` rises. Then lower ``reg_req``.
+``reg_ack`` falls after it, and the next request may rise once ``reg_ack`` is low.
+``reg_rdata`` is valid while ``reg_ack`` is high. Every access completes in bounded
+time, because no access waits for a burst. No read has a side effect.
+
+.. list-table:: Register map (word addresses)
+   :header-rows: 1
+   :widths: 12 16 8 64
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4C4B4348
+   * - 0x0001
+     - THRESHOLD
+     - RW
+     - [4:0] T, reset 10
+   * - 0x0002
+     - LOOP
+     - RW
+     - [3:0] KP, reset 7; [7:4] KI, reset 2
+   * - 0x0003
+     - PERM_LO
+     - RW
+     - new table for slots 0 to 7, slot i in [4i+3:4i], reset identity
+   * - 0x0004
+     - PERM_HI
+     - RW
+     - new table for slots 8 to 15, reset identity
+   * - 0x0005
+     - PERM_APPLY
+     - WO
+     - write 1 to bit 0 to request an apply
+   * - 0x0006
+     - PERM_STATUS
+     - RO
+     - [0] busy, [1] last request refused, [2] last request applied
+   * - 0x0007
+     - TIMEBASE
+     - RO
+     - current frame
+   * - 0x0008
+     - DROPPED
+     - RO
+     - reports dropped, 16-bit saturating
+   * - 0x0009
+     - QUEUE
+     - RO
+     - [7:0] grants queued
+   * - 0x0010
+     - REC_CMD
+     - WO
+     - [7:0] ONU, [8] 1 write, 0 read: starts a record command
+   * - 0x0011
+     - REC_STATUS
+     - RO
+     - [0] busy, [1] last command done, [2] last command was a write, [15:8] its ONU
+   * - 0x0012 to 0x0015
+     - REC_DATA0 to 3
+     - RW
+     - record bits [31:0] to [127:96]: data for a write, result of a read
+
+Unlisted addresses read 0 and ignore writes. A record command is acknowledged at once.
+It then waits while a slot owns its ONU (see `ONU records`_), and REC_STATUS shows it
+busy, so poll REC_STATUS before you read REC_DATA or start the next command. A write
+command takes its data from REC_DATA0 to 3 when REC_CMD is written. While a command is
+busy, writes to REC_CMD and REC_DATA0 to 3 are ignored. Once its ONU is free, a command
+completes within 32 cycles.
+
+Resets
+------
+
+Each domain has its own reset, asserted and released asynchronously at the pin,
+synchronized by two flops and spread through two register stages as a synchronous
+reset. Datapath registers have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Reset
+     - Minimum
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 40 ``clk`` cycles
+     - Timebase, grant queue, stages, report queue, tables and registers return to their
+       reset state. Records keep their contents, and a burst in progress is dropped
+       without write-back. ``grant_ready``, ``report_valid`` and every ``eqL_valid`` are
+       low. A register transfer that the ``clk`` side has already performed is not
+       repeated, so the reset undoes a write it made. One not yet performed waits and is
+       performed after the reset, against the reset state.
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - ``reg_ack`` is low and the register port accepts nothing. The ``clk`` side sees
+       the request fall and ends its half of the handshake. Configuration, records and
+       traffic are unaffected.
+
+The minimum length of ``rst_n`` alone would be 9 cycles: two synchronizer flops, two
+reset stages, and the lane gate, which opens one cycle after the reset reaches it, while
+the controller's pipelines clear in one cycle of reset. The 40 cycles come from power-up,
+when both resets are asserted together from an unknown state. The register side's
+request register is cleared up to 6 ``reg_clk`` edges (30 ns) after ``reg_rst_n`` falls,
+and the ``clk`` side must still be in reset when that cleared request has passed its
+synchronizer, or it would perform a transfer from whatever the held address and data
+registers contained.
+
+The minimum length of ``reg_rst_n`` covers the four stages on ``reg_clk`` and the
+acknowledge of a transfer cut by the reset. The ``clk`` side sees the request fall
+within 3 ``clk`` edges and drops its acknowledge on the next, and the register side sees
+that within 3 ``reg_clk`` edges. That is under 4 ``reg_clk`` cycles, and the register
+side accepts a new request only while its synchronized acknowledge is low. A transfer
+cut by ``reg_rst_n`` may or may not have been performed. Every access is idempotent,
+except that a REC_CMD repeated after its first command has finished starts a second,
+identical command.
+
+The protocol models (see :doc:`protocol_models`) check these rules, including each reset
+at every point of a transfer and of a record swap.
