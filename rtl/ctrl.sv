@@ -54,24 +54,27 @@ module ctrl (
 
   import limpkin_pkg::*;
 
-  // Slot timing. A slot ticks once per frame, three cycles before its sample sits in the lane's
-  // input register: the slot register and the two transport stages.
+  // Slot timing. The lanes hold slot s of frame n in their input register in cycle
+  // 4n + s + LANE_REGISTER, one cycle after the LANE_INPUT_OFFSET count, and take acq_arm and trk_*
+  // with it. A slot ticks once per frame three cycles earlier: the slot register and the two
+  // transport stages.
+  localparam int LANE_REGISTER = LANE_INPUT_OFFSET + 1;
   localparam int OUT_STAGES = 2;
   localparam int DETECT_STAGES = 2;
   localparam int FREEZE_STAGES = 1;
-  localparam int TICK_OFFSET = LANE_INPUT_OFFSET - OUT_STAGES;
+  localparam int TICK_OFFSET = LANE_REGISTER - OUT_STAGES - 1;
   localparam int WINDOW_OFFSET = TICK_OFFSET + 4 * WINDOW_OPEN;
   localparam int TAKEOVER_OFFSET = TICK_OFFSET + 4 * (DELAY_FRAMES - PREAMBLE_DIFFS);
 
   // A detection event reaches the slot between two of its ticks, and the first tick after it
   // comes EVENT_TICKS frames after the peak.
-  localparam int DETECT_ARRIVAL = LANE_INPUT_OFFSET + 4 * CONFIRM_FRAMES + ACQ_EVENT_LATENCY + DETECT_STAGES;
+  localparam int DETECT_ARRIVAL = LANE_REGISTER + 4 * CONFIRM_FRAMES + ACQ_EVENT_LATENCY + DETECT_STAGES;
   localparam int EVENT_TICKS = (DETECT_ARRIVAL - TICK_OFFSET + 4) / 4;
   localparam int TAKEOVER_COUNT = DELAY_FRAMES - PREAMBLE_DIFFS - EVENT_TICKS;
   localparam int SILENT_COUNT = WINDOW_CLOSE - WINDOW_OPEN + EVENT_TICKS;
 
   // A reload still waiting RELOAD_LEAD cycles before the lane takes trk_first is read at once.
-  // Counted back from the slot's takeover tick that is LATE_COUNT ticks and one cycle.
+  // Counted back from the slot's takeover tick, that is LATE_COUNT ticks and one cycle.
   localparam int RELOAD_LEAD = 44;
   localparam int LATE_COUNT = (RELOAD_LEAD - OUT_STAGES - 1) / 4;
 

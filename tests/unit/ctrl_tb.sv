@@ -251,11 +251,15 @@ module ctrl_tb;
     return -1;
   endfunction
 
-  // acquisition side of the stand-ins: arm sampled in cycle t_in(n, s)
+  // The lanes as built hold slot s of frame n in their input register one cycle after the
+  // LANE_INPUT_OFFSET count, and the controller is aligned with them, so the stand-ins are too.
+  localparam int LANE_REGISTER = LANE_INPUT_OFFSET + 1;
+
+  // acquisition side of the stand-ins: arm sampled with the lane input register
   always @(posedge clk) begin
-    if (!rst && cycle >= LANE_INPUT_OFFSET) begin
-      automatic int n = (cycle - LANE_INPUT_OFFSET) / 4;
-      automatic int s = (cycle - LANE_INPUT_OFFSET) % 4;
+    if (!rst && cycle >= LANE_REGISTER) begin
+      automatic int n = (cycle - LANE_REGISTER) / 4;
+      automatic int s = (cycle - LANE_REGISTER) % 4;
       for (int lane = 0; lane < 4; lane++) begin
         automatic int slot = 4 * lane + s;
         automatic int channel = table_channel(n, slot);
@@ -280,7 +284,7 @@ module ctrl_tb;
           if (plan.outcome inside {OUTCOME_DETECTED, OUTCOME_STALE, OUTCOME_BUSY, OUTCOME_EITHER, OUTCOME_NONE}
               && n == plan.best) begin
             automatic event_t detection;
-            detection.when = 4 * (n + CONFIRM_FRAMES) + s + LANE_INPUT_OFFSET + ACQ_EVENT_LATENCY;
+            detection.when = 4 * (n + CONFIRM_FRAMES) + s + LANE_REGISTER + ACQ_EVENT_LATENCY;
             detection.lane = lane;
             detection.slot = s;
             detection.writeback = 1'b0;
@@ -322,8 +326,8 @@ module ctrl_tb;
     end
   end
 
-  // tracker side of the stand-ins: trk_* sampled in cycle t_trk(k, s)
-  localparam int TRACK_OFFSET = LANE_INPUT_OFFSET + 4 * DELAY_FRAMES;
+  // tracker side of the stand-ins: trk_* sampled as the sample leaves the delay line
+  localparam int TRACK_OFFSET = LANE_REGISTER + 4 * DELAY_FRAMES;
 
   function automatic int plan_by_first(int channel, int onu, int first);
     for (int i = 0; i < plans.size(); i++) begin
@@ -466,9 +470,10 @@ module ctrl_tb;
     end
   end
 
-  // Every pop is checked against the first slot tick that can see it. Slot s ticks for frame n in
-  // cycle 4n + s + 53, three cycles before the lane samples acq_arm, and a grant is missed if that
-  // frame is S + 8 or later.
+  // Every pop is checked against the first slot tick that can see it. Slot s ticks for frame n three
+  // cycles before the lane samples acq_arm, and a grant is missed if that frame is S + 8 or later.
+  localparam int TICK_CYCLE = LANE_REGISTER - 3;
+
   int pops_missed;
   int pops_moved;
   bit pop_outcome [longint];
@@ -487,7 +492,7 @@ module ctrl_tb;
           slot = i;
         end
       end
-      first_tick = (cycle - slot % 4 - 53) / 4 + 1;
+      first_tick = (cycle - slot % 4 - TICK_CYCLE) / 4 + 1;
       expected = word[63] || first_tick >= start + WINDOW_OPEN;
       missed = u_ctrl.pop_load == 16'd0;
       if (missed != expected) begin

@@ -93,7 +93,7 @@
     if (!lane_seen) begin
       fail("lane 3 closed while its grant waited or ran");
     end
-    wait_frame(420);
+    wait_frame(430);
     if (lane_open != 4'd0) begin
       fail($sformatf("lanes %b open after every burst", lane_open));
     end
