@@ -81,8 +81,8 @@ module record_engine (
   assign late_request = late_seen;
   assign candidate_request = request_seen;
 
-  // round-robin pick of the reloads from the pointer on, and fixed priority for the late ones
-  logic [3:0]  pointer;
+  // round-robin pick of the reloads above the last one, and fixed priority for the late ones
+  logic [15:0] above;
   logic [15:0] upper;
   logic [15:0] round;
   logic [15:0] round_grant;
@@ -95,21 +95,21 @@ module record_engine (
   logic [7:0]  pick_onu;
   logic        candidate_was_command;
 
-  // lowest set bit, through a prefix OR of log depth
-  function automatic logic [15:0] lowest(logic [15:0] request);
+  // bits above the lowest set one, through a prefix OR of log depth
+  function automatic logic [15:0] higher(logic [15:0] request);
     logic [15:0] below;
     below = {request[14:0], 1'b0};
     for (int step = 1; step < 16; step = step * 2) begin
       below = below | (below << step);
     end
-    return request & ~below;
+    return below;
   endfunction
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      upper[i] = candidate_request[i] & (4'(i) >= pointer);
-    end
-  end
+  function automatic logic [15:0] lowest(logic [15:0] request);
+    return request & ~higher(request);
+  endfunction
+
+  assign upper = candidate_request & above;
 
   assign round = (upper != 16'd0) ? upper : candidate_request;
   assign round_grant = lowest(round);
@@ -141,14 +141,14 @@ module record_engine (
     if (rst) begin
       pick_stage_valid <= 1'b0;
       candidate_was_command <= 1'b0;
-      pointer <= 4'd0;
+      above <= '1;
     end else begin
       pick_stage_valid <= pick_late | pick_command | pick_valid;
       if (~pick_late & (pick_command | pick_valid)) begin
         candidate_was_command <= pick_command;
       end
       if (~pick_late & ~pick_command & pick_valid) begin
-        pointer <= pick_slot + 4'd1;
+        above <= higher(round_grant);
       end
     end
   end
