@@ -13,6 +13,9 @@ module limpkin_tb;
   localparam int LATENCY = 320;
   localparam int MISMATCH_LOG_LIMIT = 100000;
 
+  // A grant held this long at the port has met a full grant queue, not the link's own pacing.
+  localparam int FULL_QUEUE_CYCLES = 16;
+
   // The register clock starts at an offset that is not a whole picosecond,
   // so its edges never meet a clk edge and the bench has no same-time races.
   localparam real REGISTER_HALF_PERIOD_NS = 2.5;
@@ -143,6 +146,7 @@ module limpkin_tb;
     int segment;
     int cycle;
     logic [63:0] word;
+    bit may_wait;
   } grant_t;
 
   typedef struct {
@@ -260,6 +264,9 @@ module limpkin_tb;
   longint expected_eq_reached = 0;
   int grant_index = 0;
   bit grant_ready_previous = 1'b0;
+  int grants_waiting = 0;
+  int grant_held_cycles = 0;
+  int grant_held_longest = 0;
   bit report_valid_previous = 1'b0;
   logic [63:0] report_data_previous = '0;
   int reports_received = 0;
@@ -420,16 +427,34 @@ module limpkin_tb;
     grant_t grant;
     logic [31:0] segment;
     logic [31:0] cycle;
+    int may_wait;
+    int spaces;
+    bit parsed;
     if (handle == 0) begin
       return;
     end
     while (next_line(handle, line)) begin
-      if ($sscanf(line, "%h %h %h", segment, cycle, grant.word) != 3) begin
+      // a fourth field marks a grant that may wait for queue space
+      spaces = 0;
+      for (int index = 0; index < line.len(); index++) begin
+        spaces += (line[index] == " ") ? 1 : 0;
+      end
+      may_wait = 0;
+      if (spaces == 2) begin
+        parsed = $sscanf(line, "%h %h %h", segment, cycle, grant.word) == 3;
+      end else if (spaces == 3) begin
+        parsed = $sscanf(line, "%h %h %h %d", segment, cycle, grant.word, may_wait) == 4 && may_wait == 1;
+      end else begin
+        parsed = 1'b0;
+      end
+      if (!parsed) begin
         unparsed("grants.txt", line);
         continue;
       end
       grant.segment = int'(segment);
       grant.cycle = int'(signed'(cycle));
+      grant.may_wait = may_wait == 1;
+      grants_waiting += grant.may_wait ? 1 : 0;
       grants.push_back(grant);
     end
     $fclose(handle);
@@ -1022,6 +1047,14 @@ module limpkin_tb;
   task automatic accept_grant(int edge_number);
     int expected_frame;
     int accepted_frame;
+    if (grant_valid && !grant_ready_previous && edge_number >= 5) begin
+      grant_held_cycles++;
+      if (grant_held_cycles > grant_held_longest) begin
+        grant_held_longest = grant_held_cycles;
+      end
+    end else begin
+      grant_held_cycles = 0;
+    end
     if (grant_valid && grant_ready_previous) begin
       if (!segment_checked(grants[grant_index].segment)) begin
       end else if (edge_number < 5) begin
@@ -1029,7 +1062,9 @@ module limpkin_tb;
       end else begin
         expected_frame = (grants[grant_index].cycle < 0) ? 0 : grants[grant_index].cycle / 4;
         accepted_frame = (edge_number - 5) / 4;
-        if (accepted_frame != expected_frame) begin
+        if (grants[grant_index].may_wait && accepted_frame < expected_frame) begin
+          fail(CATEGORY_PROTOCOL, $sformatf("grant %0d accepted in frame %0d, before frame %0d", grant_index, accepted_frame, expected_frame));
+        end else if (!grants[grant_index].may_wait && accepted_frame != expected_frame) begin
           fail(CATEGORY_PROTOCOL, $sformatf("grant %0d accepted in frame %0d, expected in frame %0d", grant_index, accepted_frame, expected_frame));
         end
       end
@@ -1567,6 +1602,9 @@ module limpkin_tb;
     if (grant_index < grants.size() || grant_valid) begin
       fail(CATEGORY_CASE, $sformatf("%0d of %0d grants accepted", grant_index, grants.size()));
     end
+    if (grants_waiting > 0 && grant_held_longest < FULL_QUEUE_CYCLES) begin
+      fail(CATEGORY_CASE, $sformatf("%0d grants may wait for queue space, but none waited %0d cycles", grants_waiting, FULL_QUEUE_CYCLES));
+    end
     if (expected_eq_reached != longint'(expected_eq.num())) begin
       fail(CATEGORY_CASE, $sformatf("%0d of %0d expected outputs reached", expected_eq_reached, expected_eq.num()));
     end
@@ -1582,6 +1620,7 @@ module limpkin_tb;
              total_ticks, eq_compared / 4, eq_valid_seen, reports_received, checked_records);
     $display("summary: %0d register transfers of %0.1f to %0.1f ns, %0d operations abandoned at reg_rst_n",
              transfers_done, transfers_done > 0 ? transfer_shortest_ns : 0.0, transfer_longest_ns, abandoned_operations);
+    $display("summary: %0d grants, longest wait at the port %0d cycles", grants.size(), grant_held_longest);
 
     // figures of the sustained workload
     if (figures != 0) begin

@@ -17,10 +17,14 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from limpkin_model import Block, coefficients, frequency_from_estimate, pack_grant, pack_record  # noqa: E402
-from limpkin_model import preamble_symbols, unpack_report  # noqa: E402
+from limpkin_model import preamble_symbols, signed_difference, unpack_grant, unpack_report  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
 TAPS = 3
+
+# grant queue
+GRANT_DEPTH = 128
+GRANT_LEAD = 128
 
 # register map
 ADDR_ID = 0x0000
@@ -311,6 +315,7 @@ class Timeline:
         self.frame = 0
         self.base = [CLOCK_RESET_CYCLES + 4 if case.power_on_reset else 4]
         self.reset_index = 0
+        self.grant_index = 0
         self.register_release_ns = []
         self.register_reset_windows = []
         self.clock_reset_pending = None
@@ -338,13 +343,37 @@ class Timeline:
         case = self.case
         segment = case.segments[self.segment] if self.segment < len(case.segments) else Segment([])
         if self.modelled():
-            for grant in case.grants:
-                if grant.segment == self.segment and max(grant.cycle, 0) // 4 == self.frame:
-                    self.block.grant(grant.word, self.frame)
+            self.present_grants()
             base = 4 * self.frame
             cycles = [segment.cycles[t] if t < len(segment.cycles) else (0, 0, 0, 0, 0) for t in range(base, base + 4)]
             self.block.frame(cycles)
         self.frame += 1
+
+    def present_grants(self):
+        """Grants of this frame in file order, as the bench presents them.
+
+        A grant marked to wait is held at the port while the queue is full, so the
+        model takes it in the first frame with room. It must be late already, so
+        that the frame in which the block accepts it changes nothing.
+        """
+        case = self.case
+        room = GRANT_DEPTH - self.block.read_register(ADDR_QUEUE)
+        while self.grant_index < len(case.grants):
+            grant = case.grants[self.grant_index]
+            if grant.segment < self.segment:
+                self.grant_index += 1
+                continue
+            if grant.segment > self.segment or max(grant.cycle, 0) // 4 > self.frame:
+                return
+            if grant.wait and room <= 0:
+                return
+            if not grant.wait and max(grant.cycle, 0) // 4 < self.frame:
+                raise SystemExit(f"{case.name}: grant {self.grant_index} waits behind a grant held at the port")
+            if grant.wait and signed_difference(unpack_grant(grant.word).start, self.frame) >= GRANT_LEAD:
+                raise SystemExit(f"{case.name}: grant {self.grant_index} may wait at the port but is not late")
+            self.block.grant(grant.word, self.frame)
+            room -= 1
+            self.grant_index += 1
 
     def advance_to(self, tick):
         """Run frames so that a clk-side action at this tick takes effect from the next frame."""
@@ -401,6 +430,9 @@ class Timeline:
         if self.modelled():
             while 4 * self.frame < cycle:
                 self.run_frame()
+            waiting = [grant for grant in self.case.grants[self.grant_index:] if grant.segment == self.segment]
+            if waiting:
+                raise SystemExit(f"{self.case.name}: {len(waiting)} grants of segment {self.segment} not taken at its reset")
             self.collect(limit=cycle + 4)
             self.block.reset()
         else:
@@ -456,6 +488,8 @@ class Timeline:
         end = len(case.segments[last].cycles) + TAIL_CYCLES
         while 4 * self.frame < end + 4 * SETTLE_FRAMES:
             self.run_frame()
+        if self.modelled() and self.grant_index < len(case.grants):
+            raise SystemExit(f"{case.name}: {len(case.grants) - self.grant_index} grants never taken")
         self.collect()
         for onu in case.final_records:
             self.outcome.records[onu] = self.block.record(onu)
@@ -577,10 +611,11 @@ class Segment:
 
 
 class GrantLine:
-    def __init__(self, segment, cycle, word):
+    def __init__(self, segment, cycle, word, wait):
         self.segment = segment
         self.cycle = cycle
         self.word = word
+        self.wait = wait
 
 
 class Case:
@@ -607,8 +642,9 @@ class Case:
         self.record_data = None
         return len(self.segments) - 1
 
-    def grant(self, segment, cycle, channel, onu, start, length):
-        self.grants.append(GrantLine(segment, cycle, pack_grant(channel, onu, start, length)))
+    def grant(self, segment, cycle, channel, onu, start, length, wait=False):
+        """A grant; with wait, it may wait at the port while the queue is full."""
+        self.grants.append(GrantLine(segment, cycle, pack_grant(channel, onu, start, length), wait))
 
     def _add(self, operation):
         self.operations.append(operation)
@@ -778,7 +814,8 @@ class Case:
                 lines.append(f"{valid} {i0 & 0xFF:02x} {q0 & 0xFF:02x} {i1 & 0xFF:02x} {q1 & 0xFF:02x}")
         emit("cycles.txt", lines)
 
-        emit("grants.txt", [f"{grant.segment:x} {grant.cycle & 0xFFFFFFFF:x} {grant.word:016x}" for grant in self.grants])
+        emit("grants.txt", [f"{grant.segment:x} {grant.cycle & 0xFFFFFFFF:x} {grant.word:016x}" + (" 1" if grant.wait else "")
+                            for grant in self.grants])
 
         lines = []
         for operation in self.operations:
@@ -1371,8 +1408,13 @@ def dr7_apply():
     return case, outcome
 
 
+# late grants in dr8_lead, five more than the queue, its head register and the link hold
+FILL_GRANTS = 136
+
+
 def dr8_lead():
-    """A grant for a closed lane behind another channel's grant, late grants and an expired head."""
+    """A grant for a closed lane behind another channel's grant, late grants, an expired head,
+    and a full grant queue."""
     case = Case("dr8_lead")
     generator = numpy.random.default_rng(808)
     initialise_records(case, 0, (80, 81, 82, 83, 84, 85), generator)
@@ -1382,7 +1424,17 @@ def dr8_lead():
     start = grant_frame + 140
     second = start + 150 + 32
     closed_lane_start = start + 100
-    signal = Signal(data_frames(start + 300, 40), seed=9)
+
+    # Channel 6 holds a silent grant in its next stage until its window closes,
+    # and late grants of channel 6 pile up behind it at the head. They are
+    # presented back to back, so the queue and the link's buffer fill and
+    # grant_ready falls. Each pop then lets one more in while the buffer still
+    # holds a grant that the full queue cannot take. The block pops a missed
+    # grant in about five cycles, so two frames each leave a margin.
+    hold_frame = start + 200
+    hold_start = hold_frame + 150
+    fill_end = hold_start + 29 + 2 * FILL_GRANTS
+    signal = Signal(max(data_frames(start + 300, 40), fill_end), seed=9)
     signal.burst(1, 80, start, 150)
     signal.burst(1, 81, second, 100)
     signal.burst(14, 82, closed_lane_start, 90)
@@ -1401,6 +1453,11 @@ def dr8_lead():
     late_frame = start + 300 - 127
     case.grant(0, 4 * late_frame, 8, 84, start + 300, 40)
     case.grant(0, 4 * (late_frame - 1) + 2, 11, 85, start + 300, 40)
+
+    # full queue
+    case.grant(0, 4 * hold_frame, 6, 90, hold_start, 40)
+    for index in range(FILL_GRANTS):
+        case.grant(0, 4 * (hold_frame + 1), 6, 100 + index, hold_frame - 1 - index, 17, wait=True)
     case.segment(signal.render())
     case.read(0, (0, 4 * (grant_frame + 20)), ADDR_QUEUE)
     case.final_records = [80, 81, 82, 84, 85]
@@ -1410,11 +1467,14 @@ def dr8_lead():
     expect_status(case, outcome, 0, 15, [MISSED])
     expect_status(case, outcome, 0, 8, [MISSED])
     expect_status(case, outcome, 0, 11, [DETECTED])
+    expect_status(case, outcome, 0, 6, [NOT_DETECTED] + [MISSED] * FILL_GRANTS,
+                  [hold_start] + [hold_frame - 1 - index for index in range(FILL_GRANTS)])
     return case, outcome
 
 
 def silent_levels():
-    """A silent ONU, full and quarter amplitude, and an ONU whose frequency moved from its record."""
+    """Silent ONUs, a window that opens while the acquisition stage holds a burst, full and
+    quarter amplitude, and an ONU whose frequency moved from its record."""
     case = Case("silent_levels")
     generator = numpy.random.default_rng(909)
     for onu in (50, 51, 52, 53):
@@ -1425,6 +1485,9 @@ def silent_levels():
     start = traffic_start(case)
     grant_frame = start - 140
     case.fence(0, 4 * (start + 36))
+
+    # channel 8 reloads only after frame start + 80, so its record can be written last
+    case.record_write(0, (0, 0), 57, record_value(generator))
 
     signal = Signal(data_frames(start + 440, 40), seed=10)
     signal.noise(1.0)
@@ -1439,14 +1502,21 @@ def silent_levels():
 
     # alone and loud, with the largest gain: the output saturates
     signal.burst(9, 56, start + 440, 40, amplitude=11.0)
+
+    # Channel 8: ONU 58's window opens while ONU 57's burst is still held for
+    # takeover, so it is missed, and then ONU 59 stays silent and is not detected.
+    held = start + 40
+    signal.burst(8, 57, held, 60)
     lines = [(4, 50, start, 60), (4, 51, start + 100, 80), (7, 52, start + 200, 90), (12, 53, start + 230, 90),
-             (13, 54, start + 320, 100), (2, 55, start + 320, 100), (9, 56, start + 440, 40)]
+             (13, 54, start + 320, 100), (2, 55, start + 320, 100), (9, 56, start + 440, 40),
+             (8, 57, held, 60), (8, 58, held + 30, 40), (8, 59, held + 100, 40)]
     for index, (channel, onu, burst_start, burst_length) in enumerate(lines):
         case.grant(0, 4 * (grant_frame + index), channel, onu, burst_start, burst_length)
     case.segment(signal.render())
-    case.final_records = [50, 51, 52, 53, 54, 55, 56]
+    case.final_records = [50, 51, 52, 53, 54, 55, 56, 57]
     outcome = case.generate().outcome
     expect_status(case, outcome, 0, 4, [NOT_DETECTED, DETECTED])
+    expect_status(case, outcome, 0, 8, [MISSED, DETECTED, NOT_DETECTED], [held + 30, held + 20, held + 100])
     expect_status(case, outcome, 0, 9, [DETECTED])
     limits = (2047, -2048)
     saturated = sum(1 for _, eq in outcome.eq for entry in eq if entry[4] == 9 and (entry[2] in limits or entry[3] in limits))
