@@ -12,7 +12,7 @@ foreach clock_port {clk reg_clk} {
   set clock_net [[$block findBTerm $clock_port] getNet]
   foreach iterm [$clock_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend memory_clocks $iterm
+      lappend memory_clocks [list $iterm $clock_port]
       $iterm disconnect
     }
   }
@@ -24,33 +24,51 @@ puts "clock: [llength $memory_clocks] memory clock pins held back"
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
 
 # Memory clock drivers
-# Each pin gets a strong buffer fed from the input of the nearest leaf buffer, so that it is clocked with the
-# registers around it rather than ahead of them
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-  foreach load [$output getITerms] {
-    if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
-      lappend leaves $inst
-      break
+# Each pin gets a strong buffer fed from the input of the nearest leaf buffer of its own clock, so that it is
+# clocked with the registers around it rather than ahead of them. Only buffers reached from the clock port
+# through buffers count: a leaf behind a lane clock gate would stop the memory with the lane.
+proc leaf_buffers {clock_port} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set frontier [list [[$block findBTerm $clock_port] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [[$load getMTerm] getName] ne "A"} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend next $output
+        foreach sink [$output getITerms] {
+          if {[string match SDF* [[[$sink getInst] getMaster] getName]]} {
+            lappend leaves $inst
+            break
+          }
+        }
+      }
     }
+    set frontier $next
   }
+  return $leaves
 }
 set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
-foreach iterm $memory_clocks {
+foreach memory_clock $memory_clocks {
+  lassign $memory_clock iterm clock_port
   lassign [$iterm getAvgXY] found x y
   set nearest ""
   set best 1e30
-  foreach leaf $leaves {
+  foreach leaf [leaf_buffers $clock_port] {
     lassign [$leaf getLocation] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$distance < $best} {
       set best $distance
       set nearest $leaf
     }
+  }
+  if {$nearest eq ""} {
+    fail "no leaf buffer of $clock_port reaches [[$iterm getInst] getName]"
   }
   set driver [odb::dbInst_create $block $driver_master memory_clock_$index]
   set net [odb::dbNet_create $block memory_clock_${index}_net]

@@ -41,3 +41,36 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters its own two-flop synchronizer"
+
+# reserved link bits
+[[allow]]
+what = "constant_output"
+names = ["report_data[63]"]
+reason = "bit 63 of the report word is reserved and always 0 by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["grant_data[60]", "grant_data[61]", "grant_data[62]", "grant_data[63]"]
+reason = "bits 63 to 60 of the grant word are reserved and ignored by the interface specification"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.port_req", "u_regs.u_target.target_ack"]
+reason = "the four-phase request and acknowledge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.read_data"]
+to = ["u_regs.u_port.reg_rdata"]
+reason = "read data is held on clk from the access until the request falls, and loaded on reg_clk when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.held_addr", "u_regs.u_port.held_wdata", "u_regs.u_port.held_we"]
+reason = "address, data and write enable are held on reg_clk while the request is high, and used on clk only after the synchronized request"
+
+# controller slot buffers
+[[retimed]]
+registers = ["u_ctrl.*"]
+reason = "synthesis shares and recodes bits of the controller's per-slot hold and record buffers; the equivalence check of the flow proves the placed netlist equal to the RTL with registers free"

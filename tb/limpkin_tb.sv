@@ -75,7 +75,7 @@ module limpkin_tb;
   logic [63:0] grant_data = '0;
 
   logic report_valid;
-  logic report_ready = 1'b1;
+  logic report_ready = 1'b0;
   logic [63:0] report_data;
 
   logic reg_req = 1'b0;
@@ -208,6 +208,9 @@ module limpkin_tb;
   int power_on_reset = 1;
   int power_on_clock_cycles = 40;
   int power_on_register_cycles = 8;
+
+  // clk cycles at power-on in which the block's state is not yet reset
+  int power_on_settle = 0;
   int clock_period_ps = 889;
   int checked_from = 0;
   int cycle_limit = 100000;
@@ -775,6 +778,7 @@ module limpkin_tb;
       register_reset_seen = 1'b1;
       register_reset_active = 1'b1;
       register_reset_length = power_on_register_cycles;
+      power_on_settle = 8;
     end
     case_loaded = 1'b1;
   end
@@ -1088,6 +1092,15 @@ module limpkin_tb;
   endtask
 
   task automatic drive_reports();
+    // Take no report until the power-on reset has acted
+    // The reset reaches the logic four clk edges after rst_n falls, and until then the link shows
+    // whatever state the block powered up in.
+    if (power_on_settle > 0) begin
+      power_on_settle--;
+      report_ready = 1'b0;
+      report_valid_previous = 1'b0;
+      return;
+    end
     if (report_valid_previous && report_ready) begin
       receive_report(report_data_previous);
     end
