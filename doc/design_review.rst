@@ -55,8 +55,8 @@ stated otherwise.
      - medium
      - The SDC limits clock-path slew to 80 ps, and the tree is built to it at the slow
        corner. Each SRAM clock pin has its own driver.
-     - the clock slew script and sign-off's clocks check (not yet run on a routed
-       layout)
+     - the clock slew script (worst 50.2 ps at SS) and sign-off's clocks check, run
+       signoff-1
    * - DR-6
      - The tracker kept updating through the guard on noise, and write-backs depended
        on arbitration order.
@@ -85,7 +85,7 @@ stated otherwise.
      - medium
      - Region widened to 80 um, record banks face a shared channel, 2 um halos, 10 um
        channels.
-     - floorplan check in CI, global route overflow
+     - floorplan check in CI, routing with no violations in run freeze-4
    * - DR-10
      - Densest logic at the congested centre, with the FFT off the lanes' centroid.
      - medium
@@ -96,7 +96,7 @@ stated otherwise.
      - none as stated
      - Budgets count from the mean clock arrival. Every port register must lie within
        30 ps of the mean.
-     - sign-off's clocks and slack checks (not yet run on a routed layout)
+     - sign-off's clocks and slack checks, run signoff-1 (port skew 8.0 ps)
    * - DR-12
      - The phase correction was placed in two units.
      - low

@@ -499,12 +499,13 @@ reset. Datapath registers have no reset.
      - Timebase, grant queue, stages, report queue, tables and registers return to their
        reset state. Records keep their contents, and a burst in progress is dropped
        without write-back. ``grant_ready``, ``report_valid`` and every ``eqL_valid`` are
-       low. A register transfer that the ``clk`` side has already performed is not
+       low from the fifth ``clk`` edge after the pin falls until input cycle 0. A register transfer that the ``clk`` side has already performed is not
        repeated, so the reset undoes a write it made. One not yet performed waits and is
        performed after the reset, against the reset state.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
-     - ``reg_ack`` is low and the register port accepts nothing. The ``clk`` side sees
+     - ``reg_ack`` is low from the fifth ``reg_clk`` edge after the pin falls, when the
+       reset has passed its synchronizer and tree, and the register port accepts nothing. The ``clk`` side sees
        the request fall and ends its half of the handshake. Configuration, records and
        traffic are unaffected.
 

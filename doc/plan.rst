@@ -166,11 +166,16 @@ four lanes, so that no lane is more than half the strip away from it.
      - record banks against the north edge with their pins facing a shared logic
        channel, grant queue below one bank, link and register pins on the east edge
 
-The first outline is about 360 x 72 um, from about 9,000 um2 of cells and 2,900 um2 of
-SRAM at 46% utilization. It is fixed from the frozen netlist. Each macro has a 2 um
-halo, and its pin edge faces a channel at least 10 um wide for the hold buffers of its
-inputs. Transport between the permutation network and each lane, and between the
-record banks and each lane, is pipelined with registers at most about 100 um apart.
+The plan's first outline of 360 x 72 um came from an estimate of 9,000 um2 of cells.
+The full netlist is larger (85,097 cells, 15,165 um2 placed), so the outline was fixed
+at RTL freeze from the frozen netlist at 46% starting utilization: 450.95 x 89.91 um, a
+core of 39,382 um2. The regions keep their shares of the plan's widths, which gives 93,
+85, 82, 85 and 104 um from west to east. Each macro has a 2 um halo, and its pin edge
+faces a channel at least 10 um wide for the hold buffers of its inputs. Each delay line
+is also moved, by less than 0.144 um, to the phase of the M3 and M5 tracks at which its
+pins routed without spacing faults. Transport between the permutation network and each
+lane, and between the record banks and each lane, is pipelined with registers at most
+about 100 um apart.
 
 Signals route on M1 to M7. M8 and M9 carry the power mesh, and the block's power pins
 are on M9. The SDC limits clock-path slew to 80 ps, and the tree is built to meet that

@@ -40,5 +40,58 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - –
      - 85,097
      - 73%
+   * - freeze-1
+     - 291ca0f
+     - routing (445 x 89 um)
+     - –
+     - –
+     - –
+     - 0
+     - 413 router
+     - 85,097
+     - 47%
+   * - freeze-2
+     - 291ca0f
+     - routing (445 x 89 um)
+     - –
+     - –
+     - –
+     - 0
+     - 743 router
+     - 85,097
+     - 47%
+   * - freeze-3
+     - 291ca0f
+     - routing (445 x 89 um)
+     - +14.6
+     - 0
+     - +6.4
+     - 0
+     - 0 router
+     - 85,097
+     - 47%
+   * - freeze-4, final
+     - 291ca0f
+     - GDS (451 x 90 um)
+     - +17.3
+     - 0
+     - +8.0
+     - 0
+     - 0 router
+     - 85,097
+     - 46.2%
+   * - signoff-1
+     - 291ca0f
+     - full sign-off, SIGNOFF FAIL
+     - +27.6
+     - 0
+     - −32.1 (shift), +6.9 (func FF)
+     - 0
+     - 0 (DRC deck)
+     - 86,034
+     - 46.8%
 
-Records: :doc:`trial_placement`.
+The freeze and final rows use the flow's own extraction after routing; signoff-1 is
+sign-off's timing on its own parasitics, with cells counted by sign-off.
+
+Records: :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`.
