@@ -136,7 +136,7 @@ $(BUILD_DIR)/routed.def: $(BUILD_DIR)/routed.odb
 	@test -f $@
 
 # Change on the routed database, by the edit script in ECO_EDITS
-ECO_EDITS ?=
+ECO_EDITS ?= eco/scan_hold.tcl
 export ECO_EDITS
 
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/routed.odb FORCE
@@ -177,7 +177,7 @@ ICARUS ?= iverilog
 ICARUS_RUN ?= vvp
 
 # Stage that finishing starts from: routed, or eco after a change on the routed database
-FINISH_FROM ?= routed
+FINISH_FROM ?= eco
 
 # Stage whose database the layout checks read
 CHECK_STAGE ?= final
