@@ -90,8 +90,28 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 0 (DRC deck)
      - 86,034
      - 46.8%
+   * - signoff-2
+     - 7ac59ae
+     - full sign-off, SIGNOFF FAIL
+     - +26.5
+     - 0
+     - −39.6 (shift), +7.2 (func FF)
+     - 0
+     - 0 (DRC deck)
+     - 86,034
+     - 46.9%
+   * - eco-2
+     - ECO on freeze-4
+     - partial sign-off after the ECO
+     - +26.5 (unchanged paths)
+     - 0
+     - +7.2 (FF, both modes)
+     - 0
+     - 0 router
+     - 86,034
+     - 46.9%
 
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
-Records: :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`.
+Records: :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`.
