@@ -103,7 +103,7 @@ route overflow in tracks. A dash means the stage did not produce the figure.
    * - eco-2
      - ECO on freeze-4
      - partial sign-off after the ECO
-     - +26.5 (unchanged paths)
+     - +26.5
      - 0
      - +7.2 (FF, both modes)
      - 0
