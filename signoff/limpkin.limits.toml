@@ -38,14 +38,14 @@ uncertainty_ns = [0.008, 0.027]
 # front end and equalizer
 [[timing.port]]
 name = "fe_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.355]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "eq*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.355]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
@@ -53,7 +53,7 @@ load_ff = 5
 # MAC links
 [[timing.port]]
 name = "grant_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.49]
 output_ns = [0.0, 0.49]
 driver = "BUFx2_ASAP7_75t_L"
@@ -61,7 +61,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "report_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.49]
 output_ns = [0.0, 0.49]
 driver = "BUFx2_ASAP7_75t_L"
@@ -119,6 +119,24 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
+# test port while idle in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# clocks and resets
+[[timing.port]]
+name = "*clk"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_L"
+
 [[goal]]
 figure = "bench_frame_cycles"
 max = 4.0
@@ -134,3 +152,8 @@ max = 320
 [[goal]]
 figure = "bench_swap_channels"
 min = 16
+
+# outline at RTL freeze: 450.95 x 89.91 um, 5:1, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 40545
