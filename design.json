@@ -93,9 +93,9 @@
    "+test=reset_swap",
    "+test=dr1_guard",
    "+test=dr3_shared_onu",
-   "+test=dr7_apply",
-   "+test=dr8_lead",
-   "+test=silent_levels"
+   "+test=dr7_dr8",
+   "+test=silent_levels",
+   "+test=near_far"
   ]
  },
  "spec": "doc/interface.rst",

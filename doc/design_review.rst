@@ -71,14 +71,14 @@ stated otherwise.
      - medium
      - Apply only with every affected slot idle and a one-to-one table, else refuse.
        The output side changes 64 frames later.
-     - ``dr7_apply``
+     - ``dr7_dr8``, first segment
    * - DR-8
      - A grant for a closed lane waited behind another channel's grant and was first
        seen 76 samples before its start, too late to fill the delay line.
      - medium
      - The lane gate is open while any grant for its channels is queued or active. A
        grant must arrive 128 frames ahead or is reported missed.
-     - ``dr8_lead``
+     - ``dr7_dr8``, second segment, after both resets
    * - DR-9
      - The controller region could not hold its three macros with halos and hold
        buffer channels.

@@ -3,7 +3,7 @@ Mutant survivors
 
 Sign-off's mutant check (``--only bench,mutants``) on commit 8cef16a caught 26 of 30
 mutants over all modules and 16 of 20 in control logic, with seven survivors. Better
-tests in ``dr8_lead`` (a full grant queue with the link held for 588 cycles) and
+tests in the DR-8 segment of ``dr7_dr8`` (a full grant queue with the link held for 588 cycles) and
 ``silent_levels`` (a miss next to a not-detected report on one channel) caught survivors
 18 and 91. The rerun caught 28 of 30 and 17 of 20, one proved equivalent. The design was
 not changed for any mutant.

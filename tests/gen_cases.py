@@ -68,9 +68,14 @@ TRANSFER_CYCLES = (5, 16)
 POLL_GUESS = 2
 
 # Stimulus: channel k is the tone exp(-j 2 pi k n / 16), which the filterbank
-# puts into bin k. A symbol covers eight samples from sample 8 f + 4, so it is
-# centred in the filter window and appears in output frame f + 4.
+# puts into bin k. A symbol covers eight samples from sample 8 f + 4. The
+# prototype's centre lies 8 TAPS samples back from the newest one in the window,
+# so the symbol peaks in output frame f + TAPS.
 SYMBOL_DELAY = 4
+SYMBOL_FRAMES = TAPS
+
+# A detection reports the frame of the last preamble symbol's output
+DETECTION_FRAMES = SYMBOL_FRAMES + 16
 FULL_AMPLITUDE = 9.0
 
 
@@ -110,7 +115,7 @@ class Channelizer:
     def gain(self):
         """Output level of a full rectangular symbol on channel 0."""
         block = numpy.arange(8 * 10 + SYMBOL_DELAY, 8 * 11 + SYMBOL_DELAY)
-        row = self.matrix([(10 + SYMBOL_DELAY, 0)], block[0], block[-1])
+        row = self.matrix([(10 + SYMBOL_FRAMES, 0)], block[0], block[-1])
         return abs(row.sum())
 
 
@@ -120,7 +125,8 @@ PREAMBLE = [complex(i, q) for i, q in preamble_symbols()]
 
 
 class Burst:
-    def __init__(self, channel, onu, start, length, amplitude, phase, offset, silent, seed):
+    def __init__(self, channel, onu, start, length, amplitude, phase, offset, silent, seed, apart=False):
+        self.apart = apart
         self.channel = channel
         self.onu = onu
         self.start = start
@@ -145,10 +151,10 @@ class Signal:
         self.generator = numpy.random.default_rng(seed)
         self.seed = seed
 
-    def burst(self, channel, onu, start, length, amplitude=1.0, offset=0.0, silent=False):
+    def burst(self, channel, onu, start, length, amplitude=1.0, offset=0.0, silent=False, apart=False):
         phase = float(self.generator.uniform(0.0, 2.0 * math.pi))
         item = Burst(channel, onu, start, length, amplitude, phase, offset, silent,
-                     self.seed * 1000 + len(self.bursts))
+                     self.seed * 1000 + len(self.bursts), apart)
         self.bursts.append(item)
         return item
 
@@ -188,7 +194,7 @@ class Signal:
         values = []
         for burst in bursts:
             for index in range(17):
-                frame = burst.start + SYMBOL_DELAY + index
+                frame = burst.start + SYMBOL_FRAMES + index
                 if frame < self.frames:
                     targets.append((frame, burst.channel))
                     values.append(self._target(burst, index))
@@ -205,12 +211,26 @@ class Signal:
         self.samples[first:last + 1] += step
 
     def render(self):
-        for burst in self.bursts:
+        self._synthesize([burst for burst in self.bursts if not burst.apart])
+
+        # Synthesize bursts marked apart on their own and add them afterwards. The
+        # fit of the other preambles would otherwise cancel their leakage into
+        # those channels' bins.
+        apart = [burst for burst in self.bursts if burst.apart]
+        if apart:
+            others = self.samples
+            self.samples = numpy.zeros_like(others)
+            self._synthesize(apart)
+            self.samples = others + self.samples
+        return self._quantize()
+
+    def _synthesize(self, bursts):
+        for burst in bursts:
             if not burst.silent:
                 self._add_data(burst)
 
         # preambles in clusters whose inputs overlap
-        pending = sorted((burst for burst in self.bursts if not burst.silent and burst.length >= 17),
+        pending = sorted((burst for burst in bursts if not burst.silent and burst.length >= 17),
                          key=lambda item: item.start)
         while pending:
             cluster = [pending.pop(0)]
@@ -221,6 +241,7 @@ class Signal:
                 raise SystemExit(f"{overlap} preambles overlap; at most eight can be synthesized")
             self._add_preambles(cluster)
 
+    def _quantize(self):
         # 8-bit samples; invalid cycles carry random values
         real = numpy.clip(numpy.floor(self.samples.real + 0.5), -128, 127).astype(int)
         imaginary = numpy.clip(numpy.floor(self.samples.imag + 0.5), -128, 127).astype(int)
@@ -1020,7 +1041,7 @@ def workload():
     for channel in range(16):
         stagger = 0 if channel % 2 == 0 else 17
         expect_status(case, outcome, 0, channel, [DETECTED, DETECTED],
-                      [first_start + stagger + 20, second_start + stagger + 20])
+                      [first_start + stagger + DETECTION_FRAMES, second_start + stagger + DETECTION_FRAMES])
     return case, outcome
 
 
@@ -1261,7 +1282,7 @@ def dr1_guard():
     outcome = case.generate().outcome
     expect_status(case, outcome, 0, 5, [DETECTED] * 3)
     expect_status(case, outcome, 0, 10, [DETECTED] * 3)
-    expect_status(case, outcome, 0, 4, [DETECTED, MISSED], [no_guard[0] + 20, missed[0]])
+    expect_status(case, outcome, 0, 4, [DETECTED, MISSED], [no_guard[0] + DETECTION_FRAMES, missed[0]])
     if any(entry[6] == 30 and entry[4] == 4 for _, eq in outcome.eq for entry in eq):
         raise SystemExit(f"{case.name}: the missed burst has outputs")
     return case, outcome
@@ -1349,30 +1370,29 @@ def permutation_word(table):
     return word & 0xFFFFFFFF, word >> 32
 
 
-def dr7_apply():
+def dr7_apply(case, segment):
     """Permutation applies: with idle slots, refused during a burst, refused for a repeated channel."""
-    case = Case("dr7_apply")
     generator = numpy.random.default_rng(707)
-    initialise_records(case, 0, (70, 71, 72, 73), generator)
+    initialise_records(case, segment, (70, 71, 72, 73), generator)
 
     # apply with idle slots: slots 0 and 5 swap channels 0 and 5
     table = list(range(16))
     table[0], table[5] = 5, 0
     low, high = permutation_word(table)
-    case.write(0, (0, 0), ADDR_PERM_LO, low)
-    case.write(0, (0, 0), ADDR_PERM_HI, high)
-    case.read(0, (0, 0), ADDR_PERM_LO)
-    case.write(0, (0, 0), ADDR_PERM_APPLY, 1)
-    case.poll(0, (0, 0), ADDR_PERM_STATUS, 0x4, 0x7)
-    grant_frame = frames_of(case.host_estimate(0)) + 8
-    case.fence(0, 4 * grant_frame)
+    case.write(segment, (segment, 0), ADDR_PERM_LO, low)
+    case.write(segment, (segment, 0), ADDR_PERM_HI, high)
+    case.read(segment, (segment, 0), ADDR_PERM_LO)
+    case.write(segment, (segment, 0), ADDR_PERM_APPLY, 1)
+    case.poll(segment, (segment, 0), ADDR_PERM_STATUS, 0x4, 0x7)
+    grant_frame = frames_of(case.host_estimate(segment)) + 8
+    case.fence(segment, 4 * grant_frame)
 
     start = grant_frame + 140
-    signal = Signal(data_frames(start + 400, 80), seed=8)
+    signal = Signal(data_frames(start + 400, 80) + 200, seed=8)
     lines = [(5, 70, start, 200), (0, 71, start + 20, 120), (2, 72, start + 40, 100), (4, 73, start + 400, 80)]
     for index, (channel, onu, burst_start, burst_length) in enumerate(lines):
         signal.burst(channel, onu, burst_start, burst_length)
-        case.grant(0, 4 * (grant_frame + index), channel, onu, burst_start, burst_length)
+        case.grant(segment, 4 * (grant_frame + index), channel, onu, burst_start, burst_length)
     case.segment(signal.render())
 
     # refused while channel 5 is in a burst: slots 0 and 2 would swap channels 5 and 2
@@ -1380,46 +1400,46 @@ def dr7_apply():
     refused = list(table)
     refused[0], refused[2] = 2, 5
     low, high = permutation_word(refused)
-    case.write(0, (0, busy), ADDR_PERM_LO, low)
-    case.write(0, (0, busy), ADDR_PERM_APPLY, 1)
-    case.poll(0, (0, busy), ADDR_PERM_STATUS, 0x2, 0x7)
+    case.write(segment, (segment, busy), ADDR_PERM_LO, low)
+    case.write(segment, (segment, busy), ADDR_PERM_APPLY, 1)
+    case.poll(segment, (segment, busy), ADDR_PERM_STATUS, 0x2, 0x7)
 
     # refused table with channel 4 twice, once everything is idle
     idle = 4 * (start + 330)
     repeated = list(table)
     repeated[3] = 4
     low, high = permutation_word(repeated)
-    case.write(0, (0, idle), ADDR_PERM_LO, low)
-    case.write(0, (0, idle), ADDR_PERM_APPLY, 1)
-    case.poll(0, (0, idle), ADDR_PERM_STATUS, 0x2, 0x7)
+    case.write(segment, (segment, idle), ADDR_PERM_LO, low)
+    case.write(segment, (segment, idle), ADDR_PERM_APPLY, 1)
+    case.poll(segment, (segment, idle), ADDR_PERM_STATUS, 0x2, 0x7)
 
     # back to identity, and a second apply while the first is still pending
     identity_low, identity_high = permutation_word(range(16))
-    case.write(0, (0, idle), ADDR_PERM_LO, identity_low)
-    case.write(0, (0, idle), ADDR_PERM_APPLY, 1)
-    case.write(0, (0, idle), ADDR_PERM_APPLY, 1)
-    case.poll(0, (0, idle), ADDR_PERM_STATUS, 0x2, 0x7)
-    case.read(0, (0, idle), ADDR_PERM_LO)
-    case.read(0, (0, idle), ADDR_PERM_HI)
-    case.final_records = [70, 71, 72, 73]
-    outcome = case.generate().outcome
+    case.write(segment, (segment, idle), ADDR_PERM_LO, identity_low)
+    case.write(segment, (segment, idle), ADDR_PERM_APPLY, 1)
+    case.write(segment, (segment, idle), ADDR_PERM_APPLY, 1)
+    case.poll(segment, (segment, idle), ADDR_PERM_STATUS, 0x2, 0x7)
+    case.read(segment, (segment, idle), ADDR_PERM_LO)
+    case.read(segment, (segment, idle), ADDR_PERM_HI)
+    case.final_records += [70, 71, 72, 73]
+
+
+def dr7_expect(case, outcome, segment):
     for channel in (5, 0, 2, 4):
-        expect_status(case, outcome, 0, channel, [DETECTED])
-    return case, outcome
+        expect_status(case, outcome, segment, channel, [DETECTED])
 
 
-# late grants in dr8_lead, five more than the queue, its head register and the link hold
+# late grants in the DR-8 segment, five more than the queue, its head register and the link hold
 FILL_GRANTS = 136
 
 
-def dr8_lead():
+def dr8_lead(case, segment):
     """A grant for a closed lane behind another channel's grant, late grants, an expired head,
     and a full grant queue."""
-    case = Case("dr8_lead")
     generator = numpy.random.default_rng(808)
-    initialise_records(case, 0, (80, 81, 82, 83, 84, 85), generator)
-    grant_frame = frames_of(case.host_estimate(0)) + 8
-    case.fence(0, 4 * grant_frame)
+    initialise_records(case, segment, (80, 81, 82, 83, 84, 85), generator)
+    grant_frame = frames_of(case.host_estimate(segment)) + 8
+    case.fence(segment, 4 * grant_frame)
 
     start = grant_frame + 140
     second = start + 150 + 32
@@ -1442,33 +1462,47 @@ def dr8_lead():
     signal.burst(11, 85, start + 300, 40)
 
     # channel 1 twice, then channel 14 (lane 3, closed) waits behind the second grant
-    case.grant(0, 4 * grant_frame, 1, 80, start, 150)
-    case.grant(0, 4 * (grant_frame + 1), 1, 81, second, 100)
-    case.grant(0, 4 * (grant_frame + 2), 14, 82, closed_lane_start, 90)
+    case.grant(segment, 4 * grant_frame, 1, 80, start, 150)
+    case.grant(segment, 4 * (grant_frame + 1), 1, 81, second, 100)
+    case.grant(segment, 4 * (grant_frame + 2), 14, 82, closed_lane_start, 90)
 
     # behind it, channel 15 whose window opens before it reaches the head
-    case.grant(0, 4 * (grant_frame + 3), 15, 83, start + 10, 40)
+    case.grant(segment, 4 * (grant_frame + 3), 15, 83, start + 10, 40)
 
     # late by one frame, and on time by none
     late_frame = start + 300 - 127
-    case.grant(0, 4 * late_frame, 8, 84, start + 300, 40)
-    case.grant(0, 4 * (late_frame - 1) + 2, 11, 85, start + 300, 40)
+    case.grant(segment, 4 * late_frame, 8, 84, start + 300, 40)
+    case.grant(segment, 4 * (late_frame - 1) + 2, 11, 85, start + 300, 40)
 
     # full queue
-    case.grant(0, 4 * hold_frame, 6, 90, hold_start, 40)
+    case.grant(segment, 4 * hold_frame, 6, 90, hold_start, 40)
     for index in range(FILL_GRANTS):
-        case.grant(0, 4 * (hold_frame + 1), 6, 100 + index, hold_frame - 1 - index, 17, wait=True)
+        case.grant(segment, 4 * (hold_frame + 1), 6, 100 + index, hold_frame - 1 - index, 17, wait=True)
     case.segment(signal.render())
-    case.read(0, (0, 4 * (grant_frame + 20)), ADDR_QUEUE)
-    case.final_records = [80, 81, 82, 84, 85]
-    outcome = case.generate().outcome
-    expect_status(case, outcome, 0, 1, [DETECTED, DETECTED])
-    expect_status(case, outcome, 0, 14, [DETECTED])
-    expect_status(case, outcome, 0, 15, [MISSED])
-    expect_status(case, outcome, 0, 8, [MISSED])
-    expect_status(case, outcome, 0, 11, [DETECTED])
-    expect_status(case, outcome, 0, 6, [NOT_DETECTED] + [MISSED] * FILL_GRANTS,
+    case.read(segment, (segment, 4 * (grant_frame + 20)), ADDR_QUEUE)
+    case.final_records += [80, 81, 82, 84, 85]
+    return hold_frame, hold_start
+
+
+def dr8_expect(case, outcome, segment, hold_frame, hold_start):
+    expect_status(case, outcome, segment, 1, [DETECTED, DETECTED])
+    expect_status(case, outcome, segment, 14, [DETECTED])
+    expect_status(case, outcome, segment, 15, [MISSED])
+    expect_status(case, outcome, segment, 8, [MISSED])
+    expect_status(case, outcome, segment, 11, [DETECTED])
+    expect_status(case, outcome, segment, 6, [NOT_DETECTED] + [MISSED] * FILL_GRANTS,
                   [hold_start] + [hold_frame - 1 - index for index in range(FILL_GRANTS)])
+
+
+def dr7_dr8():
+    """DR-7's permutation applies, then both resets and DR-8's grant lead cases."""
+    case = Case("dr7_dr8")
+    dr7_apply(case, 0)
+    case.reset(0, len(case.segments[0].cycles), "both")
+    hold_frame, hold_start = dr8_lead(case, 1)
+    outcome = case.generate().outcome
+    dr7_expect(case, outcome, 0)
+    dr8_expect(case, outcome, 1, hold_frame, hold_start)
     return case, outcome
 
 
@@ -1494,8 +1528,7 @@ def silent_levels():
     signal.burst(4, 50, start, 60, silent=True)
     signal.burst(4, 51, start + 100, 80)
     signal.burst(7, 52, start + 200, 90, amplitude=0.25)
-    # the loud burst starts 30 frames after the quiet one: with TAPS = 3, a quiet
-    # preamble in the same frames as a loud one on channel 12 was not detected
+    # the near_far run has the loud and quiet preambles in the same frames
     signal.burst(12, 53, start + 230, 90, amplitude=1.0)
     signal.burst(13, 54, start + 320, 100, offset=0.02)
     signal.burst(2, 55, start + 320, 100, offset=-0.035)
@@ -1516,7 +1549,7 @@ def silent_levels():
     case.final_records = [50, 51, 52, 53, 54, 55, 56, 57]
     outcome = case.generate().outcome
     expect_status(case, outcome, 0, 4, [NOT_DETECTED, DETECTED])
-    expect_status(case, outcome, 0, 8, [MISSED, DETECTED, NOT_DETECTED], [held + 30, held + 20, held + 100])
+    expect_status(case, outcome, 0, 8, [MISSED, DETECTED, NOT_DETECTED], [held + 30, held + DETECTION_FRAMES, held + 100])
     expect_status(case, outcome, 0, 9, [DETECTED])
     limits = (2047, -2048)
     saturated = sum(1 for _, eq in outcome.eq for entry in eq if entry[4] == 9 and (entry[2] in limits or entry[3] in limits))
@@ -1528,6 +1561,36 @@ def silent_levels():
         report = expect_status(case, outcome, 0, channel, [DETECTED])[0]
         if abs(report.freq - offset * 65536) > 700:
             raise SystemExit(f"{case.name}: channel {channel} estimate {report.freq}, intended {offset * 65536:.0f}")
+    return case, outcome
+
+
+def near_far():
+    """Quarter-amplitude preambles in the same frames as a full-amplitude burst on
+    another channel, and under the data of one that started earlier."""
+    case = Case("near_far")
+    generator = numpy.random.default_rng(911)
+    for onu in (60, 61, 62, 63):
+        case.record_write(0, (0, 0), onu, record_value(generator))
+    start = traffic_start(case)
+    grant_frame = start - 140
+    case.fence(0, 4 * (start + 36))
+
+    # The loud bursts are synthesized apart, so their leakage into the quiet
+    # channels' bins stays in the input.
+    signal = Signal(data_frames(start + 130, 90), seed=12)
+    signal.noise(1.0)
+    signal.burst(7, 60, start, 90, amplitude=0.25)
+    signal.burst(12, 61, start, 90, amplitude=1.0, apart=True)
+    signal.burst(5, 62, start + 100, 80, amplitude=1.0, apart=True)
+    signal.burst(0, 63, start + 130, 90, amplitude=0.25)
+    lines = [(7, 60, start, 90), (12, 61, start, 90), (5, 62, start + 100, 80), (0, 63, start + 130, 90)]
+    for index, (channel, onu, burst_start, burst_length) in enumerate(lines):
+        case.grant(0, 4 * (grant_frame + index), channel, onu, burst_start, burst_length)
+    case.segment(signal.render())
+    case.final_records = [60, 61, 62, 63]
+    outcome = case.generate().outcome
+    for channel in (7, 12, 5, 0):
+        expect_status(case, outcome, 0, channel, [DETECTED])
     return case, outcome
 
 
@@ -1636,9 +1699,9 @@ SCENARIOS = {
     "reset_swap": reset_swap,
     "dr1_guard": dr1_guard,
     "dr3_shared_onu": dr3_shared_onu,
-    "dr7_apply": dr7_apply,
-    "dr8_lead": dr8_lead,
+    "dr7_dr8": dr7_dr8,
     "silent_levels": silent_levels,
+    "near_far": near_far,
 }
 
 
