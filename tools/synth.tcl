@@ -16,9 +16,21 @@ foreach library $::env(MACRO_LIBS) {
 # DFFHQx4 and DFFLQx4 have no scan twin, and the scan flops and clock gates come only from the scan step and the RTL
 set_dont_use $::env(DONT_USE)
 
+# Names of the last transport stages
+# Sign-off's register check reads a one-bit unpacked array as a vector numbered from its far end, so there
+# detect_valid_in[2] and freeze_valid_in[1] of each lane link name the flops one stage up the chain. These
+# last stages take the names of the output ports that they drive instead.
+set names $out/register_names.txt
+set file [open $names w]
+foreach lane {0 1 2 3} {
+  puts $file "u_ctrl.g_lane\[$lane\].u_link.detect_valid"
+  puts $file "u_ctrl.g_lane\[$lane\].u_link.freeze_valid"
+}
+close $file
+
 # Registers as written, storing the value of the source
 # Constant and equal registers stay, so that the register check of sign-off can pair every register of the RTL
-set_register_policy keep
+set_register_policy -also $names keep
 set_keep_registers
 set_design_rules -same_polarity
 
