@@ -69,8 +69,3 @@ reason = "read data is held on clk from the access until the request falls, and 
 scheme = "qualified"
 from = ["u_regs.u_port.held_addr", "u_regs.u_port.held_wdata", "u_regs.u_port.held_we"]
 reason = "address, data and write enable are held on reg_clk while the request is high, and used on clk only after the synchronized request"
-
-# controller slot buffers
-[[retimed]]
-registers = ["u_ctrl.*"]
-reason = "synthesis shares and recodes bits of the controller's per-slot hold and record buffers; the equivalence check of the flow proves the placed netlist equal to the RTL with registers free"
