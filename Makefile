@@ -172,7 +172,6 @@ FORCE:
 
 # Open tools
 KLAYOUT ?= klayout
-OPENROAD ?= openroad
 ICARUS ?= iverilog
 ICARUS_RUN ?= vvp
 
@@ -217,10 +216,11 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream_gds.py
 		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS)" \
 		-rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd top=$(DESIGN_TOP) -r flow/stream_gds.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
 
-# Picture
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def flow/picture.tcl
-	time QT_QPA_PLATFORM=offscreen PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
-		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD_DIR)/logs/picture.log flow/picture.tcl
+# Picture of the floorplan
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def flow/picture.py
+	@mkdir -p $(BUILD_DIR)/logs
+	time $(KLAYOUT) -zz -rd def_file=$< -rd out_file=$@ -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" \
+		-rd width=$(PICTURE_WIDTH) -r flow/picture.py 2>&1 | tee $(BUILD_DIR)/logs/picture.log
 	@test -s $@ || { echo "picture: $@ was not written"; exit 1; }
 
 # Constraints for the timing views, without the input drivers
