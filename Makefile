@@ -194,12 +194,19 @@ PICTURE_WIDTH = 720
 # The memories have no layout, so they are streamed as empty cells under their names
 GDS_ALLOW_EMPTY = ^(fakeram|fakeregfile)
 
-export FINISH_FROM VIEW_DIR CHECK_DIR TYPICAL_LIBS CHECK_STAGE
+export FINISH_FROM VIEW_DIR CHECK_DIR TYPICAL_LIBS CHECK_STAGE MACROS
 
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/layout.png
-views: $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP)_ss.lib $(VIEW_DIR)/$(DESIGN_TOP)_ff.lib
+
+# Views for the chip: layout, abstract, netlist, timing and parasitics by corner, constraints by mode
+VIEW_CORNERS = ss ff
+VIEW_MODES = func shift
+VIEW_FILES = $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+views: $(VIEW_FILES)
 
 # Fill, taps kept, final database, DEF and netlist
 $(BUILD_DIR)/final.key: $(BUILD_DIR)/$(FINISH_FROM).odb FORCE
@@ -230,13 +237,18 @@ $(VIEW_DIR)/constraints/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-# Abstract, netlists and constraints
-$(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/final.odb flow/abstract.tcl
+# Abstract and netlists
+$(VIEW_DIR)/$(DESIGN_TOP).lef: $(BUILD_DIR)/final.odb flow/abstract.tcl flow/setup.tcl
 	@mkdir -p $(@D)
 	time $(LAYOUT) flow/abstract.tcl
 
-$(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).sdc: $(VIEW_DIR)/$(DESIGN_TOP).lef
+$(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP)_physical.v: $(VIEW_DIR)/$(DESIGN_TOP).lef
 	@test -f $@
+
+# Constraints of each mode, written out with the budgets of the built tree
+$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/final.odb flow/view_constraints.tcl flow/setup.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	time SDC=constraints/$*.sdc VIEW_MODE=$* $(LAYOUT) flow/view_constraints.tcl
 
 # Timing view and parasitics, one corner a session
 $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb flow/views.tcl flow/checks.tcl $(VIEW_SDC_FILES)
@@ -245,6 +257,35 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb flow/views.tcl flow/chec
 
 $(VIEW_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_DIR)/$(DESIGN_TOP)_%.lib
 	@test -f $@
+
+# Committed views
+# The abstract and the timing models are kept in views/ and held to the built ones by sign-off.
+# After a new final database, build the views, copy them over with this target and commit them.
+COMMITTED_VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+
+.PHONY: views-commit
+views-commit: $(COMMITTED_VIEWS)
+	@mkdir -p views
+	cp $^ views/
+
+# Port timing of the models beside the flat block, a session for each side and corner
+PORT_DIR = $(VIEW_DIR)/ports
+port_runs = $(foreach side,flat model file,$(foreach corner,$(VIEW_CORNERS),$(PORT_DIR)/$(side)_$(corner).csv))
+
+# Each session runs afresh every time, on the views that this target has brought up to date.
+.PHONY: port-table
+port-table: $(VIEW_DIR)/$(DESIGN_TOP).v $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef)
+	@mkdir -p $(PORT_DIR)
+	@rm -f $(port_runs)
+	python3 scripts/port_table.py wrapper $< $(DESIGN_TOP) $(PORT_DIR)/wrapper.v
+	@for run in $(port_runs); do $(MAKE) --no-print-directory $$run || exit 1; done
+	python3 scripts/port_table.py table --corners $(VIEW_CORNERS) --runs $(PORT_DIR) --out $(PORT_DIR)/table.rst
+	@cat $(PORT_DIR)/table.rst
+
+$(PORT_DIR)/%.csv: FORCE
+	@mkdir -p $(@D)
+	time PORT_SIDE=$(word 1,$(subst _, ,$*)) PORT_CORNER=$(word 2,$(subst _, ,$*)) PORT_REPORT=$@ \
+		PORT_WRAPPER=$(PORT_DIR)/wrapper.v $(LAYOUT) scripts/port_timing.tcl
 
 # Checks
 # Each runs afresh every time. The layout checks read the database of CHECK_STAGE.
