@@ -74,3 +74,16 @@ reason = "address, data and write enable are held on reg_clk while the request i
 [[retimed]]
 registers = ["u_ctrl.*"]
 reason = "synthesis shares and recodes bits of the controller's per-slot hold and record buffers; the equivalence check of the flow proves the placed netlist equal to the RTL with registers free"
+
+# hand-off views, copied from the build by make views-commit
+[[rebuilt]]
+committed = "views/limpkin.lef"
+built = "build/limpkin/views/limpkin.lef"
+
+[[rebuilt]]
+committed = "views/limpkin_ss.lib"
+built = "build/limpkin/views/limpkin_ss.lib"
+
+[[rebuilt]]
+committed = "views/limpkin_ff.lib"
+built = "build/limpkin/views/limpkin_ff.lib"
