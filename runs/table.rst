@@ -111,7 +111,21 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 86,034
      - 46.9%
 
+   * - views-1
+     - 19d405d
+     - hand-off views of the ECO database
+     - +21.2
+     - 0
+     - +7.6 (func FF)
+     - –
+     - –
+     - –
+     - –
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
-Records: :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`.
+The views-1 row is the layout tool's timing on its own extraction, one corner a session, in
+the sessions that write the timing models.
+
+Records: :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`.

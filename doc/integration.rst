@@ -1,0 +1,472 @@
+Limpkin-CHN integration guide
+=============================
+
+Limpkin-CHN is a flat hard macro on ASAP7, closed at 1.125 GHz (888.9 ps) with seven
+SRAM macros inside. The OLT carries eight instances, one per polarization of four ports.
+Each instance takes samples from its front end on the north edge, hands corrected
+samples to the equalizer on the south edge, talks to the MAC and the host on the east
+edge, and has its test port on the west edge. This guide gives you what you need to
+place the instances, join them to the chip's grid and clock tree, and time them.
+
+The figures come from three runs, which are named in each table: signoff-2 (the second
+full sign-off run, on the database before the scan-head ECO), eco-2 (the partial
+sign-off run on the ECO database) and views-1 (the views and the port timing of the ECO
+database, commit 19d405d). All three are on the database before timing closure, so every
+figure will be refreshed on the closed design. The records are in ``runs/``.
+
+Views
+-----
+
+``make views`` writes every view from the final database, and ``make views-commit``
+copies the abstract and the timing models into ``views/``, where sign-off's ``rebuilt``
+check holds them to the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Contents
+   * - ``views/limpkin.lef``
+     - abstract: outline, pins, obstructions, supply pins
+   * - ``views/limpkin_ss.lib``, ``views/limpkin_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - ``build/limpkin/final.gds``
+     - layout, with the SRAMs as empty cells under their names
+   * - ``build/limpkin/views/limpkin.v``, ``limpkin_physical.v``
+     - netlist, and netlist with supply pins and physical cells
+   * - ``build/limpkin/views/limpkin_ss.spef``, ``limpkin_ff.spef``
+     - extracted parasitics
+   * - ``build/limpkin/views/limpkin_func.sdc``, ``limpkin_shift.sdc``
+     - the block's constraints of each mode, with propagated clocks and the port budgets
+       of the built tree
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Outline
+     - 450.954 x 89.91 um (40,545.3 um2), origin at the lower left corner
+   * - LEF class and symmetry
+     - ``CLASS BLOCK``, ``SYMMETRY X Y``
+   * - Routing layers used inside
+     - M1 to M7 for signals, M5 to M9 for the supply mesh
+   * - Closed in the abstract
+     - M1 to M8 over the whole outline, except a notch of one minimum spacing around
+       each signal pin
+   * - Open in the abstract
+     - M9, apart from the 62 supply pins
+
+In ``R0`` the front end faces north. A copy mirrored with ``MX`` swaps the north and
+south edges and leaves the M9 straps where they are. A copy mirrored with ``MY`` swaps
+the east and west edges and moves the M9 straps (see `Power pins and the chip grid`_).
+
+You must not route signals over the block on any layer: M1 to M8 are closed, and M9
+carries the block's supply straps, which the chip's own straps continue. Keep the chip's
+standard cells 2 um from the outline, the halo that the block keeps around its own
+SRAMs, so that the chip's rows end in end caps there. The pins on each edge are dense
+(see the next section), so place the logic that they talk to right at their edge.
+
+Pins
+----
+
+Every signal pin sits on the edge that the floorplan gives its interface, on the layers
+below. The M4 and M5 pins are 0.024 um wide and the M6 and M7 pins 0.032 um, and each
+reaches 0.069 to 0.084 um into the outline. Exact positions are in the LEF. Positions
+are in um from the lower left corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 48 30
+
+   * - Edge
+     - Layers
+     - Ports
+     - Position along the edge
+   * - North
+     - M5, M7
+     - ``fe_valid``, ``fe_i0``, ``fe_q0``, ``fe_i1``, ``fe_q1`` (33 pins)
+     - x 49.0 to 79.3
+   * - North
+     - M5
+     - ``clk``
+     - x 221.28 to 221.30
+   * - North
+     - M5
+     - ``rst_n``
+     - x 261.02 to 261.05
+   * - South
+     - M5, M7
+     - ``eq0_*`` (38 pins)
+     - x 134.8 to 136.9
+   * - South
+     - M5, M7
+     - ``eq1_*`` (38 pins)
+     - x 177.5 to 179.5
+   * - South
+     - M5, M7
+     - ``eq2_*`` (38 pins)
+     - x 261.1 to 301.5
+   * - South
+     - M5, M7
+     - ``eq3_*`` (38 pins)
+     - x 316.8 to 342.0
+   * - East
+     - M4, M6
+     - ``grant_valid``, ``grant_ready``, ``grant_data`` (66 pins)
+     - y 0.8 to 35.5
+   * - East
+     - M4, M6
+     - ``report_valid``, ``report_ready``, ``report_data`` (66 pins)
+     - y 13.5 to 41.9
+   * - East
+     - M4, M6
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
+       ``reg_clk`` (M4, y 40.9), ``reg_rst_n`` (M6, y 39.95) (85 pins)
+     - y 38.5 to 44.7
+   * - West
+     - M4, M6
+     - ``scan_in[16:0]``
+     - y 0.8 to 1.7
+   * - West
+     - M6
+     - ``scan_en``
+     - y 29.07
+   * - West
+     - M4, M6
+     - ``scan_out[16:0]``
+     - y 41.8 to 43.7
+
+The east-edge groups overlap along the edge, since the pins of each interface are
+spread in the order that the placer chose. ``grant_data[63:60]`` are reserved and read
+by nothing, and ``report_data[63]`` is tied to 0.
+
+Power pins and the chip grid
+----------------------------
+
+The block's grid has rails on M1 and M2, straps on M5 to M8, and its supply pins on M9.
+Both pins are 31 vertical M9 straps, 1.6 um wide, from y 1.071 to 88.839 um, repeating
+every 14.4 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Net
+     - Left edges of the straps in ``R0`` (k = 0 to 30)
+     - Left edges in ``MY``
+   * - VDD
+     - x = 7.88 + 14.4 k
+     - x = 441.474 − 14.4 k
+   * - VSS
+     - x = 4.28 + 14.4 k
+     - x = 445.074 − 14.4 k
+
+M8 is closed over the block, so the chip's grid reaches it through M9 alone. Run the
+chip's M9 straps vertically across each instance, 1.6 um wide, on exactly these
+positions and nets, and on into the chip's mesh north and south of it. Place each
+instance so that its straps fall on the chip's M9 pitch. Strap all 31 pins of each net:
+the block's drop below was computed with the supply held at every one of them. Where
+the chip's grid joins M8 to M9 outside the block, the via arrays need a cut pitch of
+0.114 um to keep the deck's spacing, as inside the block.
+
+Clocks
+------
+
+``clk`` enters on the north edge at x 221.29 um, over the FFT, which sits at the
+centroid of the four lanes. ``reg_clk`` enters on the east edge at y 40.9 um. The block
+was closed with a BUFx2_ASAP7_75t_L driving each clock port, which gives 23.7 ps of
+transition at ``clk`` at SS. Keep the chip's transition at each clock pin at or below
+that. The block's constraints limit clock-path slew to 80 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion, mean arrival at the registers (eco-2)
+     - 255.0 ps
+     - 189.3 ps
+     - 151.6 ps
+   * - ``clk`` clock tree path in the model, earliest to latest, at 20 ps pin slew (views-1)
+     - 227.6 to 257.1 ps
+     - –
+     - 136.2 to 155.1 ps
+   * - ``reg_clk`` insertion, mean arrival at the registers (eco-2)
+     - 87.0 ps
+     - 63.3 ps
+     - 49.6 ps
+   * - ``reg_clk`` clock tree path in the model, at 20 ps pin slew (views-1)
+     - 68.2 to 73.7 ps
+     - –
+     - 42.8 to 46.0 ps
+   * - ``clk`` pin load (views-1)
+     - 3.45 fF
+     - –
+     - 3.68 fF
+   * - ``reg_clk`` pin load (views-1)
+     - 4.89 fF
+     - –
+     - 5.12 fF
+
+The skew among the block's registers is 18.5 ps, and every port register lies within
+8.5 ps of the mean arrival, against the specification's 30 ps (eco-2). Balance the
+chip's tree to the clock pins with the mean insertion delay counted below each pin, and
+budget the block's 18.5 ps of skew on top of the chip's own. The model ranges include
+the block's 5% derates, so they are wider than the skew. Hold inside the block has 7.2 ps
+of margin at FF in both modes (eco-2): time it again in the chip's flat timing, because
+the chip's clock adds its own variation at the pin.
+
+Resets
+------
+
+Each reset is asserted and released asynchronously at its pin, passes a two-flop
+synchronizer in its own domain, and is spread through two register stages as a
+synchronous reset. Datapath registers have no reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Outputs while asserted
+   * - ``rst_n``
+     - ``clk``
+     - 40 ``clk`` cycles (35.6 ns)
+     - ``grant_ready``, ``report_valid`` and every ``eqL_valid`` low from the fifth
+       ``clk`` edge after the pin falls
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 8 ``reg_clk`` cycles (40 ns)
+     - ``reg_ack`` low from the fifth ``reg_clk`` edge after the pin falls
+
+At power-up, assert both resets together and hold each for at least its minimum, with
+both clocks running. The 40 cycles of ``rst_n`` cover the register side: its request
+register is cleared up to 6 ``reg_clk`` edges (30 ns) after ``reg_rst_n`` falls, and
+the ``clk`` side must still be in reset when that cleared request has passed its
+synchronizer. After power-up either reset can be asserted alone, with the effects that
+the interface specification gives in its section Resets. ONU records are not reset, so
+write them through the register port before each ONU's first burst.
+
+Inside the block, each reset pin is bounded by one period of its clock to the first
+synchronizer stage, with no hold check. The models carry that bound as a setup arc
+against the clock. Time the reset nets of the chip the same way, as asynchronous
+inputs.
+
+Ports and budgets
+-----------------
+
+Every port is registered next to its pin. The outside budget is what the block's
+constraints leave to the chip: the delay from the chip's launching clock edge to an input
+pin, or from an output pin to the chip's capturing edge, counted from the mean clock
+arrival at the block's registers, with every minimum at 0. The block figures are those
+of the timing models, counted from the rising edge at the block's clock pin and timed
+under the block's functional constraints with their 5% derates, as your timer will read
+them (views-1, worst port of each group). For inputs they are setup and hold, for outputs
+the clock-to-output delay, late and early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 17 8 9 27 11 11
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget (ps)
+     - Registers behind the pins
+     - SS (ps)
+     - FF (ps)
+   * - Front end
+     - ``fe_valid``, ``fe_i0``, ``fe_q0``, ``fe_i1``, ``fe_q1`` in
+     - ``clk``
+     - 355
+     - ``u_pfb.input_valid``, ``u_pfb.input_data[31:0]``
+     - setup −37.3, hold 156.3
+     - setup −49.6, hold 109.6
+   * - Equalizer
+     - ``eqL_valid``, ``eqL_start``, ``eqL_chan``, ``eqL_i``, ``eqL_q``, ``eqL_onu`` out
+     - ``clk``
+     - 355
+     - ``u_laneL.eq_valid``, ``eq_start``, ``eq_chan``, ``eq_i``, ``eq_q``, ``eq_onu``
+     - 350.0 to 472.3
+     - 196.3 to 249.8
+   * - Grant link
+     - ``grant_valid``, ``grant_data`` in
+     - ``clk``
+     - 490
+     - ``u_ctrl.u_grant_link.port_valid``, ``port_data``
+     - setup −26.1, hold 157.8
+     - setup −48.0, hold 113.7
+   * - Grant link
+     - ``grant_ready`` out
+     - ``clk``
+     - 490
+     - ``u_ctrl.u_grant_link.grant_ready``
+     - 335.9 to 390.5
+     - 198.7 to 229.5
+   * - Report link
+     - ``report_ready`` in
+     - ``clk``
+     - 490
+     - ``u_ctrl.u_report_link.ready_seen``
+     - setup −44.3, hold 152.1
+     - setup −55.0, hold 108.7
+   * - Report link
+     - ``report_valid``, ``report_data`` out
+     - ``clk``
+     - 490
+     - ``u_ctrl.u_report_link.report_valid``, ``report_data``
+     - 319.8 to 408.1
+     - 188.9 to 235.6
+   * - Register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in
+     - ``reg_clk``
+     - 2000
+     - ``u_regs.u_port.req_pin``, ``we_pin``, ``addr_pin``, ``wdata_pin``
+     - setup 73.9, hold 41.6
+     - setup 21.0, hold 29.1
+   * - Register port
+     - ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk``
+     - 2000
+     - ``u_regs.u_port.reg_ack``, ``reg_rdata``
+     - 218.0 to 330.6
+     - 113.6 to 163.3
+   * - Test port (shift mode)
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - ``clk``, ``reg_clk`` (chain 16)
+     - 2000
+     - first and last flop of each chain
+     - –
+     - –
+
+The block's constraints drive every input with a BUFx2_ASAP7_75t_L and load every output
+with 5 fF. The functional inputs load their pins with at most 1.1 fF, but ``scan_en``
+takes 33.1 fF and the ``scan_in`` pins 3.2 to 17.7 fF, because their wires run across
+the block to the chain heads (views-1, SS). Drive ``scan_en`` with a buffer of its own.
+
+The models' setup and hold arcs already include the block's 5% derates, and their delays
+are nominal. Give the block's cell the same 5% cell-delay derate, early and late, as
+every other cell of the chip, and no derate on checks. Timed that way, the models agree
+with the flat block within 0.7 ps on every port at both corners (``runs/views.rst``).
+
+Scan
+----
+
+The block has 17 chains of scan flops, 21,801 flops in all. Each flop's QN drives the
+next flop's scan input, so a chain returns its input inverted once for each flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops
+     - Output
+   * - 0 to 6, 8 to 14
+     - ``clk``
+     - 1,354 each
+     - as shifted in
+   * - 7 and 15
+     - ``clk``
+     - 1,353 each
+     - inverted
+   * - 16
+     - ``reg_clk``
+     - 139
+     - inverted
+
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The order of the flops is in
+``build/limpkin/scan_chains.txt``, written by the layout flow.
+
+To shift, hold ``scan_en`` high, which also opens the four lane clock gates, and run
+``clk`` and ``reg_clk`` at 5 ns, the period at which the shift mode is signed off. Change
+``scan_in`` on the falling edge and sample ``scan_out`` on the falling edge. 1,354
+``clk`` cycles load every ``clk`` chain, and 139 ``reg_clk`` cycles load chain 16. Lower
+``scan_en`` for the capture cycle, which the functional mode times. With both resets
+held asserted, this procedure shifted 64 random bits and then zeros through every chain
+of the final netlist of views-1 without a wrong or unknown bit (``make check-scan-shift``).
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - One instance
+     - Eight instances
+     - Run
+   * - Power on the workload test, func mode, TT
+     - 99.8 mW
+     - 798 mW
+     - signoff-2
+   * - of which the SRAMs (estimate)
+     - 62.2 mW
+     - 498 mW
+     - signoff-2
+   * - of which the clock tree
+     - 8.9 mW
+     - 71 mW
+     - signoff-2
+   * - of which leakage
+     - 1.0 mW
+     - 8 mW
+     - signoff-2
+   * - Leakage at SS, 100 C (SRAMs 0.90 mW of it, estimate)
+     - 1.48 mW
+     - 11.8 mW
+     - views-1
+   * - Leakage at FF, 0 C (SRAMs 0.90 mW of it, estimate)
+     - 0.95 mW
+     - 7.6 mW
+     - views-1
+   * - Static IR drop, VDD
+     - 2.32% (16.2 mV)
+     - –
+     - signoff-2
+   * - Static IR drop, VSS
+     - 2.35% (16.5 mV)
+     - –
+     - signoff-2
+
+The SRAMs have typical views only, and their power is what those views and the
+configured macro figures give, so every SRAM figure is an estimate. The workload power
+was taken from a simulation without cell delays, so glitch power is left out.
+
+The drop was computed with the supply held ideal at the block's 31 M9 pins of each
+rail. Its worst point is the delay-line SRAM of lane 2, near (297.5, 72) um. It is
+therefore the block's own share, and it adds to whatever the chip's grid loses between
+the bumps and those pins. The specification allows 3% per rail, so the block takes 2.35
+points of it and leaves 0.65 points for the chip's grid if the chip works to the same
+3%.
+
+Open items
+----------
+
+- Every figure here is from the database before timing closure, and will be refreshed on
+  the closed design with ``make views``, ``make port-table`` and the next full sign-off
+  run.
+- Power and IR drop come from signoff-2, before the ECO added six hold buffers at two
+  chain heads. No full sign-off run has been made on the ECO database yet.
+- The SRAMs' timing and power rest on typical-only views, derated by 10% for timing.
+- The models are written for the functional mode only. Scan shift at the chip has to be
+  timed flat, with the block's shift constraints, until a shift-mode model is written.
+- The models were compared with the layout tool's flat timing of the block, not with
+  sign-off's timer.
+- The chip's own IR-drop budget is not stated in the plan or the interface
+  specification, so the share left for the chip's grid assumes the block's 3%.
+- The GDS holds the SRAMs as empty cells, so the chip's DRC and LVS cannot check their
+  contents. Run the chip's LVS on the GDS, not on the abstract.
