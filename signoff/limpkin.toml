@@ -69,3 +69,16 @@ reason = "read data is held on clk from the access until the request falls, and 
 scheme = "qualified"
 from = ["u_regs.u_port.held_addr", "u_regs.u_port.held_wdata", "u_regs.u_port.held_we"]
 reason = "address, data and write enable are held on reg_clk while the request is high, and used on clk only after the synchronized request"
+
+# hand-off views, copied from the build by make views-commit
+[[rebuilt]]
+committed = "views/limpkin.lef"
+built = "build/limpkin/views/limpkin.lef"
+
+[[rebuilt]]
+committed = "views/limpkin_ss.lib"
+built = "build/limpkin/views/limpkin_ss.lib"
+
+[[rebuilt]]
+committed = "views/limpkin_ff.lib"
+built = "build/limpkin/views/limpkin_ff.lib"
