@@ -1268,7 +1268,7 @@ def dr1_guard():
 
 
 def dr3_shared_onu():
-    """One ONU on two channels, with register accesses to its record around its bursts."""
+    """One ONU on two or three channels, with register accesses to its record around its bursts."""
     case = Case("dr3_shared_onu")
     generator = numpy.random.default_rng(606)
     initialise_records(case, 0, (7, 8, 9), generator)
@@ -1290,13 +1290,25 @@ def dr3_shared_onu():
 
     # ONU 7 again on channel 14, alone, with a record write between its reload and takeover
     alone = (start + 566, 64)
-    signal = Signal(data_frames(*alone), seed=7)
+
+    # ONU 42 on channel 4, then on channel 11 from 10 frames after channel 4's
+    # last sample (stale), and on channels 9 and 0 from 15 and 16 frames after
+    # it. Channel 4 writes back one cycle after channel 9's reload deadline and
+    # two cycles before channel 0's.
+    shared_start = alone[0] + 260
+    shared = [(4, 42, shared_start, 100), (11, 42, shared_start + 109, 40), (9, 42, shared_start + 114, 60),
+              (0, 42, shared_start + 115, 60)]
+
+    signal = Signal(data_frames(shared_start + 115, 60), seed=7)
     lines = [(3, 7, start, first_length), (9, 7, second_start, 80), (12, 8, start + 20, 100),
              (13, 8, start + 20 + 100 + 32, 80), (4, 8, deadline_start, 40), (1, 9, stale_start, 100),
              (6, 9, stale_start + 60, 100), (14, 7) + alone]
     for index, (channel, onu, burst_start, burst_length) in enumerate(lines):
         signal.burst(channel, onu, burst_start, burst_length)
         case.grant(0, 4 * (grant_frame + index), channel, onu, burst_start, burst_length)
+    for index, (channel, onu, burst_start, burst_length) in enumerate(shared):
+        signal.burst(channel, onu, burst_start, burst_length)
+        case.grant(0, 4 * (shared_start - 140 + index), channel, onu, burst_start, burst_length)
     case.segment(signal.render())
 
     # register write to ONU 7 while it is live on channel 3
@@ -1323,20 +1335,33 @@ def dr3_shared_onu():
     case.write(0, (0, 4 * (alone[0] + 44)), ADDR_REC_DATA0, other & 0xFFFFFFFF)
     case.read(0, (0, 4 * (alone[0] + 44)), ADDR_REC_DATA0)
     case.poll(0, (0, 4 * (alone[0] + 44)), ADDR_REC_STATUS, (7 << 8) | 0x6, 0xFF07)
-    case.final_records = [7, 8, 9]
+
+    # A record read of ONU 42 while it is live on channel 4 waits for the
+    # write-back and is served in the cycle after it, which is after channel 9's
+    # deadline but before its read there has issued, so channel 9 starts stale
+    # and channel 0 reloads after both. The arbiter alternates the read with
+    # the reloads, and channel 11's read at its deadline sets the phase that
+    # puts the read in that cycle; any arrival from 30 frames before channel
+    # 4's takeover to 60 frames after it did so in simulation.
+    case.record_write(0, (0, 4 * (alone[0] + 80)), 42, record_value(generator, timing=0x42424242))
+    case.fence(0, 4 * (shared_start + 36))
+    case.record_check(0, (0, 4 * (shared_start + 4 + 78 + 20)), 42)
+    case.final_records = [7, 8, 9, 42]
     outcome = case.generate().outcome
     expect_status(case, outcome, 0, 3, [DETECTED])
-    expect_status(case, outcome, 0, 9, [DETECTED])
+    expect_status(case, outcome, 0, 9, [DETECTED, STALE])
     expect_status(case, outcome, 0, 12, [DETECTED])
     expect_status(case, outcome, 0, 13, [DETECTED])
-    expect_status(case, outcome, 0, 4, [STALE])
+    expect_status(case, outcome, 0, 4, [STALE, DETECTED])
     expect_status(case, outcome, 0, 1, [DETECTED])
     expect_status(case, outcome, 0, 6, [STALE])
     expect_status(case, outcome, 0, 14, [DETECTED])
+    expect_status(case, outcome, 0, 11, [STALE])
+    expect_status(case, outcome, 0, 0, [DETECTED])
     if outcome.records[7] != pattern:
         raise SystemExit(f"{case.name}: the host write to ONU 7 did not land last")
     written = {report.channel: report for (_, _), reports in reports_by_channel(outcome).items() for report in reports}
-    for onu, channel in ((8, 13), (9, 1)):
+    for onu, channel in ((8, 13), (9, 1), (42, 0)):
         if outcome.records[onu] >> 64 != written[channel].frame:
             raise SystemExit(f"{case.name}: ONU {onu} holds no write-back of channel {channel}")
     return case, outcome
