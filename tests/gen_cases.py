@@ -1341,8 +1341,8 @@ def dr3_shared_onu():
     # deadline but before its read there has issued, so channel 9 starts stale
     # and channel 0 reloads after both. The arbiter alternates the read with
     # the reloads, and channel 11's read at its deadline sets the phase that
-    # puts the read in that cycle; any arrival from 30 frames before channel
-    # 4's takeover to 60 frames after it did so in simulation.
+    # puts the read in that cycle. Every arrival tried in simulation, from 30
+    # frames before channel 4's takeover to 63 frames after it, did so.
     case.record_write(0, (0, 4 * (alone[0] + 80)), 42, record_value(generator, timing=0x42424242))
     case.fence(0, 4 * (shared_start + 36))
     case.record_check(0, (0, 4 * (shared_start + 4 + 78 + 20)), 42)
