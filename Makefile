@@ -47,13 +47,16 @@ DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
 DONT_USE = $(DONT_USE_LAYOUT) SDF* ICG*
 
 # Constraints
+# Sign-off, synthesis and the timing views take the functional mode. The layout flow takes a view of both modes,
+# with scan_en free, so that its repairs also see the chains' shift paths.
 SDC = constraints/func.sdc
+LAYOUT_SDC = constraints/layout.sdc
 SDC_FILES = $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
 
 export DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES OUTLINE THREADS BUILD_DIR PLATFORM_DIR
-export SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS DONT_USE DONT_USE_LAYOUT SDC
+export SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS DONT_USE DONT_USE_LAYOUT SDC LAYOUT_SDC
 export SYNTH_DIR = $(BUILD_DIR)/synth
 export SYNTH_SDC = $(SDC)
 export SYNTH_NETLIST = $(BUILD_DIR)/synth.v
@@ -136,7 +139,7 @@ $(BUILD_DIR)/routed.def: $(BUILD_DIR)/routed.odb
 	@test -f $@
 
 # Change on the routed database, by the edit script in ECO_EDITS
-ECO_EDITS ?= eco/scan_hold.tcl
+ECO_EDITS ?= eco/hold.tcl
 export ECO_EDITS
 
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/routed.odb FORCE

@@ -86,7 +86,7 @@ detailed_placement
 
 # Constraints again, with propagated clocks and port budgets from the mean arrival
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+read_constraints $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 report_clock_skew
 report_clock_min_period

@@ -38,7 +38,7 @@ write_def $build/routed.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/routed.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max
 report_tns
 report_worst_slack -min

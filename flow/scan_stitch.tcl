@@ -163,21 +163,6 @@ proc stitch {index flops} {
   set block [ord::get_db_block]
   set previous [port_net "scan_in\[$index\]"]
 
-  # Put two buffers before the first flop
-  # The repairs see the functional mode only, where scan_in is unused, and in shift mode the first flop of a
-  # chain missed hold by up to 32 ps at SS (sign-off's slack check), so the chain's head gets its delay here.
-  set head [$block findInst [lindex $flops 0]]
-  lassign [$head getLocation] head_x head_y
-  set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-  foreach stage {0 1} {
-    set buffer [odb::dbInst_create $block $hold_master scan_in_${index}_hold_$stage]
-    set net [odb::dbNet_create $block scan_in_${index}_hold_${stage}_net]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation $head_x $head_y
-    $buffer setPlacementStatus PLACED
-    set previous $net
-  }
   foreach flop $flops {
     set inst [$block findInst $flop]
     [$inst findITerm SI] connect $previous

@@ -32,7 +32,7 @@ if {$start eq "netlist"} {
 
 # Constraints
 source flow/checks.tcl
-read_constraints $::env(SDC)
+read_constraints $::env(LAYOUT_SDC)
 
 # Wires, from the platform's extraction fit
 source $platform/setRC.tcl
