@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work began, by reading the requirements and the
 plan only and working concrete cases through them. A second reading of the plan added
-the cases R-1 to R-4. Each row gives the failing case, its severity, the fix that the
-design now carries and the test or run in this repository that shows it. Test names
+the cases R-1 to R-4, and R-5 came from a failing testbench case. Each row gives the
+failing case, its severity, the fix that the design now carries and the test or run in
+this repository that shows it. Test names
 are runs of the top-level testbench (``tb/limpkin_tb.sv``, plusarg ``+test=``) unless
 stated otherwise.
 
@@ -131,3 +132,12 @@ stated otherwise.
      - The tracker starts from the acquisition estimate. Phase, gain and timing come
        from the record.
      - ``silent_levels`` (ONU whose frequency drifted from its record)
+   * - R-5
+     - At ``TAPS`` = 3 a quarter-amplitude preamble was not detected beside a loud burst
+       on channel 12 in the same frames. The bench's generator aimed preambles at the
+       peak frame of ``TAPS`` = 4, so they reached their bins 31.7 dB too weak. The
+       filter rejects channel 12 by at least 71.7 dB in bin 7.
+     - high
+     - The generator aims preambles at frame f + ``TAPS``. The level difference that
+       detection serves is specified by channel distance. ``TAPS`` stays at 3.
+     - ``near_far``, run near-far-1

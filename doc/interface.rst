@@ -213,6 +213,34 @@ Threshold and peak
    no qualifying frame, the peak is confirmed four frames after it (up to S+28), and its
    frame is the detection frame.
 
+Levels between simultaneous ONUs
+   The scaling makes detection independent of a burst's own level, so a quiet burst is
+   limited only by what other channels put into its bin. The prototype passes the
+   centre of the neighbouring channel at −6 dB and rejects everything from two channels
+   away by at least 71.7 dB at ``TAPS`` = 3 (68.0 dB at 4). An ONU's rectangular data
+   symbols spread further than the filter does: at five channels away they arrive about
+   18 dB below their own bin. The level difference that detection serves at the reset
+   threshold of 10 is given below for a preamble under the data symbols of a louder
+   burst on another channel. Preambles that fall in the same frames are served to 24 dB
+   from three channels apart. Bursts on adjacent channels at the same time are not
+   served.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Channels apart
+        - 1
+        - 2
+        - 3
+        - 4 and 5
+        - 8
+      * - Level difference served
+        - none
+        - 0 dB
+        - 6 dB
+        - 12 dB
+        - 18 dB
+
 Frequency estimate
    An 8-step CORDIC gives the angle of C at the peak as a 16-bit signed value F in
    units of 2^−16 turn per sample::
