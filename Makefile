@@ -377,5 +377,8 @@ signoff: $(BUILD_DIR)/final.gds views picture
 	$(MAKE) signoff-run
 	$(MAKE) signoff-checks
 
+# SIGNOFF_FLAGS takes --record to renew runs/signoff.csv, or --release for the release bars
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	$(SIGNOFF) --out build/signoff/$(DESIGN_TOP)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
