@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 
 # Repair hold in the layout's view of both modes
 # Only cells of the layout's own list are taken, so the HB delay cells that the flow's repairs use are left out.
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 
 # Collect the nets of every new or resized cell
 set added 0

@@ -95,7 +95,7 @@ report_clock_min_period
 # The HB delay cells, barred by the platform's list, pad hold paths with less area than buffers
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 

@@ -62,6 +62,10 @@ mutant check on commit 5b3b22f passed every bench run and caught mutant 11 in
      - 29 of 30
      - 17 of 20, 1 equivalent
      - 4
+   * - Commit 79caec0, preambles aimed at frame f + ``TAPS``, ``near_far`` added
+     - 29 of 30
+     - 17 of 20, 1 equivalent
+     - 4 (3, 95, 97, 98)
 
 .. list-table::
    :header-rows: 1
