@@ -20,7 +20,7 @@ RTL_DEFINES := $(call design_field,defines)
 RTL_HEADERS := $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.svh $(folder)/*.vh))
 
 # Outline in um, width and height, fixed from the frozen netlist at 46% starting utilization
-OUTLINE ?= 451 90
+OUTLINE ?= 450.95 89.91
 
 # Runs
 THREADS ?= 8
@@ -373,9 +373,13 @@ ci:
 	$(SIGNOFF) --early $(BUILD_DIR)/placed.def --out build/signoff-early
 
 # Everything from a clean checkout to GDS, then the sign-off command and the own checks
+# Both parts run to their end, and the target fails if either failed
 signoff: $(BUILD_DIR)/final.gds views picture
-	$(MAKE) signoff-run
-	$(MAKE) signoff-checks
+	@failed=; \
+	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
+	$(MAKE) signoff-checks || failed="$$failed signoff-checks"; \
+	echo "make signoff failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 # SIGNOFF_FLAGS takes --record to renew runs/signoff.csv, or --release for the release bars
 SIGNOFF_FLAGS ?=

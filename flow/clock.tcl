@@ -94,7 +94,7 @@ report_clock_min_period
 # Timing repair
 # The HB delay cells, barred by the platform's list, pad hold paths with less area than buffers
 unset_dont_use [get_lib_cells */HB*]
-repair_timing -setup
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

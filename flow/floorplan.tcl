@@ -5,12 +5,20 @@ source flow/setup.tcl
 source flow/regions.tcl
 
 # Outline
-# The rows and sites are whole numbers inside the outline, so that nothing is lost to snapping
+# The die is the frozen outline. The core holds the whole numbers of rows and sites nearest to the outline less
+# 1.08 um on each side, from 1.08 um in at the lower left, so its upper and right margins differ from that by less
+# than half a row or a site (1.076 um on the right).
 lassign $::env(OUTLINE) outline_width outline_height
 set margin 1.08
-set rows [expr {int(($outline_height - 2 * $margin) / 0.27)}]
-set sites [expr {int(($outline_width - 2 * $margin) / 0.054)}]
-initialize_floorplan -rows $rows -sites $sites -core_space $margin -site asap7sc7p5t
+set rows [expr {round(($outline_height - 2 * $margin) / 0.27)}]
+set sites [expr {round(($outline_width - 2 * $margin) / 0.054)}]
+set core_right [expr {$margin + $sites * 0.054}]
+set core_top [expr {$margin + $rows * 0.27}]
+if {$core_right > $outline_width - 1.0 || $core_top > $outline_height - 1.0} {
+  fail "the core of $sites sites and $rows rows leaves less than 1 um to the outline"
+}
+initialize_floorplan -die_area [list 0 0 $outline_width $outline_height] \
+  -core_area [list $margin $margin $core_right $core_top] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 align_tracks
 

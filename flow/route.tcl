@@ -12,7 +12,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Global routing and repair on its wires
 global_route -congestion_iterations 50 -congestion_report_file $build/logs/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
