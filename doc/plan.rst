@@ -167,9 +167,11 @@ four lanes, so that no lane is more than half the strip away from it.
        channel, grant queue below one bank, link and register pins on the east edge
 
 The plan's first outline of 360 x 72 um came from an estimate of 9,000 um2 of cells.
-The full netlist is larger (85,097 cells, 15,165 um2 placed), so the outline was fixed
-at RTL freeze from the frozen netlist at 46% starting utilization: 450.95 x 89.91 um, a
-core of 39,382 um2. The regions keep their shares of the plan's widths, which gives 93,
+The full netlist is larger (85,097 cells and 15,165 um2 placed at RTL freeze, 86,034
+cells by sign-off's count of the final synthesis), so the planned size is corrected to
+86,000 cells, and the outline was fixed at RTL freeze from the frozen netlist at 46%
+starting utilization: a die of exactly 450.95 x 89.91 um, with a core of 8,311 sites by
+325 rows (39,382 um2) from 1.08 um inside its lower left corner. The regions keep their shares of the plan's widths, which gives 93,
 85, 82, 85 and 104 um from west to east. Each macro has a 2 um halo, and its pin edge
 faces a channel at least 10 um wide for the hold buffers of its inputs. Each delay line
 is also moved, by less than 0.144 um, to the phase of the M3 and M5 tracks at which its

@@ -122,10 +122,88 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - –
      - –
 
+   * - signoff-slack1
+     - fbd78a9 (synthesis of 70b917d)
+     - routed, ECO empty; sign-off slack
+     - +34.3
+     - 0
+     - +3.7 (FF, both modes)
+     - –
+     - –
+     - –
+     - –
+
+   * - signoff-slack2
+     - f2a3331
+     - ECO; sign-off slack and clocks
+     - +39.0
+     - 0
+     - +11.7 (FF, both modes)
+     - –
+     - –
+     - –
+     - –
+
+   * - signoff-3
+     - f6db906
+     - clean checkout, full sign-off: FAIL (die area goal)
+     - +39.0
+     - 0
+     - +11.7 (FF, both modes)
+     - –
+     - 0
+     - 97,398
+     - 47.6%
+
+   * - signoff-slack3
+     - die 450.95 um, working tree
+     - ECO; sign-off slack
+     - +21.9
+     - 0
+     - +11.7 (FF, both modes)
+     - –
+     - –
+     - –
+     - –
+
+   * - signoff-slack4
+     - bf41157
+     - ECO; sign-off slack
+     - +43.1
+     - 0
+     - +12.0 (FF, both modes)
+     - –
+     - –
+     - –
+     - –
+
+   * - signoff-4
+     - 3e46f68
+     - clean checkout, full sign-off: PASS
+     - +43.1
+     - 0
+     - +12.0 (FF, both modes)
+     - –
+     - 0
+     - 96,930
+     - 47.4%
+
+   * - views-3
+     - bf41157
+     - hand-off views of the signoff-4 database
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
-The views-1 row is the layout tool's timing on its own extraction, one corner a session, in
+The signoff rows are sign-off's timing on its own parasitics; the slack rows are partial
+sign-off runs. The views-1 row is the layout tool's timing on its own extraction, one corner a session, in
 the sessions that write the timing models.
 
-Records: :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`.
+Records: :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`.
