@@ -8,11 +8,12 @@ samples to the equalizer on the south edge, talks to the MAC and the host on the
 edge, and has its test port on the west edge. This guide gives you what you need to
 place the instances, join them to the chip's grid and clock tree, and time them.
 
-The figures come from three runs, which are named in each table: signoff-2 (the second
-full sign-off run, on the database before the scan-head ECO), eco-2 (the partial
-sign-off run on the ECO database) and views-1 (the views and the port timing of the ECO
-database, commit 19d405d). All three are on the database before timing closure, so every
-figure will be refreshed on the closed design. The records are in ``runs/``.
+The block is signed off: the full sign-off run signoff-4, made from a clean checkout of
+commit 3e46f68, gave SIGNOFF PASS. The figures come from that run and from views-3, which
+wrote the views and the port timing of the same design, and each table names its run.
+Sign-off's ``rebuilt`` check in signoff-4 found the views of views-3 equal to the ones
+that it built. The records Closing sign-off and Hand-off views in ``runs/`` describe both
+runs.
 
 Views
 -----
@@ -51,7 +52,7 @@ Outline and placement
    * - Item
      - Value
    * - Outline
-     - 450.954 x 89.91 um (40,545.3 um2), origin at the lower left corner
+     - 450.95 x 89.91 um (40,544.9 um2), origin at the lower left corner
    * - LEF class and symmetry
      - ``CLASS BLOCK``, ``SYMMETRY X Y``
    * - Routing layers used inside
@@ -77,8 +78,9 @@ Pins
 
 Every signal pin sits on the edge that the floorplan gives its interface, on the layers
 below. The M4 and M5 pins are 0.024 um wide and the M6 and M7 pins 0.032 um, and each
-reaches 0.069 to 0.084 um into the outline. Exact positions are in the LEF. Positions
-are in um from the lower left corner, along the edge.
+reaches 0.069 to 0.084 um into the outline. Exact positions are in the LEF. The table
+gives the span of each group's pin shapes in the abstract of views-3, in um from the
+lower left corner along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +93,7 @@ are in um from the lower left corner, along the edge.
    * - North
      - M5, M7
      - ``fe_valid``, ``fe_i0``, ``fe_q0``, ``fe_i1``, ``fe_q1`` (33 pins)
-     - x 49.0 to 79.3
+     - x 48.4 to 79.4
    * - North
      - M5
      - ``clk``
@@ -111,11 +113,11 @@ are in um from the lower left corner, along the edge.
    * - South
      - M5, M7
      - ``eq2_*`` (38 pins)
-     - x 261.1 to 301.5
+     - x 261.1 to 303.7
    * - South
      - M5, M7
      - ``eq3_*`` (38 pins)
-     - x 316.8 to 342.0
+     - x 316.0 to 342.0
    * - East
      - M4, M6
      - ``grant_valid``, ``grant_ready``, ``grant_data`` (66 pins)
@@ -123,20 +125,20 @@ are in um from the lower left corner, along the edge.
    * - East
      - M4, M6
      - ``report_valid``, ``report_ready``, ``report_data`` (66 pins)
-     - y 13.5 to 41.9
+     - y 13.3 to 41.8
    * - East
      - M4, M6
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
-       ``reg_clk`` (M4, y 40.9), ``reg_rst_n`` (M6, y 39.95) (85 pins)
-     - y 38.5 to 44.7
+       ``reg_clk`` (M4, y 40.81), ``reg_rst_n`` (M4, y 39.76) (85 pins)
+     - y 38.6 to 44.8
    * - West
      - M4, M6
      - ``scan_in[16:0]``
-     - y 0.8 to 1.7
+     - y 0.8 to 1.8
    * - West
      - M6
      - ``scan_en``
-     - y 29.07
+     - y 51.73
    * - West
      - M4, M6
      - ``scan_out[16:0]``
@@ -151,7 +153,8 @@ Power pins and the chip grid
 
 The block's grid has rails on M1 and M2, straps on M5 to M8, and its supply pins on M9.
 Both pins are 31 vertical M9 straps, 1.6 um wide, from y 1.071 to 88.839 um, repeating
-every 14.4 um.
+every 14.4 um. The positions below are those of the abstract of views-3 and the final DEF
+of signoff-4, which agree.
 
 .. list-table::
    :header-rows: 1
@@ -162,10 +165,10 @@ every 14.4 um.
      - Left edges in ``MY``
    * - VDD
      - x = 7.88 + 14.4 k
-     - x = 441.474 − 14.4 k
+     - x = 441.47 − 14.4 k
    * - VSS
      - x = 4.28 + 14.4 k
-     - x = 445.074 − 14.4 k
+     - x = 445.07 − 14.4 k
 
 M8 is closed over the block, so the chip's grid reaches it through M9 alone. Run the
 chip's M9 straps vertically across each instance, 1.6 um wide, on exactly these
@@ -179,10 +182,12 @@ Clocks
 ------
 
 ``clk`` enters on the north edge at x 221.29 um, over the FFT, which sits at the
-centroid of the four lanes. ``reg_clk`` enters on the east edge at y 40.9 um. The block
-was closed with a BUFx2_ASAP7_75t_L driving each clock port, which gives 23.7 ps of
-transition at ``clk`` at SS. Keep the chip's transition at each clock pin at or below
-that. The block's constraints limit clock-path slew to 80 ps.
+centroid of the four lanes. ``reg_clk`` enters on the east edge at y 40.81 um. The
+block was closed with a BUFx2_ASAP7_75t_L driving each clock port, which gives 13.0 ps of
+transition at ``clk`` and 13.9 ps at ``reg_clk`` at SS, timed on the final database of
+signoff-4 with its SS parasitics. The timing models take the transition at the pin as an
+input, so a slower clock at the pin shows in your timing as a longer insertion delay.
+The block's constraints limit clock-path slew to 80 ps.
 
 .. list-table::
    :header-rows: 1
@@ -192,38 +197,39 @@ that. The block's constraints limit clock-path slew to 80 ps.
      - SS
      - TT
      - FF
-   * - ``clk`` insertion, mean arrival at the registers (eco-2)
-     - 255.0 ps
-     - 189.3 ps
-     - 151.6 ps
-   * - ``clk`` clock tree path in the model, earliest to latest, at 20 ps pin slew (views-1)
-     - 227.6 to 257.1 ps
+   * - ``clk`` insertion, mean arrival at the registers (signoff-4)
+     - 272.8 ps
+     - 201.3 ps
+     - 160.5 ps
+   * - ``clk`` clock tree path in the model, earliest to latest, at 20 ps pin slew (views-3)
+     - 248.8 to 292.7 ps
      - –
-     - 136.2 to 155.1 ps
-   * - ``reg_clk`` insertion, mean arrival at the registers (eco-2)
-     - 87.0 ps
-     - 63.3 ps
-     - 49.6 ps
-   * - ``reg_clk`` clock tree path in the model, at 20 ps pin slew (views-1)
-     - 68.2 to 73.7 ps
+     - 148.4 to 172.4 ps
+   * - ``reg_clk`` insertion, mean arrival at the registers (signoff-4)
+     - 99.7 ps
+     - 74.7 ps
+     - 60.1 ps
+   * - ``reg_clk`` clock tree path in the model, at 20 ps pin slew (views-3)
+     - 94.9 to 100.3 ps
      - –
-     - 42.8 to 46.0 ps
-   * - ``clk`` pin load (views-1)
-     - 3.45 fF
+     - 59.1 to 62.5 ps
+   * - ``clk`` pin load (views-3)
+     - 1.31 fF
      - –
-     - 3.68 fF
-   * - ``reg_clk`` pin load (views-1)
-     - 4.89 fF
+     - 1.54 fF
+   * - ``reg_clk`` pin load (views-3)
+     - 1.47 fF
      - –
-     - 5.12 fF
+     - 1.70 fF
 
-The skew among the block's registers is 18.5 ps, and every port register lies within
-8.5 ps of the mean arrival, against the specification's 30 ps (eco-2). Balance the
-chip's tree to the clock pins with the mean insertion delay counted below each pin, and
-budget the block's 18.5 ps of skew on top of the chip's own. The model ranges include
-the block's 5% derates, so they are wider than the skew. Hold inside the block has 7.2 ps
-of margin at FF in both modes (eco-2): time it again in the chip's flat timing, because
-the chip's clock adds its own variation at the pin.
+The skew among the block's registers is 32.0 ps (``clk`` at SS), and every port register
+lies within 11.9 ps of the mean arrival, against the specification's 30 ps (signoff-4).
+Balance the chip's tree to the clock pins with the mean insertion delay counted below
+each pin, and budget the block's 32.0 ps of skew on top of the chip's own. The model
+ranges include the block's 5% derates, so they are wider than the skew. Inside the
+block, setup has 43.1 ps of margin at SS and hold has 12.0 ps at FF in both modes
+(signoff-4). Time hold again in the chip's flat timing, because the chip's clock adds its
+own variation at the pin.
 
 Resets
 ------
@@ -272,7 +278,7 @@ pin, or from an output pin to the chip's capturing edge, counted from the mean c
 arrival at the block's registers, with every minimum at 0. The block figures are those
 of the timing models, counted from the rising edge at the block's clock pin and timed
 under the block's functional constraints with their 5% derates, as your timer will read
-them (views-1, worst port of each group). For inputs they are setup and hold, for outputs
+them (views-3, worst port of each group). For inputs they are setup and hold, for outputs
 the clock-to-output delay, late and early.
 
 .. list-table::
@@ -291,57 +297,57 @@ the clock-to-output delay, late and early.
      - ``clk``
      - 355
      - ``u_pfb.input_valid``, ``u_pfb.input_data[31:0]``
-     - setup −37.3, hold 156.3
-     - setup −49.6, hold 109.6
+     - setup −31.8, hold 169.2
+     - setup −42.7, hold 116.0
    * - Equalizer
      - ``eqL_valid``, ``eqL_start``, ``eqL_chan``, ``eqL_i``, ``eqL_q``, ``eqL_onu`` out
      - ``clk``
      - 355
      - ``u_laneL.eq_valid``, ``eq_start``, ``eq_chan``, ``eq_i``, ``eq_q``, ``eq_onu``
-     - 350.0 to 472.3
-     - 196.3 to 249.8
+     - 403.4 to 550.3
+     - 215.2 to 279.2
    * - Grant link
      - ``grant_valid``, ``grant_data`` in
      - ``clk``
      - 490
      - ``u_ctrl.u_grant_link.port_valid``, ``port_data``
-     - setup −26.1, hold 157.8
-     - setup −48.0, hold 113.7
+     - setup −46.8, hold 163.1
+     - setup −51.7, hold 113.0
    * - Grant link
      - ``grant_ready`` out
      - ``clk``
      - 490
      - ``u_ctrl.u_grant_link.grant_ready``
-     - 335.9 to 390.5
-     - 198.7 to 229.5
+     - 438.9 to 525.3
+     - 239.9 to 277.8
    * - Report link
      - ``report_ready`` in
      - ``clk``
      - 490
      - ``u_ctrl.u_report_link.ready_seen``
-     - setup −44.3, hold 152.1
-     - setup −55.0, hold 108.7
+     - setup −71.1, hold 162.1
+     - setup −60.2, hold 113.0
    * - Report link
      - ``report_valid``, ``report_data`` out
      - ``clk``
      - 490
      - ``u_ctrl.u_report_link.report_valid``, ``report_data``
-     - 319.8 to 408.1
-     - 188.9 to 235.6
+     - 397.0 to 548.6
+     - 220.1 to 294.9
    * - Register port
      - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` in
      - ``reg_clk``
      - 2000
      - ``u_regs.u_port.req_pin``, ``we_pin``, ``addr_pin``, ``wdata_pin``
-     - setup 73.9, hold 41.6
-     - setup 21.0, hold 29.1
+     - setup 71.2, hold 39.4
+     - setup 18.2, hold 30.7
    * - Register port
      - ``reg_ack``, ``reg_rdata`` out
      - ``reg_clk``
      - 2000
      - ``u_regs.u_port.reg_ack``, ``reg_rdata``
-     - 218.0 to 330.6
-     - 113.6 to 163.3
+     - 283.6 to 409.4
+     - 146.0 to 197.8
    * - Test port (shift mode)
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out
      - ``clk``, ``reg_clk`` (chain 16)
@@ -351,20 +357,22 @@ the clock-to-output delay, late and early.
      - –
 
 The block's constraints drive every input with a BUFx2_ASAP7_75t_L and load every output
-with 5 fF. The functional inputs load their pins with at most 1.1 fF, but ``scan_en``
-takes 33.1 fF and the ``scan_in`` pins 3.2 to 17.7 fF, because their wires run across
-the block to the chain heads (views-1, SS). Drive ``scan_en`` with a buffer of its own.
+with 5 fF. Every input meets a buffer next to its pin (signoff-4), so the functional
+inputs load their pins with at most 1.1 fF, the ``scan_in`` pins with 0.5 to 1.3 fF and
+``scan_en`` with 5.0 fF (views-3, SS).
 
 The models' setup and hold arcs already include the block's 5% derates, and their delays
 are nominal. Give the block's cell the same 5% cell-delay derate, early and late, as
 every other cell of the chip, and no derate on checks. Timed that way, the models agree
-with the flat block within 0.7 ps on every port at both corners (``runs/views.rst``).
+with the flat block within 0.7 ps on every port at both corners (views-3, in the record
+Hand-off views).
 
 Scan
 ----
 
-The block has 17 chains of scan flops, 21,801 flops in all. Each flop's QN drives the
-next flop's scan input, so a chain returns its input inverted once for each flop.
+The block has 17 chains of scan flops, 21,801 flops in all (signoff-4). Each flop's QN
+drives the next flop's scan input, so a chain returns its input inverted once for each
+flop.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +403,9 @@ To shift, hold ``scan_en`` high, which also opens the four lane clock gates, and
 ``scan_in`` on the falling edge and sample ``scan_out`` on the falling edge. 1,354
 ``clk`` cycles load every ``clk`` chain, and 139 ``reg_clk`` cycles load chain 16. Lower
 ``scan_en`` for the capture cycle, which the functional mode times. With both resets
-held asserted, this procedure shifted 64 random bits and then zeros through every chain
-of the final netlist of views-1 without a wrong or unknown bit (``make check-scan-shift``).
+held asserted, this procedure shifted 64 random bits and then zeros through all 17
+chains of the final netlist of signoff-4 without a wrong or unknown bit
+(``make check-scan-shift``).
 
 Power and IR drop
 -----------------
@@ -410,37 +419,37 @@ Power and IR drop
      - Eight instances
      - Run
    * - Power on the workload test, func mode, TT
-     - 99.8 mW
-     - 798 mW
-     - signoff-2
+     - 99.5 mW
+     - 796 mW
+     - signoff-4
    * - of which the SRAMs (estimate)
-     - 62.2 mW
+     - 62.3 mW
      - 498 mW
-     - signoff-2
+     - signoff-4
    * - of which the clock tree
-     - 8.9 mW
-     - 71 mW
-     - signoff-2
+     - 8.1 mW
+     - 65 mW
+     - signoff-4
    * - of which leakage
      - 1.0 mW
      - 8 mW
-     - signoff-2
+     - signoff-4
    * - Leakage at SS, 100 C (SRAMs 0.90 mW of it, estimate)
-     - 1.48 mW
-     - 11.8 mW
-     - views-1
+     - 1.61 mW
+     - 12.9 mW
+     - views-3
    * - Leakage at FF, 0 C (SRAMs 0.90 mW of it, estimate)
-     - 0.95 mW
-     - 7.6 mW
-     - views-1
+     - 0.96 mW
+     - 7.7 mW
+     - views-3
    * - Static IR drop, VDD
-     - 2.32% (16.2 mV)
+     - 2.31% (16.2 mV)
      - –
-     - signoff-2
+     - signoff-4
    * - Static IR drop, VSS
-     - 2.35% (16.5 mV)
+     - 2.35% (16.4 mV)
      - –
-     - signoff-2
+     - signoff-4
 
 The SRAMs have typical views only, and their power is what those views and the
 configured macro figures give, so every SRAM figure is an estimate. The workload power
@@ -456,17 +465,18 @@ points of it and leaves 0.65 points for the chip's grid if the chip works to the
 Open items
 ----------
 
-- Every figure here is from the database before timing closure, and will be refreshed on
-  the closed design with ``make views``, ``make port-table`` and the next full sign-off
-  run.
-- Power and IR drop come from signoff-2, before the ECO added six hold buffers at two
-  chain heads. No full sign-off run has been made on the ECO database yet.
-- The SRAMs' timing and power rest on typical-only views, derated by 10% for timing.
-- The models are written for the functional mode only. Scan shift at the chip has to be
-  timed flat, with the block's shift constraints, until a shift-mode model is written.
-- The models were compared with the layout tool's flat timing of the block, not with
-  sign-off's timer.
-- The chip's own IR-drop budget is not stated in the plan or the interface
-  specification, so the share left for the chip's grid assumes the block's 3%.
-- The GDS holds the SRAMs as empty cells, so the chip's DRC and LVS cannot check their
-  contents. Run the chip's LVS on the GDS, not on the abstract.
+- The block has 86,034 cells by sign-off's count in signoff-4, against the about 50,000
+  of the statement of work. The project lists this as its own pending row ``cells``.
+- The SRAMs' timing and power rest on typical-only views, derated by 10% for timing, so
+  every SRAM figure in this guide is an estimate.
+- No shift-mode timing model has been written. Time scan shift at the chip flat, with the
+  block's shift constraints.
+- No chip has been placed and routed against the abstract yet.
+- For schedules in which the second burst of one ONU starts about 15 frames after its
+  first burst ends, the model and the RTL disagree on the report status. The interface
+  specification does not define that status (Mutant survivors, section Model and RTL
+  disagreement near a write-back).
+- Detection serves only a limited level difference between ONUs that send at the same
+  time, and how much depends on how many channels apart they are. Bursts on adjacent
+  channels at the same time are not served (interface specification, section Levels
+  between simultaneous ONUs).
