@@ -199,6 +199,28 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - –
      - –
 
+   * - release-1
+     - 43bfe11
+     - clean checkout, make signoff: PASS
+     - +43.1
+     - 0
+     - +12.0 (FF, both modes)
+     - –
+     - 0
+     - 96,930
+     - 47.4%
+
+   * - release-2
+     - 43bfe11
+     - --release on the build of release-1: PASS
+     - +43.1
+     - 0
+     - +12.0 (FF, both modes)
+     - –
+     - 0
+     - 96,930
+     - 47.4%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
@@ -206,4 +228,4 @@ The signoff rows are sign-off's timing on its own parasitics; the slack rows are
 sign-off runs. The views-1 row is the layout tool's timing on its own extraction, one corner a session, in
 the sessions that write the timing models.
 
-Records: :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`.
+Records: :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`.
