@@ -395,21 +395,88 @@ Each of the 256 ONU IDs has a 128-bit record:
 Records are not reset. Write them through the register port before the ONU's first
 burst.
 
-A slot owns an ONU's record from the moment it issues the reload until it issues the
-write-back. Only the owner writes the record back, so a record always holds the state
-of the ONU's last completed burst or of the host's last write:
+Each tracked burst starts from its ONU's state (phase and gain) and, unless it started
+stale, writes its own state back after its last sample. Bursts of one ONU may follow
+each other on any channels. The rules below decide from which state each burst starts,
+and they follow from the grants and the register accesses alone, never from the order
+in which the block serves its requests. Edges are counted as in section `Cycle numbering
+and latency`_. For a burst whose first sample is in frame S and whose last sample is in
+frame L, on a slot that is output in cycle k of each frame:
 
-- A reload waits while its ONU is owned by any slot, or while a register command for
-  that ONU is waiting.
-- A register record command waits while its ONU is owned.
-- A reload still waiting 44 cycles before its burst's first sample leaves the delay
-  line is issued at once as a plain read. The burst starts from the record as it
-  stands, reports status 1, and is never written back. With grants that keep the
-  128-cycle guard this does not happen, even when all sixteen channels turn over at
-  once.
-- If a channel's tracking stage is still busy when the next burst is due to start,
-  the new burst is reported missed (status 2) and is not tracked.
-- A record is always written whole, in one cycle on both banks, so ``rst_n`` never
+.. list-table:: Record events of one burst
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Edge and meaning
+   * - detection
+     - The burst is pending from its detection event, edge 4F + k + 76 for detection
+       frame F, until its outcome is decided.
+   * - deadline
+     - Edge 4S + k + 273, which is 52 cycles before the edge after which its first sample
+       is in the output registers. The outcome is decided here at the latest.
+   * - freeze
+     - Edge 4L + k + 331, 6 cycles after its last sample is output. The state is final.
+   * - release
+     - Edge 4L + 337 in every slot. From here on the frozen state is the ONU's state
+       for every later burst and command.
+   * - write-back
+     - At the slot's first write-back turn after the release. Turns come every four
+       cycles. A turn is lost to a write-back of a lower-numbered lane in the same cycle
+       or to a deadline read, so the write-back comes 1 to 4 cycles after the release
+       when nothing else competes, and later when it does.
+
+A burst decided fresh *holds* its ONU's record from that decision until its release. A
+burst's outcome is decided at its deadline edge, or earlier if its reload can be served
+before it:
+
+- The burst reports status 1 (stale) if, at its deadline edge, another burst of the
+  same ONU holds the record, or a record command has claimed the ONU and not completed.
+  It then starts from the record as it stands, is tracked and reported, never holds the
+  record and is never written back.
+- Otherwise it reports status 0 and starts from the ONU's state: the record, or the
+  frozen state of the ONU's last burst if that has been released but not yet written
+  back.
+- Of several bursts of one ONU that reach their deadline edges in the same edge, the
+  one in the lowest-numbered lane is decided first.
+- A reload is served before the deadline only while no other burst of its ONU is
+  pending or holds the record, no write-back of the ONU remains to be issued, and no
+  command has claimed the ONU. Such a burst starts fresh, and this never changes an
+  outcome that the deadline rule gives.
+
+For two bursts A and B of one ONU on two channels, with B's first sample g frames after
+A's last (g = S − L, A not stale), the status of B follows from g alone:
+
+.. list-table:: Status of the later burst
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Gap g
+     - Status
+     - B starts from
+   * - 0 to 15
+     - 1
+     - the record as it stood before A's write-back. The record then holds A's state.
+   * - 16 or more
+     - 0
+     - A's frozen state. The record then holds B's state.
+
+If bursts of one ONU overlap (the next one starts before the last sample of the one
+before), which is a grant error, at most one of them starts fresh and the others report
+1. Which one starts fresh is not defined.
+
+A record command claims its ONU in the first cycle after it is accepted in which no
+burst of that ONU is pending or holds the record. It is then served once the ONU's last
+write-back has been issued. A burst detected before the claim is served before the
+command, so a read returns, and a write replaces, the state that the burst releases. A
+burst detected after the claim waits for the command and starts from its result. With
+a command waiting through bursts A and B as in the table, a read therefore returns B's
+state if g is at least 16 and B's detection edge is no later than A's release, and A's
+state otherwise.
+
+If a channel's tracking stage has not issued its write-back when the next burst on that
+channel is due to start, the new burst is reported missed (status 2) and is not tracked.
+A record is always written whole, in one cycle on both banks, so ``rst_n`` never
   leaves half a record.
 
 Permutation apply
@@ -502,11 +569,12 @@ time, because no access waits for a burst. No read has a side effect.
      - record bits [31:0] to [127:96]: data for a write, result of a read
 
 Unlisted addresses read 0 and ignore writes. A record command is acknowledged at once.
-It then waits while a slot owns its ONU (see `ONU records`_), and REC_STATUS shows it
-busy, so poll REC_STATUS before you read REC_DATA or start the next command. A write
-command takes its data from REC_DATA0 to 3 when REC_CMD is written. While a command is
-busy, writes to REC_CMD and REC_DATA0 to 3 are ignored. Once its ONU is free, a command
-completes within 32 cycles.
+It then claims its ONU and waits for the ONU's bursts as section `ONU records`_ describes,
+and REC_STATUS shows it busy, so poll REC_STATUS before you read REC_DATA or start the
+next command. A write command takes its data from REC_DATA0 to 3 when REC_CMD is written.
+While a command is busy, writes to REC_CMD and REC_DATA0 to 3 are ignored. Once it has
+claimed its ONU and the ONU's last write-back has been issued, a command completes within
+32 cycles.
 
 Resets
 ------
