@@ -139,7 +139,7 @@
    output logic [15:0]  reload_load,
    output logic         reload_stale,
    output logic [23:0]  reload_phase,
-@@ -43,23 +48,92 @@
+@@ -43,23 +48,97 @@
    logic [15:0] reading;
    logic [15:0] reading_fresh;
  
@@ -203,6 +203,11 @@
 +        if (unreleased[j] & ~(reload_deadline[j] & (j / 4 == l)) & (owned_onu[j] == deadline_onu[l])) begin
 +          deadline_stale[l] = 1'b1;
 +        end
++
++        // a slot still writing back its last burst may already hold the next burst's ONU
++        if (held[j] & late_passed[j] & ~late_stale[j] & (held_onu[8*j +: 8] == deadline_onu[l])) begin
++          deadline_stale[l] = 1'b1;
++        end
 +      end
 +      for (int m = 0; m < l; m++) begin
 +        if ((reload_deadline[4*m +: 4] != 4'd0) & (deadline_onu[m] == deadline_onu[l])) begin
@@ -234,7 +239,7 @@
    // Candidates go through two register stages, a pick and an ownership check, before they issue.
    // Reloads past their deadline come first, then reloads and the command in turn.
    logic [15:0] late_seen;
-@@ -117,7 +191,8 @@
+@@ -117,7 +196,8 @@
    assign pick_late = late_request != 16'd0;
    assign pick_valid = candidate_request != 16'd0;
    assign pick_grant = pick_late ? late_grant : round_grant;
@@ -244,7 +249,7 @@
  
    always_comb begin
      pick_slot = 4'd0;
-@@ -161,16 +236,23 @@
+@@ -161,16 +241,23 @@
    end
  
    // check stage, where an owner whose write-back issues now no longer counts
@@ -270,7 +275,7 @@
        conflict = 1'b1;
      end
    end
-@@ -182,6 +264,7 @@
+@@ -182,6 +269,7 @@
    logic [7:0] candidate_onu;
    logic       candidate_conflict;
    logic       candidate_waiting;
@@ -278,7 +283,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -198,6 +281,7 @@
+@@ -198,6 +286,7 @@
      candidate_onu <= pick_stage_onu;
      candidate_conflict <= conflict;
      candidate_waiting <= reload_waiting[pick_stage_slot];
@@ -286,7 +291,7 @@
    end
  
    // A fresh reload issued in the cycle of the check owns its ONU only from the next cycle.
-@@ -207,9 +291,12 @@
+@@ -207,9 +296,12 @@
  
    assign taken = candidate_conflict | (owner_issued & (owner_onu == candidate_onu));
  
@@ -300,7 +305,7 @@
  
    // A burst taken over since the check ignores its read when it lands.
    assign late_go = candidate_valid & candidate_late & candidate_waiting & ~reading[candidate_slot];
-@@ -239,7 +326,7 @@
+@@ -239,7 +331,7 @@
      if (rst) begin
        owner_issued <= 1'b0;
      end else begin
@@ -309,7 +314,7 @@
      end
    end
  
-@@ -313,9 +400,42 @@
+@@ -313,9 +405,42 @@
  
    assign issue_read = late_go | (candidate_go & ~(candidate_command & pending_write));
    assign issue_command = candidate_command;
@@ -353,7 +358,7 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        for (int i = 0; i < 3; i++) begin
-@@ -344,8 +464,8 @@
+@@ -344,8 +469,8 @@
  
    assign reload_return = return_valid[2] & ~return_command[2];
    assign reload_stale = return_stale[2];
@@ -364,7 +369,7 @@
  
    always_comb begin
      reload_load = '0;
-@@ -370,18 +490,26 @@
+@@ -370,18 +495,26 @@
    end
  
    // register command state
