@@ -410,7 +410,7 @@ frame L, on a slot that is output in cycle k of each frame:
    * - Event
      - Edge and meaning
    * - detection
-     - The burst is pending from its detection event, edge 4F + k + 76 for detection
+     - The burst is pending from its detection event, edge 4F + k + 88 for detection
        frame F, until its outcome is decided.
    * - deadline
      - Edge 4S + k + 273, which is 52 cycles before the edge after which its first sample
@@ -432,8 +432,10 @@ before it:
 
 - The burst reports status 1 (stale) if, at its deadline edge, another burst of the
   same ONU holds the record, or a record command has claimed the ONU and not completed.
-  It then starts from the record as it stands, is tracked and reported, never holds the
-  record and is never written back.
+  It then starts from the record as it stood at its deadline edge, is tracked and
+  reported, never holds the record and is never written back. Write-backs of other slots
+  wait until its read has been issued, so a state released after the deadline edge is
+  never seen.
 - Otherwise it reports status 0 and starts from the ONU's state: the record, or the
   frozen state of the ONU's last burst if that has been released but not yet written
   back.
@@ -456,7 +458,8 @@ A's last (g = S − L, A not stale), the status of B follows from g alone:
      - B starts from
    * - 0 to 15
      - 1
-     - the record as it stood before A's write-back. The record then holds A's state.
+     - the record as it stood at B's deadline edge, before A's write-back. The record then
+       holds A's state.
    * - 16 or more
      - 0
      - A's frozen state. The record then holds B's state.
@@ -465,14 +468,27 @@ If bursts of one ONU overlap (the next one starts before the last sample of the 
 before), which is a grant error, at most one of them starts fresh and the others report
 1. Which one starts fresh is not defined.
 
+On one channel the guard keeps bursts at least 32 frames apart. If a grant breaks it, a
+later burst of the same ONU within 15 frames reports 1 as above, but it starts from the
+earlier burst's state, because the slot writes that back before it can read the record.
+If the slot has not issued that write-back when the new burst is due to start, the new
+burst is reported missed instead, and which of the two happens for such a grant is not
+defined.
+
 A record command claims its ONU in the first cycle after it is accepted in which no
 burst of that ONU is pending or holds the record. It is then served once the ONU's last
 write-back has been issued. A burst detected before the claim is served before the
 command, so a read returns, and a write replaces, the state that the burst releases. A
 burst detected after the claim waits for the command and starts from its result. With
 a command waiting through bursts A and B as in the table, a read therefore returns B's
-state if g is at least 16 and B's detection edge is no later than A's release, and A's
-state otherwise.
+state if g is at least 16 and B's detection edge is no later than A's release
+(4F + k + 88 no later than 4L + 337), and A's state otherwise.
+
+A command waits for as long as its ONU stays busy. If each burst of an ONU is detected
+before the previous one releases its state, the ONU is busy from the first detection to
+the last release, and a command accepted meanwhile is served only after that. When you
+need an ONU's record promptly, leave a gap in its grants so that one burst is detected
+after the release of the one before (4F + k + 88 later than 4L + 337).
 
 If a channel's tracking stage has not issued its write-back when the next burst on that
 channel is due to start, the new burst is reported missed (status 2) and is not tracked.
@@ -595,7 +611,8 @@ reset. Datapath registers have no reset.
      - Timebase, grant queue, stages, report queue, tables and registers return to their
        reset state. Records keep their contents, and a burst in progress is dropped
        without write-back. ``grant_ready``, ``report_valid`` and every ``eqL_valid`` are
-       low from the fifth ``clk`` edge after the pin falls until input cycle 0. A register transfer that the ``clk`` side has already performed is not
+       low from the fifth ``clk`` edge after the pin falls until input cycle 0. A state
+       released but not yet written back is lost with its burst. A register transfer that the ``clk`` side has already performed is not
        repeated, so the reset undoes a write it made. One not yet performed waits and is
        performed after the reset, against the reset state.
    * - ``reg_rst_n``

@@ -113,7 +113,15 @@
        .reload_load       (reload_load[i]),
        .reload_stale      (reload_stale),
        .reload_phase      (reload_phase),
-@@ -415,6 +422,11 @@
+@@ -407,6 +414,7 @@
+     .writeback_frame   (lane_writeback_frame),
+     .writeback_taken   (lane_writeback_taken),
+     .writeback_issue   (writeback_done),
++    .writeback_select  (select),
+     .track_owner       (slot_track_owner),
+     .track_onu         (slot_track_onu),
+     .held              (slot_held),
+@@ -415,6 +423,11 @@
      .reload_request    (reload_request),
      .reload_late       (reload_late),
      .reload_fresh      (reload_fresh),
@@ -127,7 +135,15 @@
      .reload_phase      (reload_phase),
 --- a/rtl/record_engine.sv
 +++ b/rtl/record_engine.sv
-@@ -24,6 +24,11 @@
+@@ -12,6 +12,7 @@
+   input  logic [127:0] writeback_frame,
+   output logic [3:0]   writeback_taken,
+   input  logic [15:0]  writeback_issue,
++  input  logic [1:0]   writeback_select,
+ 
+   // slot state
+   input  logic [15:0]  track_owner,
+@@ -24,6 +25,11 @@
    input  logic [15:0]  reload_request,
    input  logic [15:0]  reload_late,
    input  logic [15:0]  reload_fresh,
@@ -139,7 +155,7 @@
    output logic [15:0]  reload_load,
    output logic         reload_stale,
    output logic [23:0]  reload_phase,
-@@ -43,23 +48,97 @@
+@@ -43,23 +49,99 @@
    logic [15:0] reading;
    logic [15:0] reading_fresh;
  
@@ -200,7 +216,9 @@
 +    for (int l = 0; l < 4; l++) begin
 +      deadline_stale[l] = command_pending & command_claimed & (pending_onu == deadline_onu[l]);
 +      for (int j = 0; j < 16; j++) begin
-+        if (unreleased[j] & ~(reload_deadline[j] & (j / 4 == l)) & (owned_onu[j] == deadline_onu[l])) begin
++        // the deciding slot counts only the burst in its own tracking stage
++        if ((reload_deadline[j] & (j / 4 == l) ? track_owner[j] & ~released[j] : unreleased[j])
++            & (owned_onu[j] == deadline_onu[l])) begin
 +          deadline_stale[l] = 1'b1;
 +        end
 +
@@ -239,7 +257,7 @@
    // Candidates go through two register stages, a pick and an ownership check, before they issue.
    // Reloads past their deadline come first, then reloads and the command in turn.
    logic [15:0] late_seen;
-@@ -117,7 +196,8 @@
+@@ -117,7 +199,8 @@
    assign pick_late = late_request != 16'd0;
    assign pick_valid = candidate_request != 16'd0;
    assign pick_grant = pick_late ? late_grant : round_grant;
@@ -249,7 +267,7 @@
  
    always_comb begin
      pick_slot = 4'd0;
-@@ -161,16 +241,23 @@
+@@ -161,16 +244,23 @@
    end
  
    // check stage, where an owner whose write-back issues now no longer counts
@@ -275,7 +293,7 @@
        conflict = 1'b1;
      end
    end
-@@ -182,6 +269,7 @@
+@@ -182,6 +272,7 @@
    logic [7:0] candidate_onu;
    logic       candidate_conflict;
    logic       candidate_waiting;
@@ -283,7 +301,7 @@
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -198,6 +286,7 @@
+@@ -198,6 +289,7 @@
      candidate_onu <= pick_stage_onu;
      candidate_conflict <= conflict;
      candidate_waiting <= reload_waiting[pick_stage_slot];
@@ -291,7 +309,7 @@
    end
  
    // A fresh reload issued in the cycle of the check owns its ONU only from the next cycle.
-@@ -207,9 +296,12 @@
+@@ -207,23 +299,32 @@
  
    assign taken = candidate_conflict | (owner_issued & (owner_onu == candidate_onu));
  
@@ -305,7 +323,28 @@
  
    // A burst taken over since the check ignores its read when it lands.
    assign late_go = candidate_valid & candidate_late & candidate_waiting & ~reading[candidate_slot];
-@@ -239,7 +331,7 @@
+ 
+   // write-backs next, lowest lane first
++  // A read decided stale must find the record as it stood at its deadline, so the write-backs of other slots
++  // wait while one is still to be issued.
+   logic       writeback_go;
+   logic [1:0] writeback_lane;
++  logic [15:0] stale_waiting;
++
++  assign stale_waiting = reload_waiting & late_passed & late_stale & ~reading;
+ 
+   always_comb begin
+     writeback_taken = '0;
+     writeback_lane = 2'd0;
+     writeback_go = 1'b0;
+     for (int l = 0; l < 4; l++) begin
+-      if (lane_writeback[l] & ~late_go & ~writeback_go) begin
++      if (lane_writeback[l] & ~late_go & ~writeback_go
++          & ((stale_waiting & ~(16'd1 << (4*l + 32'(writeback_select)))) == 16'd0)) begin
+         writeback_taken[l] = 1'b1;
+         writeback_lane = 2'(l);
+         writeback_go = 1'b1;
+@@ -239,7 +340,7 @@
      if (rst) begin
        owner_issued <= 1'b0;
      end else begin
@@ -314,7 +353,7 @@
      end
    end
  
-@@ -313,9 +405,42 @@
+@@ -313,9 +414,42 @@
  
    assign issue_read = late_go | (candidate_go & ~(candidate_command & pending_write));
    assign issue_command = candidate_command;
@@ -358,7 +397,7 @@
    always_ff @(posedge clk) begin
      if (rst) begin
        for (int i = 0; i < 3; i++) begin
-@@ -344,8 +469,8 @@
+@@ -344,8 +478,8 @@
  
    assign reload_return = return_valid[2] & ~return_command[2];
    assign reload_stale = return_stale[2];
@@ -369,7 +408,7 @@
  
    always_comb begin
      reload_load = '0;
-@@ -370,18 +495,26 @@
+@@ -370,18 +504,26 @@
    end
  
    // register command state
