@@ -22,6 +22,9 @@ from limpkin_model import preamble_symbols, signed_difference, unpack_grant, unp
 CASES = os.path.join(ROOT, "tests", "cases")
 TAPS = 3
 
+# record rules of the reference model that the committed cases follow
+RECORD_RULES = "1.0"
+
 # grant queue
 GRANT_DEPTH = 128
 GRANT_LEAD = 128
@@ -330,7 +333,7 @@ class Timeline:
         self.case = case
         self.late = late
         self.clock_ns = case.clock_ns
-        self.block = Block(TAPS)
+        self.block = Block(TAPS, records=RECORD_RULES)
         self.outcome = Outcome()
         self.segment = 0
         self.frame = 0
@@ -463,7 +466,7 @@ class Timeline:
         self.frame = 0
         self.base.append(tick + length + 4)
         if self.segment == self.case.checked_from and self.segment > 0:
-            self.block = Block(TAPS)
+            self.block = Block(TAPS, records=RECORD_RULES)
 
     def collect(self, limit=None):
         block = self.block

@@ -7,27 +7,45 @@ from .arithmetic import signed_difference, to_signed
 from .constants import (
     ACQ_FRAME_OFFSET, ADDR_DROPPED, ADDR_ID, ADDR_LOOP, ADDR_PERM_APPLY, ADDR_PERM_HI, ADDR_PERM_LO,
     ADDR_PERM_STATUS, ADDR_QUEUE, ADDR_REC_CMD, ADDR_REC_DATA0, ADDR_REC_STATUS, ADDR_THRESHOLD,
-    ADDR_TIMEBASE, CHANNELS, CYCLES_PER_FRAME, EVENT_FRAME_OFFSET, GRANT_DEPTH, GRANT_LEAD, ID_VALUE,
-    KI_RESET, KP_RESET, NOT_DETECTED_FRAME, PERM_FRAME_OFFSET, POPS_PER_FRAME, PREAMBLE_DIFFS,
+    ADDR_TIMEBASE, CHANNELS, CONFIRM_FRAMES, CYCLES_PER_FRAME, EVENT_FRAME_OFFSET, GRANT_DEPTH, GRANT_LEAD,
+    ID_VALUE, KI_RESET, KP_RESET, NOT_DETECTED_FRAME, PERM_FRAME_OFFSET, POPS_PER_FRAME, PREAMBLE_DIFFS,
     REPORT_DEPTH, REPORTS_PER_FRAME, SLOTS, STATUS_DETECTED, STATUS_MISSED,
     STATUS_NOT_DETECTED, STATUS_STALE, THRESHOLD_RESET, TOTAL_LATENCY, TRACK_FRAME_OFFSET, WINDOW_CLOSE,
     WINDOW_OPEN, WRITEBACK_FRAMES,
 )
 from .fft import fft16
 from .filterbank import Filterbank
-from .permutation import IDENTITY, is_one_to_one, lane_position, pack_table, permute, unpack_table
+from .permutation import IDENTITY, inverse, is_one_to_one, lane_position, pack_table, permute, unpack_table
 from .tracker import Tracker, frequency_from_estimate
 from .words import LATE_BIT, pack_record, pack_report, unpack_grant, unpack_record
 
 WORD_MASK = (1 << 32) - 1
 
-# A reload still waiting RELOAD_LEAD cycles before takeover is issued as a
+# Record rules: "1.0" as signed off, "1.1" with the hand-over decided by edges
+RECORD_RULES = ("1.0", "1.1")
+
+# 1.0: a reload still waiting RELOAD_LEAD cycles before takeover is issued as a
 # plain read. That cycle sits in frame first + 67 at the takeover's position
 # within the frame, so decide it at the start of that frame, before the frame's
 # write-backs land. On one slot a write-back event of that frame falls in the
 # deadline cycle itself, and the write-back issues only after it.
 RELOAD_LEAD = 44
 RELOAD_DEADLINE = TRACK_FRAME_OFFSET - RELOAD_LEAD // CYCLES_PER_FRAME
+
+# 1.1: record events at clk edges, counted so that input cycle t is sampled at
+# edge FIRST_EDGE + t and frame m spans edges 4 m + 5 to 4 m + 8. A burst on a
+# slot of position k, detected in frame F, with its first sample in frame S and
+# its last in frame L, is pending from edge 4 F + k + 76, decided by edge
+# 4 S + k + 273 and released at edge 4 L + 337 whatever its slot.
+FIRST_EDGE = 5
+DETECTION_EDGE = 76
+DEADLINE_EDGE = 273
+RELEASE_EDGE = 337
+
+# 1.1: the release edge opens frame L + 83. The write-back issues 1 to 4 cycles
+# later, so the model lands it at the end of that frame, after the frame's
+# deadline reads, which take the write-back turn in their own cycle.
+RELEASE_FRAMES = (RELEASE_EDGE - FIRST_EDGE) // CYCLES_PER_FRAME - TRACK_FRAME_OFFSET
 
 
 class Burst:
@@ -54,6 +72,13 @@ class Burst:
         self.writeback_frame = None
         self.slot = None
 
+        # 1.1 record events, set at detection
+        self.lane = None
+        self.detection_edge = None
+        self.deadline_edge = None
+        self.release_edge = None
+        self.released = False
+
     def __repr__(self):
         return (f"Burst(channel={self.channel}, onu={self.onu}, start={self.start}, length={self.length}, "
                 f"best={self.best}, first={self.first})")
@@ -66,43 +91,74 @@ class Burst:
 class Block:
     """Frame-level, bit-exact model of the whole block.
 
-    Timebase frame m covers input cycles 4m .. 4m+3. Every call of frame()
-    runs one timebase frame: the filter takes frame m's eight samples, the
-    permutation data frame m - 11, the lanes' acquisition data frame m - 14
-    and the trackers data frame m - 78. Within frame m the steps run in
-    this order:
+    Timebase frame m covers input cycles 4m .. 4m+3, sampled at clk edges
+    4m + 5 to 4m + 8. Every call of frame() runs one timebase frame: the
+    filter takes frame m's eight samples, the permutation data frame m - 11,
+    the lanes' acquisition data frame m - 14 and the trackers data frame
+    m - 78. Within frame m the steps run in this order:
 
     1. register writes made before the frame are in force
     2. a requested permutation apply is decided, the new table taking data
        frame m - 11 on
     3. the permutation takes data frame m - 11
+    4. record events at each of the frame's four edges in turn, for a burst
+       on a slot of position k, detected in frame F, with first sample S
+       and last sample L:
+       a. bursts whose release edge 4L + 337 has come stop holding their
+          ONU, and their frozen state becomes the ONU's state
+       b. bursts whose deadline edge 4S + k + 273 has come are decided,
+          lowest lane first: status 1, from the record as it stands, if
+          another burst of the ONU holds it or a record command has claimed
+          the ONU and not completed; status 0 otherwise, from the ONU's
+          state, and the burst holds the record until its release
+       c. a waiting record command claims its ONU if no burst of the ONU
+          holds the record or is pending (detection edge 4F + k + 76
+          reached, not yet decided)
+    5. write-backs of frame m land (release frame L + 83); a stale burst
+       writes nothing
+    6. a claimed record command runs, but while a window of its ONU is
+       armed only once the detection events up to its claim have arrived
+       (frame F + 20 for detection frame F); the event of a burst that was
+       pending at the claim's edge takes the claim back
+    7. the trackers take data frame m - 78, takeovers first (a burst whose
+       channel still holds a burst, or whose write-back lands in frame m or
+       later, is reported missed and releases its ONU unwritten)
+    8. windows open for acquisition frame n = m - 14 (missed if the
+       acquisition stage is busy), then the acquisition units take frame n
+    9. detection events of acquisition frame m - 16 arrive, and a window
+       with S + 29 = m - 16 ends as not detected
+    10. up to four grants pop
+    11. grants accepted during frame m join the queue
+    12. the MAC takes up to four reports (set_report_drain)
+
+    The block may serve a reload before its deadline where no other burst
+    of the ONU is pending or holds the record, no write-back of it is
+    outstanding and no command has claimed it. The outcome and the state
+    are then those of the deadline, so the model decides every burst there.
+
+    Block(taps, records="1.0") keeps the signed-off rules, with steps 4 to
+    6 replaced by these:
+
     4. a reload whose deadline frame (first + 67) is m and whose ONU is
        still owned, or has a record command waiting, reads the record as
        it stands and marks its burst stale
     5. write-backs due in frame m land (last sample in tracker frame L,
        L + 81); a stale burst writes nothing
-    6. a waiting record command runs if its ONU has no owner
-    7. reloads run, in channel order, for ONUs with no owner and no record
-       command waiting
-    8. the trackers take data frame m - 78, takeovers first (a burst whose
-       channel still holds a burst, or whose write-back lands in frame m or
-       later, is reported missed)
-    9. windows open for acquisition frame n = m - 14 (missed if the
-       acquisition stage is busy), then the acquisition units take frame n
-    10. detection events of acquisition frame m - 16 arrive, and a window
-        with S + 29 = m - 16 ends as not detected
-    11. up to four grants pop
-    12. grants accepted during frame m join the queue
-    13. the MAC takes up to four reports (set_report_drain)
+    6. a waiting record command runs if its ONU has no owner, then reloads
+       run, in channel order, for ONUs with no owner and no record command
+       waiting
 
-    An ONU is owned by a burst from its reload until its write-back lands.
-    A stale burst never owns its ONU.
+    There an ONU is owned by a burst from its reload until its write-back
+    lands, and a stale burst never owns its ONU.
     """
 
-    def __init__(self, taps=4):
+    def __init__(self, taps=4, records="1.1"):
         if taps not in (3, 4, 5, 6):
             raise ValueError(f"TAPS {taps} outside 3 to 6")
+        if records not in RECORD_RULES:
+            raise ValueError(f"record rules {records} not one of {', '.join(RECORD_RULES)}")
         self.taps = taps
+        self.record_rules = records
         self.records = [0] * 256
         self.epochs = []
         self._clear()
@@ -129,6 +185,8 @@ class Block:
         self.perm_tracker_frame = None
         self.record_data = [0, 0, 0, 0]
         self.record_command = None
+        self.record_claimed = False
+        self.record_claim_edge = None
         self.record_busy = 0
         self.record_done = 0
         self.record_write = 0
@@ -143,6 +201,7 @@ class Block:
         self.tracking_stage = [None] * CHANNELS
         self.stage_free_from = [0] * CHANNELS
         self.writeback_pending = []
+        self.holding = []
         self.report_occupancy = 0
         self.report_drain = REPORTS_PER_FRAME
 
@@ -197,6 +256,7 @@ class Block:
                 for index, word in enumerate(self.record_data):
                     value |= word << (32 * index)
                 self.record_command = (self.record_onu, self.record_write, value)
+                self.record_claimed = False
         elif ADDR_REC_DATA0 <= address < ADDR_REC_DATA0 + 4:
             if not self.record_busy:
                 self.record_data[address - ADDR_REC_DATA0] = data
@@ -266,10 +326,15 @@ class Block:
         m = self.frame_number
         self._perm_apply(m)
         self._permute(m)
-        self._reload_deadlines(m)
-        self._land_writebacks(m)
-        self._record_command(m)
-        self._reloads(m)
+        if self.record_rules == "1.0":
+            self._reload_deadlines(m)
+            self._land_writebacks(m)
+            self._record_command(m)
+            self._reloads(m)
+        else:
+            self._record_edges(m)
+            self._land_writebacks(m)
+            self._claimed_command()
         self._track(m)
         self._acquire(m)
         self._events(m)
@@ -417,6 +482,96 @@ class Block:
             elif m >= burst.deadline:
                 self._reload(burst, stale=True)
 
+    # records, 1.1
+    def _record_edges(self, m):
+        for edge in range(CYCLES_PER_FRAME * m + FIRST_EDGE, CYCLES_PER_FRAME * (m + 1) + FIRST_EDGE):
+            for burst in [burst for burst in self.holding if burst.release_edge <= edge]:
+                self.holding.remove(burst)
+                burst.released = True
+
+            due = [burst for burst in self.acquisition_stage
+                   if burst is not None and not burst.reloaded and burst.deadline_edge <= edge]
+            for burst in sorted(due, key=lambda burst: (burst.deadline_edge, burst.lane)):
+                self._decide(burst)
+            self._claim(edge)
+
+    def _onu_state(self, onu):
+        """The record, or the frozen state of a released burst not yet written back."""
+        value = self.records[onu]
+        for burst in self.writeback_pending:
+            if burst.onu == onu and burst.released and not burst.stale:
+                phase, freq, gain = burst.frozen
+                value = pack_record(freq, phase, gain, burst.best)
+        return value
+
+    def _decide(self, burst):
+        onu = burst.onu
+        held = any(other.onu == onu for other in self.holding)
+        claimed = self.record_claimed and self.record_command is not None and self.record_command[0] == onu
+        if held or claimed:
+            self._reload(burst, stale=True)
+            return
+        self._reload(burst, stale=False)
+        burst.record = self._onu_state(onu)
+        self.holding.append(burst)
+
+    def _claim(self, edge):
+        if self.record_command is None or self.record_claimed:
+            return
+        onu = self.record_command[0]
+        if any(burst.onu == onu for burst in self.holding):
+            return
+        for burst in self.acquisition_stage:
+            if burst is not None and burst.onu == onu and not burst.reloaded and burst.detection_edge <= edge:
+                return
+        self.record_claimed = True
+        self.record_claim_edge = edge
+
+    def _revoke_claim(self, burst):
+        """Take back a claim made before the model saw a burst that was pending at the claim's edge.
+
+        The detection edge of frame F lies in frame F + 17 or F + 18, but the
+        event only reaches the model in frame F + 20.
+        """
+        if (self.record_claimed and self.record_command[0] == burst.onu
+                and burst.detection_edge <= self.record_claim_edge):
+            self.record_claimed = False
+            self.record_claim_edge = None
+
+    def _claimed_command(self):
+        if self.record_command is None or not self.record_claimed:
+            return
+
+        # wait for the events that could take the claim back, from armed windows of the ONU
+        onu, write, value = self.record_command
+        detection = (self.record_claim_edge - DETECTION_EDGE) // CYCLES_PER_FRAME
+        armed = any(burst is not None and burst.onu == onu and burst.armed for burst in self.next_stage)
+        if armed and self.frame_number <= detection + CONFIRM_FRAMES + EVENT_FRAME_OFFSET:
+            return
+        if any(burst.onu == onu and burst.released and not burst.stale for burst in self.writeback_pending):
+            return
+        if write:
+            self.records[onu] = value
+        else:
+            value = self.records[onu]
+            self.record_data = [(value >> (32 * index)) & WORD_MASK for index in range(4)]
+        self.record_command = None
+        self.record_claimed = False
+        self.record_claim_edge = None
+        self.record_busy = 0
+        self.record_done = 1
+
+    def _place(self, burst, channel):
+        """Slot, lane and record edges of a detected burst, from the table its first sample sees."""
+        entry = self.lane_frames.get(burst.first)
+        table = entry[2] if entry is not None else self.active_table
+        burst.slot = inverse(table)[channel]
+        lane, position = lane_position(burst.slot)
+        burst.lane = lane
+        burst.detection_edge = CYCLES_PER_FRAME * burst.best + position + DETECTION_EDGE
+        burst.deadline_edge = CYCLES_PER_FRAME * burst.first + position + DEADLINE_EDGE
+        burst.release_edge = CYCLES_PER_FRAME * burst.last + RELEASE_EDGE
+
     # tracker side
     def _track(self, m):
         k = m - TRACK_FRAME_OFFSET
@@ -437,6 +592,8 @@ class Block:
                     # same frame fall in the same cycle. The dropped burst releases
                     # its ONU.
                     self._report(m, channel, burst.onu, STATUS_MISSED, burst.start_word)
+                    if burst in self.holding:
+                        self.holding.remove(burst)
                 else:
                     if not burst.reloaded:
                         self._reload(burst, stale=True)
@@ -462,7 +619,8 @@ class Block:
             # frozen state is complete one frame after the last sample
             if burst is not None and k == burst.last + 1:
                 burst.frozen = self.trackers[slot].frozen
-                burst.writeback_frame = burst.last + TRACK_FRAME_OFFSET + WRITEBACK_FRAMES
+                delay = WRITEBACK_FRAMES if self.record_rules == "1.0" else RELEASE_FRAMES
+                burst.writeback_frame = burst.last + TRACK_FRAME_OFFSET + delay
                 self.writeback_pending.append(burst)
                 self.tracking_stage[channel] = None
                 self.stage_free_from[channel] = burst.writeback_frame + 1
@@ -507,6 +665,9 @@ class Block:
             burst.peak = event.peak
             burst.first = event.best - PREAMBLE_DIFFS
             burst.last = burst.first + burst.length - 1
+            if self.record_rules == "1.1":
+                self._place(burst, channel)
+                self._revoke_claim(burst)
             self.acquisition_stage[channel] = burst
             self.next_stage[channel] = None
 

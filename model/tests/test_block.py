@@ -2,6 +2,8 @@
 
 import time
 
+import pytest
+
 from limpkin_model import Block, Tracker, frequency_from_estimate, pack_grant, pack_record, unpack_record
 from limpkin_model import unpack_report
 from limpkin_model.stimulus import add_burst, add_noise, burst_symbols, to_cycles
@@ -53,13 +55,19 @@ def single_burst_scene(channel=6, onu=33, first=300, length=100, offset=0.004):
     return scene
 
 
-def test_single_burst_outputs_report_and_writeback():
+# frame in which a write-back lands, after the last sample's frame
+WRITEBACK_LANDS = {"1.0": 81, "1.1": 83}
+
+
+@pytest.mark.parametrize("rules", ["1.0", "1.1"])
+def test_single_burst_outputs_report_and_writeback(rules):
     channel, onu, first, length = 6, 33, 300, 100
     scene = single_burst_scene(channel, onu, first, length)
-    block = Block(4)
+    block = Block(4, records=rules)
     block.preload_record(onu, pack_record(0, 0x123456, 512, 0))
 
-    # the write-back lands three frames after the last sample reaches the tracker
+    # 1.0 lands the write-back three frames after the last sample reaches the
+    # tracker, 1.1 at the end of the frame of the release edge
     last = first + length - 1
     seen = {}
 
@@ -67,8 +75,8 @@ def test_single_burst_outputs_report_and_writeback():
         seen[n] = block.record(onu)
 
     scene.run(block, check=check)
-    assert seen[last + 80] == seen[0]
-    assert seen[last + 81] != seen[0]
+    assert seen[last + WRITEBACK_LANDS[rules] - 1] == seen[0]
+    assert seen[last + WRITEBACK_LANDS[rules]] != seen[0]
 
     reports = reports_of(block)
     assert len(reports) == 1
@@ -287,7 +295,8 @@ def test_record_commands_through_registers():
     assert block.record(78) == 0
 
 
-def test_record_command_waits_for_live_onu():
+@pytest.mark.parametrize("rules", ["1.0", "1.1"])
+def test_record_command_waits_for_live_onu(rules):
     scene = single_burst_scene(channel=6, onu=33, first=300, length=100)
     scene.write(370, REC_CMD, 33)
     status = {}
@@ -295,13 +304,14 @@ def test_record_command_waits_for_live_onu():
     def check(block, n):
         status[n] = block.read_register(REC_STATUS)
 
-    block = Block(4)
+    block = Block(4, records=rules)
     block.preload_record(33, pack_record(0, 0, 256, 0))
     scene.run(block, check=check)
 
-    # the burst is live from its reload until the write-back at frame 399 + 81
-    assert status[479] & 1 == 1
-    assert status[480] & 3 == 2
+    # the burst holds its ONU until the write-back lands (1.0) or its release (1.1)
+    landing = 399 + WRITEBACK_LANDS[rules]
+    assert status[landing - 1] & 1 == 1
+    assert status[landing] & 3 == 2
     words = [block.read_register(REC_DATA0 + index) for index in range(4)]
     assert sum(word << (32 * index) for index, word in enumerate(words)) == block.record(33)
     assert unpack_record(block.record(33)).timing == 316
@@ -326,7 +336,7 @@ def outputs_of(block, onu):
 
 
 def test_reload_waits_only_for_the_onu():
-    # ONU 6 follows ONU 5 on channel 8 and reloads at its detection event
+    # 1.0: ONU 6 follows ONU 5 on channel 8 and reloads at its detection event
     # (frame 388), before channel 8 has written ONU 5 back (frame 400)
     host = pack_record(0x1234, 0x6A0000, 280, 77)
 
@@ -349,10 +359,10 @@ def test_reload_waits_only_for_the_onu():
         status[n] = block.read_register(REC_STATUS)
 
     preload = pack_record(0, 0x200000, 300, 0)
-    reference = Block(4)
+    reference = Block(4, records="1.0")
     reference.preload_record(6, preload)
     scene_with(False).run(reference)
-    block = Block(4)
+    block = Block(4, records="1.0")
     block.preload_record(6, preload)
     scene_with(True).run(block, check=check)
 
@@ -441,8 +451,8 @@ def test_takeover_needs_the_write_back_landed():
     def check(block, n):
         status[n] = block.read_register(REC_STATUS)
 
-    # gap of 2: takeover in frame 400, the frame of the write-back
-    block = Block(4)
+    # 1.0, gap of 2: takeover in frame 400, the frame of the write-back
+    block = Block(4, records="1.0")
     block.preload_record(6, pack_record(1, 2, 3, 4))
     takeover_scene(2, read_at=380).run(block, check=check)
     reports = reports_of(block)
@@ -456,7 +466,7 @@ def test_takeover_needs_the_write_back_landed():
     assert status[401] & 3 == 2
 
     # gap of 3: takeover in frame 401
-    block = Block(4)
+    block = Block(4, records="1.0")
     block.preload_record(6, pack_record(1, 2, 3, 4))
     takeover_scene(3).run(block)
     assert [(r.onu, r.status) for r in reports_of(block)] == [(5, 0), (6, 0)]
@@ -475,10 +485,11 @@ def deadline_scene(gap):
 
 
 def test_reload_deadline():
+    # 1.0 rules; the 1.1 gap table is in test_records
     preload = pack_record(0, 0x300000, 260, 0)
     for gap, status in ((10, 1), (14, 1), (15, 0)):
         scene = deadline_scene(gap)
-        block = Block(4)
+        block = Block(4, records="1.0")
         block.preload_record(7, preload)
         scene.run(block)
         reports = reports_of(block)
@@ -492,22 +503,24 @@ def test_reload_deadline():
         assert block.record(7) == (written if status else after), gap
 
 
-def test_reset_writes_records_whole_or_not_at_all():
+@pytest.mark.parametrize("rules", ["1.0", "1.1"])
+def test_reset_writes_records_whole_or_not_at_all(rules):
     preload = pack_record(0, 0, 256, 0)
     records = []
-    for frames in (480, 481):
-        block = Block(4)
+    landing = 399 + WRITEBACK_LANDS[rules]
+    for frames in (landing, landing + 1):
+        block = Block(4, records=rules)
         block.preload_record(33, preload)
         single_burst_scene().run(block, until=frames)
         block.reset()
         records.append(block.record(33))
 
-    # the write-back lands in frame 480, whole
+    # the write-back lands whole in its frame
     assert records[0] == preload
     assert unpack_record(records[1]).timing == 316 and unpack_record(records[1]).gain == 256
 
     # a reload before the reset owns nothing after it
-    block = Block(4)
+    block = Block(4, records=rules)
     block.preload_record(33, preload)
     single_burst_scene().run(block, until=360)
     block.reset()
