@@ -438,9 +438,8 @@ before it:
   never seen.
 - Otherwise it reports status 0 and starts from the ONU's state: the record, or the
   frozen state of the ONU's last burst if that has been released but not yet written
-  back.
-- Of several bursts of one ONU that reach their deadline edges in the same edge, the
-  one in the lowest-numbered lane is decided first.
+  back. If such a burst is then reported missed at its takeover (41 cycles after its
+  deadline edge), it holds the record until that takeover and writes nothing back.
 - A reload is served before the deadline only while no other burst of its ONU is
   pending or holds the record, no write-back of the ONU remains to be issued, and no
   command has claimed the ONU. Such a burst starts fresh, and this never changes an
