@@ -35,11 +35,13 @@ RELOAD_DEADLINE = TRACK_FRAME_OFFSET - RELOAD_LEAD // CYCLES_PER_FRAME
 # 1.1: record events at clk edges, counted so that input cycle t is sampled at
 # edge FIRST_EDGE + t and frame m spans edges 4 m + 5 to 4 m + 8. A burst on a
 # slot of position k, detected in frame F, with its first sample in frame S and
-# its last in frame L, is pending from edge 4 F + k + 76, decided by edge
-# 4 S + k + 273 and released at edge 4 L + 337 whatever its slot.
+# its last in frame L, is pending from edge 4 F + k + 88, decided by edge
+# 4 S + k + 273, taken over at edge 4 S + k + 314 and released at edge
+# 4 L + 337 whatever its slot.
 FIRST_EDGE = 5
-DETECTION_EDGE = 76
+DETECTION_EDGE = 88
 DEADLINE_EDGE = 273
+TAKEOVER_EDGE = 314
 RELEASE_EDGE = 337
 
 # 1.1: the release edge opens frame L + 83. The write-back issues 1 to 4 cycles
@@ -76,8 +78,10 @@ class Burst:
         self.lane = None
         self.detection_edge = None
         self.deadline_edge = None
+        self.takeover_edge = None
         self.release_edge = None
         self.released = False
+        self.source = None
 
     def __repr__(self):
         return (f"Burst(channel={self.channel}, onu={self.onu}, start={self.start}, length={self.length}, "
@@ -105,21 +109,28 @@ class Block:
        on a slot of position k, detected in frame F, with first sample S
        and last sample L:
        a. bursts whose release edge 4L + 337 has come stop holding their
-          ONU, and their frozen state becomes the ONU's state
+          ONU, and their frozen state becomes the ONU's state; so do bursts
+          whose takeover edge 4S + k + 314 has come and that the takeover
+          will report missed
        b. bursts whose deadline edge 4S + k + 273 has come are decided,
-          lowest lane first: status 1, from the record as it stands, if
-          another burst of the ONU holds it or a record command has claimed
-          the ONU and not completed; status 0 otherwise, from the ONU's
-          state, and the burst holds the record until its release
+          lowest lane first (an order that only overlapping bursts of one
+          ONU see, and that the specification leaves open): status 1 if
+          another burst of the ONU holds the
+          record or a record command has claimed the ONU and not completed,
+          starting from the record as it stands, or from the holder's
+          frozen state where the holder is on the same channel; status 0
+          otherwise, from the ONU's state, and the burst holds the record
+          until its release
        c. a waiting record command claims its ONU if no burst of the ONU
-          holds the record or is pending (detection edge 4F + k + 76
+          holds the record or is pending (detection edge 4F + k + 88
           reached, not yet decided)
     5. write-backs of frame m land (release frame L + 83); a stale burst
        writes nothing
     6. a claimed record command runs, but while a window of its ONU is
        armed only once the detection events up to its claim have arrived
        (frame F + 20 for detection frame F); the event of a burst that was
-       pending at the claim's edge takes the claim back
+       pending at the claim's edge takes the claim back (a detection edge
+       of position 0 is the last edge of frame F + 20)
     7. the trackers take data frame m - 78, takeovers first (a burst whose
        channel still holds a burst, or whose write-back lands in frame m or
        later, is reported missed and releases its ONU unwritten)
@@ -489,6 +500,11 @@ class Block:
                 self.holding.remove(burst)
                 burst.released = True
 
+            # a burst that its takeover will report missed holds the record up to that edge
+            for burst in [burst for burst in self.holding if burst.takeover_edge <= edge]:
+                if self.acquisition_stage[burst.channel] is burst and self._takeover_missed(burst):
+                    self.holding.remove(burst)
+
             due = [burst for burst in self.acquisition_stage
                    if burst is not None and not burst.reloaded and burst.deadline_edge <= edge]
             for burst in sorted(due, key=lambda burst: (burst.deadline_edge, burst.lane)):
@@ -504,12 +520,32 @@ class Block:
                 value = pack_record(freq, phase, gain, burst.best)
         return value
 
+    def _takeover_missed(self, burst):
+        """Whether the takeover of a burst in the acquisition stage will find its channel busy.
+
+        The tracking stage is free from the frame after the write-back of the
+        channel's last burst, so this is known from that burst's last sample.
+        """
+        takeover = burst.first + TRACK_FRAME_OFFSET
+        channel = burst.channel
+        tracked = self.tracking_stage[channel]
+        if tracked is not None and tracked.last + TRACK_FRAME_OFFSET + RELEASE_FRAMES + 1 > takeover:
+            return True
+        return takeover < self.stage_free_from[channel]
+
     def _decide(self, burst):
         onu = burst.onu
-        held = any(other.onu == onu for other in self.holding)
+        holders = [other for other in self.holding if other.onu == onu]
         claimed = self.record_claimed and self.record_command is not None and self.record_command[0] == onu
-        if held or claimed:
+        if holders or claimed:
             self._reload(burst, stale=True)
+
+            # On one channel the slot writes the holder's state back before its
+            # own read, so the burst starts from that state. It is only known
+            # at the holder's freeze, and is taken at the first sample.
+            for holder in holders:
+                if holder.channel == burst.channel:
+                    burst.source = holder
             return
         self._reload(burst, stale=False)
         burst.record = self._onu_state(onu)
@@ -570,6 +606,7 @@ class Block:
         burst.lane = lane
         burst.detection_edge = CYCLES_PER_FRAME * burst.best + position + DETECTION_EDGE
         burst.deadline_edge = CYCLES_PER_FRAME * burst.first + position + DEADLINE_EDGE
+        burst.takeover_edge = CYCLES_PER_FRAME * burst.first + position + TAKEOVER_EDGE
         burst.release_edge = CYCLES_PER_FRAME * burst.last + RELEASE_EDGE
 
     # tracker side
@@ -607,6 +644,9 @@ class Block:
             first = in_burst and k == burst.first
             load = None
             if first:
+                if burst.source is not None:
+                    phase, freq, gain = burst.source.frozen
+                    burst.record = pack_record(freq, phase, gain, burst.source.best)
                 fields = unpack_record(burst.record)
                 load = (fields.phase, frequency_from_estimate(burst.freq), fields.gain)
             result = self.trackers[slot].step(slots[slot], in_burst, first, load, self.kp, self.ki)

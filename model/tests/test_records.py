@@ -114,8 +114,8 @@ def test_read_after_release_returns_first_state():
 
 def lone_burst_scene():
     # ONU 7 alone on channel 6 (position 2), first sample in frame 300,
-    # detection frame 316: pending from edge 4 * 316 + 2 + 76, which is the
-    # second edge of frame 334
+    # detection frame 316: pending from edge 4 * 316 + 2 + 88, which is the
+    # second edge of frame 337
     scene = Scene(560)
     scene.burst(6, 300, 100, offset=0.001)
     scene.grant(pack_grant(6, 7, 296, 100), 100)
@@ -124,10 +124,10 @@ def lone_burst_scene():
 
 
 def test_write_claims_before_detection():
-    # accepted before frame 334, the write claims the ONU at the frame's first
+    # accepted before frame 337, the write claims the ONU at the frame's first
     # edge and the burst starts from the host's data
     scene = lone_burst_scene()
-    command(scene, 334, 7, HOST)
+    command(scene, 337, 7, HOST)
     block = run(scene)
     report = reports_of(block)[0]
     assert report.status == 0
@@ -140,7 +140,7 @@ def test_write_after_detection_waits_for_release():
     # accepted one frame later the burst is pending: it starts from the
     # preload, and the write replaces its state at its release (frame 399 + 83)
     scene = lone_burst_scene()
-    command(scene, 335, 7, HOST)
+    command(scene, 338, 7, HOST)
     status_seen = {}
     block = run(scene, status_seen)
     report = reports_of(block)[0]
@@ -171,8 +171,10 @@ def equal_deadline_scene(table=None):
 
 
 @pytest.mark.parametrize("swapped", [False, True])
-def test_equal_deadlines_lowest_lane_first(swapped):
-    # swapping slots 2 and 10 puts channel 10 on lane 0, so it starts fresh
+def test_overlapping_bursts_start_fresh_at_most_once(swapped):
+    # Which of two overlapping bursts starts fresh is not defined, so only one
+    # fresh burst and no write-back of the stale one are checked. Swapping
+    # slots 2 and 10 puts channel 10 on lane 0.
     table = list(range(16))
     if swapped:
         table[2], table[10] = 10, 2
@@ -180,11 +182,12 @@ def test_equal_deadlines_lowest_lane_first(swapped):
     block = Block(4)
     block.preload_record(9, PRELOAD)
     scene.run(block)
-    fresh, stale = (10, 2) if swapped else (2, 10)
     statuses = {r.channel: r.status for r in reports_of(block)}
-    assert statuses == {fresh: 0, stale: 1}
+    assert sorted(statuses) == [2, 10]
+    assert sorted(statuses.values()) == [0, 1]
+    fresh = min(statuses, key=statuses.get)
     lanes = {entry[4]: entry[1] for entry in block.eq_outputs}
-    assert lanes[fresh] == 0 and lanes[stale] == 2
+    assert {lanes[2], lanes[10]} == {0, 2}
 
     # the stale burst is never written back
     report = {r.channel: r for r in reports_of(block)}[fresh]
@@ -213,3 +216,84 @@ def test_stale_burst_holds_nothing():
     assert status_seen[RELEASE_FRAME_A - 1] & 3 == 1
     assert status_seen[RELEASE_FRAME_A] & 3 == 2
     assert unpack_record(block.record(7)).timing == FIRST_A + 16
+
+
+@pytest.mark.parametrize("channel, gap", [(8, 45), (8, 46), (8, 47), (9, 46), (10, 46), (11, 45), (11, 46)])
+def test_read_follows_detection_against_release(channel, gap):
+    # A read accepted while channel 3 holds the record returns the state of
+    # the burst on channel (position k) if its detection edge
+    # 4 (first + 16) + k + 88 is no later than the release edge 4 last + 337,
+    # that is 4 gap + k <= 185, and channel 3's state otherwise
+    position = channel % 4
+    scene = handover_scene(channel, gap, frames=680)
+    command(scene, 300, 7)
+    block = run(scene)
+    reports = reports_of(block)
+    assert [r.status for r in reports] == [0, 0]
+    _, written = tracked_from(scene, 3, FIRST_A, LENGTH_A, PRELOAD, reports[0].freq)
+    _, after = tracked_from(scene, channel, LAST_A + gap, 60, written, reports[1].freq)
+    assert block.record(7) == after
+    expected = after if 4 * gap + position <= 185 else written
+    assert record_data(block) == expected
+
+
+@pytest.mark.parametrize("gap, status", [(5, 2), (10, 1), (12, 1), (15, 1), (16, 0)])
+def test_one_channel_guard_error(gap, status):
+    # ONU 7 twice on channel 3: within 15 frames the later burst reports 1 and
+    # starts from the earlier burst's state, which the slot writes back before
+    # it reads; at 5 frames the write-back is not done at the takeover
+    scene = handover_scene(3, gap)
+    block = run(scene)
+    reports = reports_of(block)
+    assert [(r.channel, r.status) for r in reports] == [(3, 0), (3, status)]
+    _, written = tracked_from(scene, 3, FIRST_A, LENGTH_A, PRELOAD, reports[0].freq)
+    if status == 2:
+        assert len(outputs_of(block, 7)) == LENGTH_A
+        assert block.record(7) == written
+        return
+    expected, after = tracked_from(scene, 3, LAST_A + gap, 60, written, reports[1].freq)
+    assert outputs_of(block, 7)[LENGTH_A:] == expected
+    assert block.record(7) == (written if status else after)
+
+
+def test_command_waits_through_a_chain():
+    # ONU 7 on channels 3, 8 and 13, each burst detected before the release of
+    # the one before (gaps 20 and 30): a read accepted while channel 3 holds
+    # the record is served after the last release and returns its state
+    scene = Scene(720)
+    chain = [(3, FIRST_A, LENGTH_A), (8, LAST_A + 20, 60), (13, LAST_A + 20 + 59 + 30, 60)]
+    for index, (channel, first, length) in enumerate(chain):
+        scene.burst(channel, first, length, offset=0.001 * (index - 1))
+        scene.grant(pack_grant(channel, 7, first - 4, length), 20 + index)
+    scene.write(0, THRESHOLD, 12)
+    command(scene, 300, 7)
+    status_seen = {}
+    block = run(scene, status_seen)
+    reports = reports_of(block)
+    assert [(r.channel, r.status) for r in reports] == [(3, 0), (8, 0), (13, 0)]
+    state = PRELOAD
+    for (channel, first, length), report in zip(chain, reports):
+        _, state = tracked_from(scene, channel, first, length, state, report.freq)
+    last_release = chain[-1][1] + chain[-1][2] - 1 + 83
+    assert status_seen[last_release - 1] & 3 == 1
+    assert status_seen[last_release] & 3 == 2
+    assert record_data(block) == state == block.record(7)
+
+
+def test_missed_takeover_holds_until_takeover():
+    # ONU 6 on channel 8 at gap 4 is decided fresh and missed at its takeover
+    # (edge 4 * 324 + 314, the second edge of frame 401). A read accepted after
+    # its deadline claims the ONU at that edge and returns the record, which
+    # the missed burst never writes.
+    status_seen = {}
+    block = Block(4)
+    block.preload_record(6, PRELOAD)
+
+    def check(block, n):
+        status_seen[n] = block.read_register(REC_STATUS)
+
+    takeover_scene(4, read_at=395).run(block, check=check)
+    assert [(r.onu, r.status) for r in reports_of(block)] == [(5, 0), (6, 2)]
+    assert status_seen[400] & 3 == 1
+    assert status_seen[401] & 3 == 2
+    assert record_data(block) == PRELOAD == block.record(6)
