@@ -220,6 +220,7 @@ class Block:
         self.eq_outputs = []
         self.reports = []
         self.report_events = []
+        self.started = []
         self.refused_grants = []
 
     # public interface
@@ -649,6 +650,7 @@ class Block:
                     burst.record = pack_record(freq, phase, gain, burst.source.best)
                 fields = unpack_record(burst.record)
                 load = (fields.phase, frequency_from_estimate(burst.freq), fields.gain)
+                self.started.append(burst)
             result = self.trackers[slot].step(slots[slot], in_burst, first, load, self.kp, self.ki)
 
             if in_burst and valid:
