@@ -109,7 +109,10 @@ run one after the other from the project root with ``+period_ns=0.889``.
      -
      - 1.1 s
 
-``handover_sweep`` takes 0.3 to 0.4 s of the 1.1 set. On the 1.0 RTL it gives a wrong status
+``handover_sweep`` takes 0.3 to 0.4 s of the 1.1 set. The sign-off command, with the project's
+configuration pointed at this ``design.json`` and run with ``--only design,bench``, passed both
+groups (14 and 16 items, the bench in 17 s), and reported that the runs applied ``clk`` periods
+of 0.889 and 5.0 ns. On the 1.0 RTL it gives a wrong status
 for B in 16 schedules:
 
 .. list-table::
