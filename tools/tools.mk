@@ -56,3 +56,24 @@ EQUIVALENCE = (cd $(EQUIVALENCE_DIR) && printf '%s\n' "$$EQUIVALENCE_JOB" > job.
 
 # Four-state simulation, every register starting unknown
 SIMULATE_X = $(POPPY) sim --seed $(SEED) --threads 1
+
+# Equivalence of a changed layout's netlist with the synthesized netlist of its patched RTL
+# Both are gate netlists whose registers carry the same names, so the job names no mode and the checker compares
+# them register by register. The scan outputs are taken off both copies and scan_en is held low, as above.
+define ECO_EQUIVALENCE_JOB
+input_paths: ['inputs/golden.v', 'inputs/final.v']
+verilog_design1_top: '$(DESIGN_TOP)'
+verilog_design2_top: '$(DESIGN_TOP)'
+liberty_files: [$(subst $(space),$(comma)$(space),$(foreach library,$(SLOW_LIBS) $(MACRO_LIBS),'$(library)'))]
+clock: ['clk', 'reg_clk']
+constants: {scan_en: 0}
+control_rule: off
+threads: $(THREADS)
+budget_wall_s: 1800
+report_json: 'report.json'
+log_file: 'equivalence.log'
+endef
+export ECO_EQUIVALENCE_JOB
+
+# Runs in the real folder given, with the inputs one folder below
+eco_equivalence = (cd $(1) && printf '%s\n' "$$ECO_EQUIVALENCE_JOB" > job.yaml && $(EQCHECK) --config job.yaml)
