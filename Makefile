@@ -177,6 +177,7 @@ FORCE:
 KLAYOUT ?= klayout
 ICARUS ?= iverilog
 ICARUS_RUN ?= vvp
+SOLVER ?= z3 -smt2 -in
 
 # Stage that finishing starts from: routed, or eco after a change on the routed database
 FINISH_FROM ?= eco
@@ -386,3 +387,10 @@ SIGNOFF_FLAGS ?=
 
 signoff-run:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
+
+# ------------------------------------------------------------------------------------------------------------------
+# Functional ECOs on the routed database
+# ------------------------------------------------------------------------------------------------------------------
+
+include eco/eco1/source.mk
+include eco/eco1.mk
