@@ -69,7 +69,7 @@ def main():
           f"nets gone {sum(name not in end_routes for name in start_routes)}")
     if arguments.removed:
         with open(arguments.removed, "w") as handle:
-            handle.write("".join(f"{name}\n" for name in sorted(removed)))
+            handle.write("".join(f"{name.replace(chr(92), '')}\n" for name in sorted(removed)))
     for name in moved[:10]:
         print(f"  moved: {name} from {start_cells[name][1]} to {end_cells[name][1]}")
     return 1 if moved else 0
