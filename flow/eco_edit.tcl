@@ -419,7 +419,7 @@ if {[llength $waiting]} {
 
 # Spread the new cells from those first places, every other cell being locked
 # Placed only at their neighbours, the new cells of a unit pile up where its logic already fills the rows and
-# its wires the tracks, which the router cannot close; the placer moves them on to room for cells and routes.
+# its wires the tracks, and the router cannot close there. The placer moves them on to room for cells and routes.
 global_placement -incremental -routability_driven -density 0.6
 
 # Distance from a cell to a point

@@ -891,7 +891,7 @@ def build_patch(old, new, routed, scope, prefix, rounds, seed, solver, timeout):
 
     # Cones that agree on every pattern
     # Inside the modules that the patch changes, each must be proved equal or it is taken as changed. Elsewhere
-    # synthesis has rebuilt logic that the patch does not touch, and those cones keep their 1.0 logic; the
+    # synthesis has rebuilt logic that the patch does not touch, and those cones keep their 1.0 logic. The
     # equivalence check of the finished netlist against the patched one proves them.
     changed_files, patched, instances = scope
     print(f"patch: the patch changes {', '.join(changed_files)}, which define {', '.join(sorted(patched))}")
