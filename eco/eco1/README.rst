@@ -64,6 +64,16 @@ the state that A started from. In six, one ONU follows itself on one channel aft
 frames, which breaks the grant guard. The slot writes A back long before B's takeover, so B
 must report status 1 and start from A's state.
 
+Two last rounds have a record command accepted while a burst B of its ONU is pending, with no
+other burst of that ONU holding the record. B follows a burst of another ONU on its channel at
+the 32-frame guard, so B is detected 57 - k edges before that burst's release and its reload
+waits until the slot has written that burst back. The command starts 16 edges after B's
+detection, and the generator checks that it is accepted at least 12 edges before the release.
+In the first round a read of ONU 18 on channel 6 must return B's state. In the second a write
+to ONU 21 on channel 13 must leave B starting from the record as it was, and the record must
+hold the written data at the end. The four data words of the write go out before B's
+detection, so that the command alone is placed in the window.
+
 The generator stops unless every status, read and start state is the one that the
 specification gives. It computes the edges from the reports, not from the model.
 
@@ -101,18 +111,19 @@ run one after the other from the project root with ``+period_ns=0.889``.
      - 1.7 s
    * - 1.1 testbench, 1.0 RTL
      - 10
-     - ``handover_sweep``: 16 report, 28 record and 2,025 output mismatches;
+     - ``handover_sweep``: 16 report, 29 record and 2,225 output mismatches;
        ``dr3_shared_onu``: 2 record and 204 output mismatches
-     - 1.6 s
+     - 1.4 s
    * - 1.0 testbench, 1.0 RTL
      - 12
      -
-     - 1.1 s
+     - 1.0 s
 
-``handover_sweep`` takes 0.3 to 0.4 s of the 1.1 set. The sign-off command, with the project's
+``handover_sweep`` takes 0.3 s of the 1.1 set. The sign-off command, with the project's
 configuration pointed at this ``design.json`` and run with ``--only design,bench``, passed both
 groups (14 and 16 items, the bench in 17 s), and reported that the runs applied ``clk`` periods
-of 0.889 and 5.0 ns. On the 1.0 RTL it gives a wrong status
+of 0.889 and 5.0 ns. That run was made before the two rounds with a pending burst were added,
+and has not been repeated since. On the 1.0 RTL the testbench gives a wrong status
 for B in 16 schedules:
 
 .. list-table::
@@ -142,3 +153,25 @@ and the output and record counts above are mostly that consequence. Each ONU's f
 is at a sweep pair (g = 14 with difference 2, or g = 15 with difference 0, 2 or 3: status and
 start), at a deadline schedule on channels 3 and 15 (status and start), or at a one-channel
 schedule (three ONUs, status only).
+
+The mutant group of the sign-off command on the 1.1 configuration (``signoff run
+signoff/limpkin_eco1.toml --only mutants -j 4``), run with the two pending rounds in place,
+passed with 29 of 30 mutants caught over all modules and 17 of 20 in control logic. The
+survivors are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+   * - 3
+     - a constant bit in the reset branch of the permutation's first delay
+   * - 95
+     - ``track_state == TRACK_FREE`` stuck at 1 in a slot's ``reload_accept``
+   * - 97, 98
+     - ``freeze_event`` stuck at 1 and inverted as the enable of a slot's ``buffer_freq``
+
+Mutant 100 (``held_onu[8*i +: 8] == onu`` inverted in ``command_claimed``) fails
+``handover_sweep`` at the read of ONU 23 that waits through the chain of four bursts. It fails
+there with the cases generated before the pending rounds as well, and the read and write of
+the pending rounds pass with it.
