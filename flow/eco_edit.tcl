@@ -195,7 +195,10 @@ foreach flop $patch_flops {
     fail "new flop [dict get $flop name] is a [dict get $flop master], which has no scan twin"
   }
   set master [$db findMaster SDF$edge${drive}_ASAP7_75t_$vt]
-  set inst [odb::dbInst_create $block $master [dict get $flop name]]
+
+  # Escape the brackets as the netlist reader does for the flops of 1.0, or the parasitics written for the
+  # new flops name instances that timing cannot find.
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} [dict get $flop name]]]
   if {$inst eq "NULL"} {
     fail "flop [dict get $flop name] cannot be made"
   }
@@ -535,8 +538,9 @@ foreach entry $new_flops {
   attach [$inst findITerm SI] [[$successor_inst findITerm SI] getNet]
   attach [$successor_inst findITerm SI] [[$inst findITerm QN] getNet]
   set flops [dict get $chains $index]
-  dict set chains $index [linsert $flops [lsearch -exact $flops $successor] [$inst getName]]
-  lappend chain_places [list $index [$inst getName] [$box xCenter] [$box yCenter]]
+  set chain_name [string map {\\ {}} [$inst getName]]
+  dict set chains $index [linsert $flops [lsearch -exact $flops $successor] $chain_name]
+  lappend chain_places [list $index $chain_name [$box xCenter] [$box yCenter]]
   puts "edit: [$inst getName] stitched into chain $index ahead of $successor"
 }
 
