@@ -63,14 +63,24 @@ $(ECO1_DIR)/routed.key: $(ECO1_DIR)/edited.odb FORCE
 $(ECO1_DIR)/routed.odb: $(ECO1_DIR)/routed.key
 	time BUILD_DIR=$(ECO1_DIR) $(ECO1_LAYOUT) flow/eco_route.tcl
 
+# Hold repair of the change's paths on the extracted wires, by the change script of 1.0 with its own edits
+# Sign-off read the new paths up to 7 ps below the layout's extraction, so the margin is twice that of 1.0.
+ECO1_HOLD_MARGIN = 20
+
+$(ECO1_DIR)/eco.key: $(ECO1_DIR)/routed.odb FORCE
+	$(call content_key,$< $(ECO1_DIR)/touched_nets.txt eco/eco1/hold.tcl $(FLOW_COMMON) flow/eco.tcl,$(LAYOUT_SETTINGS) $(ECO1_HOLD_MARGIN))
+
+$(ECO1_DIR)/eco.odb: $(ECO1_DIR)/eco.key
+	time BUILD_DIR=$(ECO1_DIR) ECO_EDITS=eco/eco1/hold.tcl ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) $(ECO1_LAYOUT) flow/eco.tcl
+
 # Fill, taps and final database, DEF and netlist, by the finishing script of 1.0
 # It checks the taps against the placed DEF of 1.0, which is copied into the ECO folder for it.
-$(ECO1_DIR)/final.key: $(ECO1_DIR)/routed.odb FORCE
+$(ECO1_DIR)/final.key: $(ECO1_DIR)/eco.odb FORCE
 	$(call content_key,$< $(ECO1_BASE)/placed.def $(FLOW_COMMON) flow/finish.tcl,$(LAYOUT_SETTINGS))
 
 $(ECO1_DIR)/final.odb: $(ECO1_DIR)/final.key
 	cp $(ECO1_BASE)/placed.def $(ECO1_DIR)/placed.def
-	time BUILD_DIR=$(ECO1_DIR) FINISH_FROM=routed $(ECO1_LAYOUT) flow/finish.tcl
+	time BUILD_DIR=$(ECO1_DIR) FINISH_FROM=eco $(ECO1_LAYOUT) flow/finish.tcl
 
 $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v: $(ECO1_DIR)/final.odb
 	@test -f $@
