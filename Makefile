@@ -89,6 +89,12 @@ export TIMEFORMAT
 FLOW_COMMON = flow/setup.tcl flow/checks.tcl $(SDC_FILES)
 LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(DESIGN_TOP) $(OUTLINE) $(DONT_USE_LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(MACRO_LEFS)
 
+# The stages from synthesis to the final database
+# FLOW_STAGES = no leaves them out, so that a later step (views, picture, checks) can run on a database
+# that another flow built, such as the functional ECO's, without make rebuilding it by this flow.
+FLOW_STAGES ?= yes
+ifeq ($(FLOW_STAGES),yes)
+
 # Synthesis
 $(BUILD_DIR)/synth.key: FORCE
 	$(call content_key,$(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl $(SDC_FILES),$(TOOL_VERSIONS) $(DESIGN_TOP) $(RTL_DEFINES) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS))
@@ -148,6 +154,8 @@ $(BUILD_DIR)/eco.key: $(BUILD_DIR)/routed.odb FORCE
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
 	time $(LAYOUT) flow/eco.tcl
+
+endif
 
 # Equivalence of the placed netlist with the RTL
 $(BUILD_DIR)/equivalence.key: $(BUILD_DIR)/placed.odb FORCE
@@ -212,11 +220,13 @@ VIEW_FILES = $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(
 views: $(VIEW_FILES)
 
 # Fill, taps kept, final database, DEF and netlist
+ifeq ($(FLOW_STAGES),yes)
 $(BUILD_DIR)/final.key: $(BUILD_DIR)/$(FINISH_FROM).odb FORCE
 	$(call content_key,$< $(BUILD_DIR)/placed.def $(FLOW_COMMON) flow/finish.tcl,$(LAYOUT_SETTINGS) $(FINISH_FROM))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
 	time $(LAYOUT) flow/finish.tcl
+endif
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 	@test -f $@
@@ -361,6 +371,7 @@ unit:
 
 # Sign-off runs, each into its own folder
 SIGNOFF = signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS)
+SIGNOFF_ECO1 = signoff run signoff/$(DESIGN_TOP)_eco1.toml -j $(THREADS)
 
 .PHONY: ci signoff signoff-run
 ci:
@@ -372,6 +383,8 @@ ci:
 	$(MAKE) ci-checks
 	$(MAKE) equivalence
 	$(SIGNOFF) --early $(BUILD_DIR)/placed.def --out build/signoff-early
+	$(MAKE) eco1-cases
+	$(SIGNOFF_ECO1) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1
 
 # Everything from a clean checkout to GDS, then the sign-off command and the own checks
 # Both parts run to their end, and the target fails if either failed
