@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work began, by reading the requirements and the
 plan only and working concrete cases through them. A second reading of the plan added
-the cases R-1 to R-4, and R-5 came from a failing testbench case. Each row gives the
+the cases R-1 to R-4, and R-5 came from a failing testbench case. R-6 is the fault that
+release 1.1 corrects, and R-7 to R-12 come from a review of that change by a reader who
+had no part in it, who worked concrete schedules through the requirements, the plan and
+the change in simulation. Each row gives the
 failing case, its severity, the fix that the design now carries and the test or run in
 this repository that shows it. Test names
 are runs of the top-level testbench (``tb/limpkin_tb.sv``, plusarg ``+test=``) unless
@@ -141,3 +144,57 @@ stated otherwise.
      - The generator aims preambles at frame f + ``TAPS``. The level difference that
        detection serves is specified by channel distance. ``TAPS`` stays at 3.
      - ``near_far``, run near-far-1
+   * - R-6
+     - One ONU on channel 4 to 7 and then on another channel, the second burst starting
+       15 frames after the first one's last sample. The 1.0 controller issued the first
+       burst's write-back 4 to 7 cycles after the second burst's reload deadline in 24 of
+       60 such schedules, so the status came from arbitration timing, and the interface
+       specification defined neither the write-back cycle nor the order of waiting
+       reloads and record commands.
+     - high
+     - Release 1.1 (functional ECO 1): each outcome is decided at the burst's deadline
+       edge from the bursts that hold the ONU's record, a frozen state is released at an
+       edge common to every slot and written back after it, a fresh reload may take a
+       released state before its write-back, and a record command claims its ONU at a
+       defined cycle. The status follows from the gap alone: 1 up to 15 frames, 0 from 16.
+     - ``handover_sweep`` (1.1 bench), the protocol models (1.1 rules)
+   * - R-7
+     - A stale burst at a gap of 15 frames whose deadline edge came one edge before the
+       earlier burst's release (both slots output in cycle 3) read the record after that
+       burst's write-back, so its start state depended on write-back traffic in lane 0.
+     - high
+     - Write-backs of other slots wait while a read decided stale is still to be issued.
+     - ``handover_sweep``, schedules with and without a lane-0 burst ending in the same frame
+   * - R-8
+     - The specification put a burst's detection event at edge 4F + k + 76, 12 edges
+       before the controller sees it, so the rule for a waiting read gave the wrong state
+       at gaps of 45 to 50 frames.
+     - medium
+     - The specification gives 4F + k + 88.
+     - ``handover_sweep``, reads with the detection edge on both sides of the release
+   * - R-9
+     - A record command waiting through a chain of bursts of its ONU, each detected before
+       the release of the one before, was served only after the last release (about 1,900
+       cycles for twelve bursts), and the specification gave no bound.
+     - medium
+     - The specification states the wait and the gap in the grants that ends it.
+     - ``handover_sweep``, a read through a chain of bursts
+   * - R-10
+     - A second burst of one ONU on one channel within 15 frames (a guard error) started
+       fresh and was written back, because the deadline decision skipped the deciding
+       slot's own tracking stage.
+     - medium
+     - The slot's tracked burst counts, and the specification describes the one-channel
+       case.
+     - ``handover_sweep``
+   * - R-11
+     - The protocol models still checked the 1.0 order.
+     - low
+     - The models follow the 1.1 rules, with counterexample runs for the new ones.
+     - ``make model``
+   * - R-12
+     - The specification said that a released state is the ONU's state for every later
+       burst, and also that ``rst_n`` drops a burst without write-back.
+     - low
+     - The ``rst_n`` row states that a state released but not yet written back is lost.
+     - ``reset_swap`` (1.1 bench)
