@@ -226,7 +226,6 @@ $(BUILD_DIR)/final.key: $(BUILD_DIR)/$(FINISH_FROM).odb FORCE
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.key
 	time $(LAYOUT) flow/finish.tcl
-endif
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 	@test -f $@
@@ -236,6 +235,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream_gds.py
 	time $(KLAYOUT) -zz -rd def_file=$< -rd out_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS)" \
 		-rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd top=$(DESIGN_TOP) -r flow/stream_gds.py 2>&1 | tee $(BUILD_DIR)/logs/gds.log
+endif
 
 # Picture of the floorplan
 $(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.def flow/picture.py
@@ -386,12 +386,14 @@ ci:
 	$(MAKE) eco1-cases
 	$(SIGNOFF_ECO1) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1
 
-# Everything from a clean checkout to GDS, then the sign-off command and the own checks
-# Both parts run to their end, and the target fails if either failed
-signoff: $(BUILD_DIR)/final.gds views picture
+# Everything from a clean checkout to GDS, release 1.0 and the change of release 1.1 on its database, then the
+# sign-off command and the own checks on both. Every part runs to its end, and the target fails if one failed.
+signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views
 	@failed=; \
 	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
 	$(MAKE) signoff-checks || failed="$$failed signoff-checks"; \
+	$(MAKE) signoff-run-eco1 || failed="$$failed signoff-run-eco1"; \
+	$(MAKE) signoff-checks-eco1 || failed="$$failed signoff-checks-eco1"; \
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
 
@@ -400,6 +402,31 @@ SIGNOFF_FLAGS ?=
 
 signoff-run:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
+
+signoff-run-eco1: eco1-cases eco1-timing
+	python3 scripts/eco_except.py $(ECO1_DIR)/removed_cells.txt signoff/$(DESIGN_TOP)_eco1.toml --check
+	$(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_eco1
+
+# The removed cells of the change, written into the release 1.1 configuration's frozen exceptions
+.PHONY: eco1-except
+eco1-except: eco1-timing
+	python3 scripts/eco_except.py $(ECO1_DIR)/removed_cells.txt signoff/$(DESIGN_TOP)_eco1.toml
+
+# Release 1.1: hand-off views, picture and own checks on the change's database, with the patched copy's RTL
+# for the checks that read it
+ECO1_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) ECO1_BASE=$(BUILD_DIR) FLOW_STAGES=no \
+	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)"
+
+.PHONY: signoff-run-eco1 signoff-checks-eco1 eco1-views eco1-views-commit
+eco1-views: eco1-final eco1-source
+	$(ECO1_SUBMAKE) views picture
+
+eco1-views-commit: eco1-views
+	$(ECO1_SUBMAKE) views-commit
+	cp $(ECO1_DIR)/layout.png doc/layout.png
+
+signoff-checks-eco1: eco1-final eco1-source
+	$(ECO1_SUBMAKE) signoff-checks
 
 # ------------------------------------------------------------------------------------------------------------------
 # Functional ECOs on the routed database
