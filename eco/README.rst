@@ -40,6 +40,10 @@ content of its inputs changes.
    * - ``eco1-route``
      - ``routed.odb``
      - ``flow/eco_route.tcl``
+   * - ``eco1-margin``
+     - ``margin.odb``, with ``budget_func.txt``, ``budget_shift.txt``, ``swap_func.odb`` and
+       ``swap_shift.odb`` on the way
+     - ``flow/eco_budget.tcl``, ``flow/eco_swap.tcl``, ``flow/eco_margin.tcl``
    * - ``eco1-final``
      - ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
      - ``flow/finish.tcl``, ``flow/stream_gds.py``
@@ -107,9 +111,77 @@ swap 1.0 cells to another threshold, which keeps their width. The edit fails if 
 cell has moved.
 
 The touched nets lose their wires and are routed again by incremental global routing in
-the edit stage and detailed routing in the route stage. Finishing is the 1.0 script, which
+the edit stage and detailed routing in the route stage. The margin stage follows the hold
+repair of the change's own paths. Finishing is the 1.0 script, which
 fills the rows, checks the taps against the 1.0 placement and writes the final database,
 DEF and netlist.
+
+Margins of 1.0
+--------------
+
+The change reroutes wires and loads the clock tree, so a few paths of 1.0 that it does not
+touch come out slower or faster than in 1.0. The margin stage brings every worst slack of
+sign-off back to at least the 1.0 figure, without moving or removing a 1.0 cell.
+
+The setup part works in one mode at a time. ``flow/eco_budget.tcl`` reads the 1.0 database
+and writes its worst setup slack at each corner and the required time of each output.
+``flow/eco_swap.tcl`` then takes each endpoint of the changed database that lies below the
+1.0 figure and tries every cell of its worst path one threshold faster (R to L to SL, same
+width). It keeps the swap that gains most and repeats until the endpoint meets the figure.
+An output is judged against its 1.0 required time. The layout takes the port budgets from
+a register at the mean clock arrival, and in ECO 1 that reference moved by up to 20 ps in
+the layout, while in sign-off it moved by under 1 ps. The slow corner of functional mode is
+left out, because the layout reads the change's own record engine paths 5 ps below the 1.0
+figure there, and sign-off reads them above it.
+
+``flow/eco_margin.tcl`` repairs hold on every net, with every placed cell locked, to a
+margin of 12.6 ps. That is the layout's fast-corner slack (12.595 ps) of the path that
+sign-off rates as the worst hold path of 1.0. Only paths that the change or the swaps
+pushed below it get delay cells. The stage fails if the repair changes an earlier cell.
+The new cells are placed, their nets are routed again, and the rows are filled.
+
+In ECO 1 the stage swapped 6 flops and added 8 delay cells. The slack check of sign-off
+then gave these worst slacks, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1 without the stage
+     - 1.1 with the stage
+   * - setup, func, SS
+     - 0.043071
+     - 0.043071
+     - 0.043071
+   * - hold, func, SS
+     - 0.025769
+     - 0.025090
+     - 0.025769
+   * - setup, func, FF
+     - 0.248493
+     - 0.240375
+     - 0.248662
+   * - hold, func, FF
+     - 0.012017
+     - 0.011852
+     - 0.012085
+   * - setup, shift, SS
+     - 2.445470
+     - 2.445357
+     - 2.461779
+   * - hold, shift, SS
+     - 0.025769
+     - 0.025090
+     - 0.025769
+   * - setup, shift, FF
+     - 2.685026
+     - 2.685235
+     - 2.693874
+   * - hold, shift, FF
+     - 0.012017
+     - 0.011852
+     - 0.012085
 
 Sign-off
 --------

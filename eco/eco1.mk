@@ -15,12 +15,13 @@ ECO1_RTL_HEADERS = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_HEADERS))
 # Layout runs log into the ECO folder
 ECO1_LAYOUT = $(LAYOUT:$(BUILD_DIR)/logs/%=$(ECO1_DIR)/logs/%)
 
-.PHONY: eco1-design eco1-synth eco1-patch eco1-edit eco1-route eco1-final eco1-timing eco1-equivalence
+.PHONY: eco1-design eco1-synth eco1-patch eco1-edit eco1-route eco1-margin eco1-final eco1-timing eco1-equivalence
 
 eco1-synth: $(ECO1_DIR)/synth.v
 eco1-patch: $(ECO1_DIR)/patch.json
 eco1-edit: $(ECO1_DIR)/edited.odb
 eco1-route: $(ECO1_DIR)/routed.odb
+eco1-margin: $(ECO1_DIR)/margin.odb
 eco1-final: $(ECO1_DIR)/final.gds
 eco1-timing: $(ECO1_DIR)/timing.rpt
 eco1-equivalence: $(ECO1_DIR)/equivalence.pass
@@ -73,14 +74,40 @@ $(ECO1_DIR)/eco.key: $(ECO1_DIR)/routed.odb FORCE
 $(ECO1_DIR)/eco.odb: $(ECO1_DIR)/eco.key
 	time BUILD_DIR=$(ECO1_DIR) ECO_EDITS=eco/eco1/hold.tcl ECO_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) $(ECO1_LAYOUT) flow/eco.tcl
 
+# Margins of 1.0 on the paths that the change perturbed: threshold swaps for setup in each mode against the
+# budget of the 1.0 database, then hold repair on every net and routing of the new cells.
+# The swaps leave out the slow corner of functional mode. There the layout reads the change's own record engine
+# paths 5 ps below the worst of 1.0, where sign-off reads them above it.
+# The hold margin is the layout's fast-corner slack (12.595 ps) of the path that sign-off rates as the worst of 1.0.
+ECO1_SWAP_FUNC_CORNERS = fast
+ECO1_SWAP_SHIFT_CORNERS = slow fast
+ECO1_MARGIN_HOLD = 12.6
+
+$(ECO1_DIR)/margin.key: $(ECO1_DIR)/eco.odb $(ECO1_BASE)/final.odb FORCE
+	$(call content_key,$< $(ECO1_BASE)/final.odb $(FLOW_COMMON) flow/eco_budget.tcl flow/eco_swap.tcl flow/eco_margin.tcl,$(LAYOUT_SETTINGS) $(ECO1_SWAP_FUNC_CORNERS) / $(ECO1_SWAP_SHIFT_CORNERS) $(ECO1_MARGIN_HOLD))
+
+$(ECO1_DIR)/budget_%.txt: $(ECO1_DIR)/margin.key
+	time BUILD_DIR=$(ECO1_BASE) LAYOUT_SDC=constraints/$*.sdc ECO_BUDGET=$@ $(ECO1_LAYOUT) flow/eco_budget.tcl
+
+$(ECO1_DIR)/swap_func.odb: $(ECO1_DIR)/margin.key $(ECO1_DIR)/budget_func.txt
+	time BUILD_DIR=$(ECO1_DIR) LAYOUT_SDC=constraints/func.sdc ECO_BUDGET=$(ECO1_DIR)/budget_func.txt \
+		ECO_SWAP_FROM=eco ECO_SWAP_TO=swap_func ECO_SWAP_CORNERS="$(ECO1_SWAP_FUNC_CORNERS)" $(ECO1_LAYOUT) flow/eco_swap.tcl
+
+$(ECO1_DIR)/swap_shift.odb: $(ECO1_DIR)/swap_func.odb $(ECO1_DIR)/budget_shift.txt
+	time BUILD_DIR=$(ECO1_DIR) LAYOUT_SDC=constraints/shift.sdc ECO_BUDGET=$(ECO1_DIR)/budget_shift.txt \
+		ECO_SWAP_FROM=swap_func ECO_SWAP_TO=swap_shift ECO_SWAP_CORNERS="$(ECO1_SWAP_SHIFT_CORNERS)" $(ECO1_LAYOUT) flow/eco_swap.tcl
+
+$(ECO1_DIR)/margin.odb: $(ECO1_DIR)/swap_shift.odb
+	time BUILD_DIR=$(ECO1_DIR) ECO_MARGIN_FROM=swap_shift ECO_HOLD_MARGIN=$(ECO1_MARGIN_HOLD) $(ECO1_LAYOUT) flow/eco_margin.tcl
+
 # Fill, taps and final database, DEF and netlist, by the finishing script of 1.0
 # It checks the taps against the placed DEF of 1.0, which is copied into the ECO folder for it.
-$(ECO1_DIR)/final.key: $(ECO1_DIR)/eco.odb FORCE
+$(ECO1_DIR)/final.key: $(ECO1_DIR)/margin.odb FORCE
 	$(call content_key,$< $(ECO1_BASE)/placed.def $(FLOW_COMMON) flow/finish.tcl,$(LAYOUT_SETTINGS))
 
 $(ECO1_DIR)/final.odb: $(ECO1_DIR)/final.key
 	cp $(ECO1_BASE)/placed.def $(ECO1_DIR)/placed.def
-	time BUILD_DIR=$(ECO1_DIR) FINISH_FROM=eco $(ECO1_LAYOUT) flow/finish.tcl
+	time BUILD_DIR=$(ECO1_DIR) FINISH_FROM=margin $(ECO1_LAYOUT) flow/finish.tcl
 
 $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v: $(ECO1_DIR)/final.odb
 	@test -f $@
