@@ -346,10 +346,10 @@ signoff-checks: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v
 ci-checks: $(BUILD_DIR)/placed.odb
 	time CHECK_STAGE=placed UTILIZATION_TARGET=46 $(LAYOUT) scripts/floorplan.tcl
 
-# Protocol models, outside CI
+# Protocol models, outside CI, on four threads so that the recorded figures repeat
 .PHONY: model
 model:
-	$(MAKE) -C model/murphi
+	$(MAKE) -C model/murphi THREADS=4 BUILD_DIR=$(abspath $(BUILD_DIR))/model/murphi
 
 # Unit benches
 UNIT_BENCHES = $(sort $(wildcard tests/unit/run_*.sh))
