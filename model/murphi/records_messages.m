@@ -14,6 +14,7 @@ const
   -- record rules
   OWNER_FROM_RELOAD: true;
   STALE_NO_WRITE_BACK: true;
+  FORWARD_RELEASED: true;
   MISS_ON_BUSY_TRACKER: true;
   RESET_RECORD_PIPE: true;
 
@@ -31,7 +32,7 @@ type
 
   AcqState: enum { ACQ_EMPTY, ACQ_DETECTED };
   PreState: enum { PRE_NONE, PRE_WAIT, PRE_READ, PRE_LOADED };
-  TrkState: enum { TRK_FREE, TRK_LIVE, TRK_ENDING, TRK_WB_WAIT };
+  TrkState: enum { TRK_FREE, TRK_LIVE, TRK_ENDING, TRK_RELEASED };
   LaneState: enum { LANE_IDLE, LANE_TRACKING, LANE_DRAINING };
   Access: enum { ACCESS_READ, ACCESS_WRITE };
   Requester: enum { BY_SLOT, BY_REGS };
@@ -66,6 +67,8 @@ type
     requester: Requester;
     onu: Onu;
     slot: Slot;
+    -- ghost: a write-back that still carries the ONU's state
+    current: boolean;
   end;
 
   Transfer: record
@@ -92,7 +95,11 @@ var
   cmd_state: CommandState;
   cmd_onu: Onu;
   cmd_write: boolean;
+  cmd_claimed: boolean;
   cmd_done: boolean;
+
+  -- ghost: the record holds the ONU's state
+  record_current: array [Onu] of boolean;
 
   -- resets
   clk_reset: boolean;
@@ -119,7 +126,7 @@ var
   clk_rdata: Tag;
   last_executed: Tag;
 
--- ownership
+-- holders and waiting requests
 
 function reserved(t: Slot; o: Onu): boolean;
 begin
@@ -131,31 +138,56 @@ end;
 
 function tracking(t: Slot; o: Onu): boolean;
 begin
-  return trk[t].state != TRK_FREE & trk[t].onu = o;
+  return (trk[t].state = TRK_LIVE | trk[t].state = TRK_ENDING) & trk[t].onu = o;
 end;
 
-function will_write_back(t: Slot; o: Onu): boolean;
+function tracking_holder(t: Slot; o: Onu): boolean;
 begin
   return tracking(t, o) & !(STALE_NO_WRITE_BACK & trk[t].stale);
 end;
 
-function writer(t: Slot; o: Onu): boolean;
+function holder(t: Slot; o: Onu): boolean;
 begin
-  return reserved(t, o) | will_write_back(t, o);
+  return reserved(t, o) | tracking_holder(t, o);
 end;
 
-function owned(o: Onu): boolean;
+function write_back_waiting(t: Slot; o: Onu): boolean;
+begin
+  return trk[t].state = TRK_RELEASED & trk[t].onu = o;
+end;
+
+-- another burst than the one in slot t's acquisition stage holds the record
+function held_by_other(t: Slot; o: Onu): boolean;
 begin
   if OWNER_FROM_RELOAD then
-    return exists t: Slot do writer(t, o) endexists;
+    return exists u: Slot do (u != t & reserved(u, o)) | tracking_holder(u, o) endexists;
   else
-    return exists t: Slot do tracking(t, o) endexists;
+    return exists u: Slot do tracking(u, o) endexists;
   endif;
 end;
 
-function command_waiting(o: Onu): boolean;
+function record_held(o: Onu): boolean;
 begin
-  return cmd_state = CMD_WAIT & cmd_onu = o;
+  if OWNER_FROM_RELOAD then
+    return exists u: Slot do holder(u, o) endexists;
+  else
+    return exists u: Slot do tracking(u, o) endexists;
+  endif;
+end;
+
+function pending(t: Slot; o: Onu): boolean;
+begin
+  return acq[t].state = ACQ_DETECTED & acq[t].onu = o & pre[t].state = PRE_WAIT;
+end;
+
+function write_back_left(o: Onu): boolean;
+begin
+  return exists u: Slot do write_back_waiting(u, o) endexists;
+end;
+
+function claimed(o: Onu): boolean;
+begin
+  return cmd_state != CMD_IDLE & cmd_claimed & cmd_onu = o;
 end;
 
 function request_queued(t: Slot): boolean;
@@ -177,6 +209,11 @@ begin
   requests[request_count].requester := BY_SLOT;
   requests[request_count].onu := o;
   requests[request_count].slot := t;
+  if access = ACCESS_WRITE then
+    requests[request_count].current := true;
+  else
+    undefine requests[request_count].current;
+  endif;
   request_count := request_count + 1;
 end;
 
@@ -187,6 +224,7 @@ begin
   requests[request_count].requester := BY_REGS;
   requests[request_count].onu := o;
   undefine requests[request_count].slot;
+  undefine requests[request_count].current;
   request_count := request_count + 1;
 end;
 
@@ -246,24 +284,45 @@ begin
   cmd_state := CMD_IDLE;
   undefine cmd_onu;
   undefine cmd_write;
+  cmd_claimed := false;
 end;
 
--- a record write lands: every earlier copy of that record is now out of date
-procedure record_written(o: Onu; by_regs: boolean);
+-- a register write lands: every copy of that record made before it is out of date
+procedure register_write_landed(o: Onu);
 begin
+  record_current[o] := true;
   for t: Slot do
     if acq[t].state = ACQ_DETECTED & acq[t].onu = o then
       if pre[t].state = PRE_LOADED | (pre[t].state = PRE_READ & !request_queued(t)) then
         pre[t].dirty := true;
-        if by_regs then
-          pre[t].reg_dirty := true;
-        endif;
+        pre[t].reg_dirty := true;
       endif;
     endif;
     if trk[t].state != TRK_FREE & trk[t].onu = o then
       trk[t].dirty := true;
-      if by_regs then
-        trk[t].reg_dirty := true;
+      trk[t].reg_dirty := true;
+    endif;
+  endfor;
+end;
+
+-- a frozen state is released: it is the ONU's state from now on
+procedure state_released(o: Onu; r: Slot);
+begin
+  record_current[o] := false;
+  for t: Slot do
+    if acq[t].state = ACQ_DETECTED & acq[t].onu = o
+       & (pre[t].state = PRE_READ | pre[t].state = PRE_LOADED) then
+      pre[t].dirty := true;
+    endif;
+    if t != r & trk[t].state != TRK_FREE & trk[t].onu = o then
+      trk[t].dirty := true;
+    endif;
+  endfor;
+  for i: FifoIndex do
+    if i < request_count then
+      if requests[i].requester = BY_SLOT & requests[i].access = ACCESS_WRITE
+         & requests[i].onu = o then
+        requests[i].current := false;
       endif;
     endif;
   endfor;
@@ -296,6 +355,9 @@ ruleset garbage_req: boolean; garbage_req_seen: boolean; garbage_ack: boolean;
     undefine responses;
     clear_command();
     cmd_done := false;
+    for o: Onu do
+      record_current[o] := true;
+    endfor;
     host_state := HOST_IDLE;
     undefine host_transfer;
     host_started := 0;
@@ -355,12 +417,15 @@ ruleset t: Slot; o: Onu do
 end;
 
 ruleset t: Slot do
+  -- a reload served before its deadline starts fresh
   rule "reload"
     !clk_reset
     & acq[t].state = ACQ_DETECTED
     & pre[t].state = PRE_WAIT
-    & !owned(acq[t].onu)
-    & !command_waiting(acq[t].onu)
+    & !held_by_other(t, acq[t].onu)
+    & !(exists u: Slot do u != t & pending(u, acq[t].onu) endexists)
+    & !write_back_left(acq[t].onu)
+    & !claimed(acq[t].onu)
     & (OWNER_FROM_RELOAD | trk[t].state = TRK_FREE)
     & request_count < FIFO_DEPTH
   ==>
@@ -372,31 +437,34 @@ ruleset t: Slot do
     pre[t].reg_dirty := false;
   end;
 
-  -- the reload deadline comes a fixed lead before takeover
+  -- the outcome is decided at the deadline
   rule "reload deadline"
-    !clk_reset & acq[t].state = ACQ_DETECTED & !acq[t].late
-  ==>
-  begin
-    acq[t].late := true;
-  end;
-
-  -- past the deadline the record is read as stored, without ownership
-  rule "stale read"
     !clk_reset
     & acq[t].state = ACQ_DETECTED
-    & acq[t].late
     & pre[t].state = PRE_WAIT
-    & !(!owned(acq[t].onu)
-        & !command_waiting(acq[t].onu)
-        & (OWNER_FROM_RELOAD | trk[t].state = TRK_FREE))
     & request_count < FIFO_DEPTH
   ==>
+  var
+    o: Onu;
   begin
-    push_request(ACCESS_READ, acq[t].onu, t);
-    pre[t].state := PRE_READ;
-    pre[t].stale := true;
+    o := acq[t].onu;
+    acq[t].late := true;
+    pre[t].stale := held_by_other(t, o) | claimed(o);
     pre[t].dirty := false;
     pre[t].reg_dirty := false;
+    if FORWARD_RELEASED & !pre[t].stale & write_back_left(o) then
+      -- the released state goes straight to the preload table
+      for u: Slot do
+        if write_back_waiting(u, o) then
+          pre[t].dirty := trk[u].dirty;
+          pre[t].reg_dirty := trk[u].reg_dirty;
+        endif;
+      endfor;
+      pre[t].state := PRE_LOADED;
+    else
+      push_request(ACCESS_READ, o, t);
+      pre[t].state := PRE_READ;
+    endif;
   end;
 
   -- a read issued by the deadline is back before takeover
@@ -446,8 +514,12 @@ ruleset t: Slot do
     wb_event[t] := true;
   end;
 
-  rule "controller takes frozen state"
+  -- The controller takes the frozen state at the release edge, which comes at any time
+  -- after the freeze here. An earlier write-back of the same ONU has issued by then, as
+  -- the pipeline model shows.
+  rule "release"
     !clk_reset & wb_event[t]
+    & !(trk[t].state = TRK_ENDING & write_back_left(trk[t].onu))
   ==>
   begin
     wb_event[t] := false;
@@ -456,7 +528,8 @@ ruleset t: Slot do
       if STALE_NO_WRITE_BACK & trk[t].stale then
         clear_trk(t);
       else
-        trk[t].state := TRK_WB_WAIT;
+        trk[t].state := TRK_RELEASED;
+        state_released(trk[t].onu, t);
       endif;
     else
       error "unexpected write-back event";
@@ -464,7 +537,7 @@ ruleset t: Slot do
   end;
 
   rule "write-back"
-    !clk_reset & trk[t].state = TRK_WB_WAIT & request_count < FIFO_DEPTH
+    !clk_reset & trk[t].state = TRK_RELEASED & request_count < FIFO_DEPTH
   ==>
   begin
     assert !trk[t].reg_dirty "write-back overwrites a register write";
@@ -487,9 +560,18 @@ begin
   c := requests[0];
   pop_request();
   if c.access = ACCESS_WRITE then
-    record_written(c.onu, c.requester = BY_REGS);
+    if c.requester = BY_REGS then
+      register_write_landed(c.onu);
+    else
+      record_current[c.onu] := c.current;
+    endif;
+  elsif c.requester = BY_SLOT & !record_current[c.onu] then
+    if pre[c.slot].state = PRE_READ then
+      pre[c.slot].dirty := true;
+    endif;
   endif;
   if c.access = ACCESS_READ | c.requester = BY_REGS then
+    undefine c.current;
     push_response(c);
   endif;
 end;
@@ -522,12 +604,26 @@ end;
 
 -- record command from the registers
 
+-- the claim comes once no burst of the ONU is pending or holds the record
+rule "record command claim"
+  !clk_reset & cmd_state = CMD_WAIT & !cmd_claimed
+  & !record_held(cmd_onu)
+  & !(exists u: Slot do pending(u, cmd_onu) endexists)
+==>
+begin
+  cmd_claimed := true;
+end;
+
 rule "record command issue"
-  !clk_reset & cmd_state = CMD_WAIT & !owned(cmd_onu) & request_count < FIFO_DEPTH
+  !clk_reset & cmd_state = CMD_WAIT
+  & cmd_claimed
+  & !write_back_left(cmd_onu)
+  & request_count < FIFO_DEPTH
 ==>
 begin
   if cmd_write then
-    assert !exists t: Slot do writer(t, cmd_onu) endexists "register write to a record that a slot will write back";
+    assert !exists t: Slot do holder(t, cmd_onu) | write_back_waiting(t, cmd_onu) endexists
+      "register write to a record that a slot will write back";
     push_command(ACCESS_WRITE, cmd_onu);
   else
     push_command(ACCESS_READ, cmd_onu);
@@ -544,19 +640,7 @@ ruleset o: Onu; w: boolean do
     cmd_state := CMD_WAIT;
     cmd_onu := o;
     cmd_write := w;
-    cmd_done := false;
-  end;
-end;
-
--- record command written without the crossing
-ruleset o: Onu; w: boolean do
-  rule "record command written"
-    CHECK_RECORDS & !clk_reset & cmd_state = CMD_IDLE
-  ==>
-  begin
-    cmd_state := CMD_WAIT;
-    cmd_onu := o;
-    cmd_write := w;
+    cmd_claimed := false;
     cmd_done := false;
   end;
 end;
@@ -655,6 +739,7 @@ begin
     cmd_state := CMD_WAIT;
     cmd_onu := held.onu;
     cmd_write := held.op = HOST_CMD_WRITE;
+    cmd_claimed := false;
     cmd_done := false;
   endif;
 end;
@@ -690,6 +775,9 @@ begin
   endif;
   clear_command();
   cmd_done := false;
+  for o: Onu do
+    record_current[o] := true;
+  endfor;
   if !ACK_FALLS_WITH_REQUEST then
     clk_ack := false;
     drop_idle_transfer();
@@ -732,11 +820,20 @@ end;
 
 -- properties
 
-invariant "one writer per record"
+invariant "one holder per record"
   forall o: Onu do
     forall t: Slot do
       forall u: Slot do
-        (writer(t, o) & writer(u, o)) -> t = u
+        (holder(t, o) & holder(u, o)) -> t = u
+      endforall
+    endforall
+  endforall;
+
+invariant "one write-back per record waiting"
+  forall o: Onu do
+    forall t: Slot do
+      forall u: Slot do
+        (write_back_waiting(t, o) & write_back_waiting(u, o)) -> t = u
       endforall
     endforall
   endforall;
