@@ -431,7 +431,8 @@ burst's outcome is decided at its deadline edge, or earlier if its reload can be
 before it:
 
 - The burst reports status 1 (stale) if, at its deadline edge, another burst of the
-  same ONU holds the record, or a record command has claimed the ONU and not completed.
+  same ONU holds the record, or a record command has claimed the ONU and not yet been
+  issued to the record banks. A release at the deadline edge itself counts as done.
   It then starts from the record as it stood at its deadline edge, is tracked and
   reported, never holds the record and is never written back. Write-backs of other slots
   wait until its read has been issued, so a state released after the deadline edge is
@@ -475,7 +476,8 @@ burst is reported missed instead, and which of the two happens for such a grant 
 defined.
 
 A record command claims its ONU in the first cycle after it is accepted in which no
-burst of that ONU is pending or holds the record. It is then served once the ONU's last
+burst of that ONU is pending or holds the record. A burst detected at the claim's edge
+counts as detected after it. It is then served once the ONU's last
 write-back has been issued. A burst detected before the claim is served before the
 command, so a read returns, and a write replaces, the state that the burst releases. A
 burst detected after the claim waits for the command and starts from its result. With

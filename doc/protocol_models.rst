@@ -174,7 +174,12 @@ What the models leave out
 - The two register stages in which the controller picks and checks a request
   before it issues. The pipeline model decides and issues in one cycle.
 - A burst decided fresh and then reported missed at takeover. Both models end
-  its hold at the takeover, which the interface specification does not state.
+  its hold at the takeover, as the interface specification now states.
+- The end of a command's claim. The models end it when the command completes,
+  the controller when the command is issued to the banks, three cycles
+  earlier for a read. The two differ only for a deadline in those cycles, which
+  a burst detected after the claim cannot reach, because its detection comes
+  about 110 cycles ahead of its deadline edge.
 - In the message model, bounded delays and the outcome. It assumes, as the
   pipeline model shows, that a read issued at the deadline returns before
   takeover and that a write-back is issued before the next burst of its ONU
@@ -215,7 +220,8 @@ counterexample run that stops when the rule is turned off.
        status 1 if another burst of its ONU holds the record there or a
        command has claimed the ONU and not completed. A release at the same
        edge counts as done. Of two deadlines in one edge the lower lane is
-       decided first.
+       decided first, which the controller does and the interface
+       specification leaves undefined, since it needs overlapping bursts.
      - 1.1, replaces the stale read at the deadline
      - ``outcome_at_check``, ``tie_by_arbiter``: the status depends on the
        order of service.
