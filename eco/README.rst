@@ -40,6 +40,10 @@ content of its inputs changes.
    * - ``eco1-route``
      - ``routed.odb``
      - ``flow/eco_route.tcl``
+   * - ``eco1-hold``
+     - ``eco.odb``: hold repair of the change's own nets on the extracted wires, with every
+       other net held, by the 1.0 change script with its own edits
+     - ``flow/eco.tcl``, ``eco/eco1/hold.tcl``
    * - ``eco1-margin``
      - ``margin.odb``, with ``budget_func.txt``, ``budget_shift.txt``, ``swap_func.odb`` and
        ``swap_shift.odb`` on the way

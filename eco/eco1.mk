@@ -15,12 +15,13 @@ ECO1_RTL_HEADERS = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_HEADERS))
 # Layout runs log into the ECO folder
 ECO1_LAYOUT = $(LAYOUT:$(BUILD_DIR)/logs/%=$(ECO1_DIR)/logs/%)
 
-.PHONY: eco1-design eco1-synth eco1-patch eco1-edit eco1-route eco1-margin eco1-final eco1-timing eco1-equivalence
+.PHONY: eco1-design eco1-synth eco1-patch eco1-edit eco1-route eco1-hold eco1-margin eco1-final eco1-timing eco1-equivalence
 
 eco1-synth: $(ECO1_DIR)/synth.v
 eco1-patch: $(ECO1_DIR)/patch.json
 eco1-edit: $(ECO1_DIR)/edited.odb
 eco1-route: $(ECO1_DIR)/routed.odb
+eco1-hold: $(ECO1_DIR)/eco.odb
 eco1-margin: $(ECO1_DIR)/margin.odb
 eco1-final: $(ECO1_DIR)/final.gds
 eco1-timing: $(ECO1_DIR)/timing.rpt
@@ -120,19 +121,25 @@ $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def flow/stream_gds.py
 # Worst slack before and after the change, in each mode at both corners, and the figures of the change
 ECO1_TIMING_RUNS = $(foreach side,before after,$(foreach mode,func shift,$(ECO1_DIR)/timing/$(side)_$(mode).txt))
 
-$(ECO1_DIR)/timing/%.txt: $(ECO1_DIR)/final.odb $(ECO1_BASE)/final.odb flow/eco_timing.tcl $(SDC_FILES)
+$(ECO1_DIR)/timing.key: $(ECO1_DIR)/final.odb FORCE
+	$(call content_key,$< $(ECO1_BASE)/final.odb $(ECO1_DIR)/final.def $(ECO1_BASE)/final.def flow/eco_timing.tcl scripts/eco_figures.py $(FLOW_COMMON),$(LAYOUT_SETTINGS))
+
+$(ECO1_DIR)/timing/%.txt: $(ECO1_DIR)/timing.key
 	@mkdir -p $(@D)
 	time BUILD_DIR=$(if $(filter before_%,$*),$(ECO1_BASE),$(ECO1_DIR)) LAYOUT_SDC=constraints/$(word 2,$(subst _, ,$*)).sdc \
 		TIMING_LABEL=$(word 1,$(subst _, ,$*)) TIMING_REPORT=$@ $(ECO1_LAYOUT) flow/eco_timing.tcl
 
-$(ECO1_DIR)/timing.rpt: $(ECO1_TIMING_RUNS) $(ECO1_DIR)/final.def scripts/eco_figures.py
+$(ECO1_DIR)/timing.rpt: $(ECO1_TIMING_RUNS)
 	{ echo "side mode corner setup_ps hold_ps"; cat $(ECO1_TIMING_RUNS); } | column -t > $@.new
 	python3 scripts/eco_figures.py $(ECO1_BASE)/final.def $(ECO1_DIR)/final.def --removed $(ECO1_DIR)/removed_cells.txt >> $@.new
 	mv $@.new $@
 	@cat $@
 
 # Equivalence of the finished netlist with the patched synthesis, in the real folder with its inputs one below
-$(ECO1_DIR)/equivalence.pass: $(ECO1_DIR)/final.v $(ECO1_DIR)/synth.v scripts/drop_ports.py
+$(ECO1_DIR)/equivalence.key: $(ECO1_DIR)/final.v $(ECO1_DIR)/synth.v FORCE
+	$(call content_key,$(ECO1_DIR)/final.v $(ECO1_DIR)/synth.v scripts/drop_ports.py,$(TOOL_VERSIONS))
+
+$(ECO1_DIR)/equivalence.pass: $(ECO1_DIR)/equivalence.key
 	@rm -f $@
 	rm -rf $(ECO1_DIR)/equivalence && mkdir -p $(ECO1_DIR)/equivalence/inputs
 	python3 scripts/drop_ports.py $(ECO1_DIR)/synth.v $(ECO1_DIR)/equivalence/inputs/golden.v scan_out
