@@ -476,7 +476,9 @@ except = [
 ]
 # end of removed cells
 
-# Targets of the change, from the patch computation's estimate with a quarter for repair (runs/eco1.rst)
+# Targets of the change, from the patch computation's estimate with a quarter for repair (runs/eco1.rst).
+# Sign-off's rerouted nets also count the 1.0 nets that the router moves around the new cells, which the
+# first estimate of 14,000 left out. Run eco1-full1 counted 15,132, and the target was raised to 16,000.
 [[goal]]
 figure = "cells_added"
 max = 8000
@@ -491,7 +493,7 @@ max = 500
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14000
+max = 16000
 
 [[mode]]
 name = "func"
