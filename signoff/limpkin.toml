@@ -70,15 +70,5 @@ scheme = "qualified"
 from = ["u_regs.u_port.held_addr", "u_regs.u_port.held_wdata", "u_regs.u_port.held_we"]
 reason = "address, data and write enable are held on reg_clk while the request is high, and used on clk only after the synchronized request"
 
-# hand-off views, copied from the build by make views-commit
-[[rebuilt]]
-committed = "views/limpkin.lef"
-built = "build/limpkin/views/limpkin.lef"
-
-[[rebuilt]]
-committed = "views/limpkin_ss.lib"
-built = "build/limpkin/views/limpkin_ss.lib"
-
-[[rebuilt]]
-committed = "views/limpkin_ff.lib"
-built = "build/limpkin/views/limpkin_ff.lib"
+# The hand-off views in views/ are those of the newest release, 1.1, and the release 1.1 configuration
+# holds them to its build.
