@@ -504,6 +504,7 @@ dict for {index flops} $chains {
 
 # Clock, scan enable and chain place of each new flop
 set leaf_cache {}
+set leaf_groups {}
 foreach entry $new_flops {
   lassign $entry inst clock_pin root domain
   if {![dict exists $leaf_cache $root]} {
@@ -513,8 +514,7 @@ foreach entry $new_flops {
   if {$leaf eq ""} {
     fail "no clock leaf of $root for [$inst getName]"
   }
-  attach [$inst findITerm $clock_pin] $leaf
-  puts "edit: [$inst getName] clocked from [$leaf getName]"
+  dict lappend leaf_groups [$leaf getName] [list $inst $clock_pin]
 
   # Nearest flop of a chain on the same clock, which is not the second stage of a synchronizer
   set box [$inst getBBox]
@@ -542,6 +542,40 @@ foreach entry $new_flops {
   dict set chains $index [linsert $flops [lsearch -exact $flops $successor] $chain_name]
   lappend chain_places [list $index $chain_name [$box xCenter] [$box yCenter]]
   puts "edit: [$inst getName] stitched into chain $index ahead of $successor"
+}
+
+# A leaf buffer of its own for the new flops at each leaf
+# It copies the nearest leaf's buffer, hangs on that buffer's input net and stands beside it, so the new
+# flops see the same insertion delay, the leaves of 1.0 keep their loads, and their input net gains only
+# a pin.
+foreach {leaf_name group} $leaf_groups {
+  set leaf [$block findNet $leaf_name]
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    fail "clock leaf $leaf_name has no driver"
+  }
+  set parent [[$driver findITerm A] getNet]
+  set name "eco1_clkbuf_[string map {clknet_ {}} $leaf_name]"
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set output [odb::dbNet_create $block "eco1_[string trimleft $leaf_name _]"]
+  $output setSigType CLOCK
+  attach [$buffer findITerm A] $parent
+  attach [$buffer findITerm Y] $output
+  foreach member $group {
+    lassign $member inst clock_pin
+    attach [$inst findITerm $clock_pin] $output
+  }
+  set count [llength $group]
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  puts "edit: $count new flops clocked from $name, beside $leaf_name"
 }
 
 # Register clocks that change root
