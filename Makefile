@@ -155,8 +155,6 @@ $(BUILD_DIR)/eco.key: $(BUILD_DIR)/routed.odb FORCE
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
 	time $(LAYOUT) flow/eco.tcl
 
-endif
-
 # Equivalence of the placed netlist with the RTL
 $(BUILD_DIR)/equivalence.key: $(BUILD_DIR)/placed.odb FORCE
 	$(call content_key,$< $(SYNTH_NETLIST) $(RTL_FILES) $(RTL_HEADERS),$(TOOL_VERSIONS))
@@ -168,6 +166,8 @@ $(BUILD_DIR)/equivalence.pass: $(BUILD_DIR)/equivalence.key
 	cp $(BUILD_DIR)/placed_functional.v $(EQUIVALENCE_DIR)/inputs/placed.v
 	time $(EQUIVALENCE)
 	touch $@
+
+endif
 
 clean:
 	rm -rf $(BUILD_DIR)
