@@ -495,6 +495,40 @@ max = 500
 figure = "nets_rerouted"
 max = 16000
 
+# Timing margins at least those of release 1.0, in both modes at the slow and the fast corner
+# (sign-off's figures of the release run of 1.0)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.043071
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.025769
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.248493
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.012017
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 2.44547
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.025769
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 2.685026
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.012017
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
