@@ -15,6 +15,38 @@ Sign-off's ``rebuilt`` check in signoff-4 found the views of views-3 equal to th
 that it built. The records Closing sign-off and Hand-off views in ``runs/`` describe both
 runs.
 
+Releases
+--------
+
+Two releases exist. Release 1.1 changes how the block hands an ONU's record from one
+burst to the next when the ONU moves between channels, and is built as a functional
+ECO on the routed database of release 1.0. Use release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - What it is
+   * - 1.0
+     - The first signed-off block. The status of a burst whose ONU's previous burst on
+       another channel ended about 15 frames earlier depends on arbitration inside the
+       block, and a waiting record command can make such a burst stale.
+   * - 1.1
+     - The record hand-over rule of the interface specification, section ONU records: a
+       burst's status follows from the gap to its ONU's previous burst alone (status 1 up
+       to 15 frames between the last sample and the next first sample, status 0 from 16),
+       and a record command claims its ONU at a defined cycle and waits for the bursts of
+       that ONU that are busy at that cycle. The record commands' register interface is
+       unchanged.
+
+Release 1.1 changes nothing at the ports: the pins, the outline and the power pins are
+those of 1.0, and the abstract that ``make eco1-views`` writes from the 1.1 database is
+byte for byte that of 1.0. The timing models are rebuilt from the 1.1 database, and
+sign-off holds its slack at SS and FF, in both modes, to no less than 1.0's. The scan
+chains 11, 12 and 13 are longer (section Scan). The figures in the rest of this guide
+come from the 1.0 runs that each table names, unless a table names a 1.1 run.
+
 Views
 -----
 
@@ -370,9 +402,9 @@ Hand-off views).
 Scan
 ----
 
-The block has 17 chains of scan flops, 21,801 flops in all (signoff-4). Each flop's QN
-drives the next flop's scan input, so a chain returns its input inverted once for each
-flop.
+Release 1.1 has 17 chains of scan flops, 21,989 flops in all; the change stitched its
+188 new flops into chains 11, 12 and 13. Each flop's QN drives the next flop's scan
+input, so a chain returns its input inverted once for each flop.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +414,7 @@ flop.
      - Clock
      - Flops
      - Output
-   * - 0 to 6, 8 to 14
+   * - 0 to 6, 8 to 10, 14
      - ``clk``
      - 1,354 each
      - as shifted in
@@ -390,18 +422,33 @@ flop.
      - ``clk``
      - 1,353 each
      - inverted
+   * - 11
+     - ``clk``
+     - 1,447
+     - inverted
+   * - 12
+     - ``clk``
+     - 1,430
+     - as shifted in
+   * - 13
+     - ``clk``
+     - 1,373
+     - inverted
    * - 16
      - ``reg_clk``
      - 139
      - inverted
 
-Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The order of the flops is in
-``build/limpkin/scan_chains.txt``, written by the layout flow.
+In release 1.0 chains 11, 12 and 13 have 1,354 flops each, 21,801 in all. Chain *i* runs
+from ``scan_in[i]`` to ``scan_out[i]``. The order of the flops is in
+``build/eco1/scan_chains.txt`` for 1.1 and ``build/limpkin/scan_chains.txt`` for 1.0,
+written by the ECO and the layout flow.
 
 To shift, hold ``scan_en`` high, which also opens the four lane clock gates, and run
 ``clk`` and ``reg_clk`` at 5 ns, the period at which the shift mode is signed off. Change
-``scan_in`` on the falling edge and sample ``scan_out`` on the falling edge. 1,354
-``clk`` cycles load every ``clk`` chain, and 139 ``reg_clk`` cycles load chain 16. Lower
+``scan_in`` on the falling edge and sample ``scan_out`` on the falling edge. 1,447
+``clk`` cycles load every ``clk`` chain of 1.1 (1,354 in 1.0), and 139 ``reg_clk``
+cycles load chain 16. Lower
 ``scan_en`` for the capture cycle, which the functional mode times. With both resets
 held asserted, this procedure shifted 64 random bits and then zeros through all 17
 chains of the final netlist of signoff-4 without a wrong or unknown bit

@@ -221,6 +221,28 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 96,930
      - 47.4%
 
+   * - eco1-full1
+     - 2f7dc74
+     - release 1.1, first full sign-off of the ECO database: FAIL (rebuilt, goals, record)
+     - +43.1
+     - 0
+     - +11.9 (FF, both modes)
+     - –
+     - 0
+     - 101,781
+     - 48.7%
+
+   * - eco1-slack4
+     - 276fffd
+     - release 1.1, slack and clocks after the margin stage: PASS
+     - +43.1
+     - 0
+     - +12.1 (FF, both modes)
+     - –
+     - –
+     - –
+     - –
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
@@ -228,4 +250,4 @@ The signoff rows are sign-off's timing on its own parasitics; the slack rows are
 sign-off runs. The views-1 row is the layout tool's timing on its own extraction, one corner a session, in
 the sessions that write the timing models.
 
-Records: :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`.
+Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`.
