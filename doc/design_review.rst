@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work began, by reading the requirements and the
 plan only and working concrete cases through them. A second reading of the plan added
 the cases R-1 to R-4, and R-5 came from a failing testbench case. R-6 is the fault that
-release 1.1 corrects, and R-7 to R-12 come from a review of that change by a reader who
-had no part in it, who worked concrete schedules through the requirements, the plan and
-the change in simulation. Each row gives the
+release 1.1 corrects, and R-7 to R-12 come from an independent review of that change,
+which worked concrete schedules through the requirements, the plan and the change in
+simulation. Each row gives the
 failing case, its severity, the fix that the design now carries and the test or run in
 this repository that shows it. Test names
 are runs of the top-level testbench (``tb/limpkin_tb.sv``, plusarg ``+test=``) unless

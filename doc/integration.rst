@@ -451,8 +451,8 @@ To shift, hold ``scan_en`` high, which also opens the four lane clock gates, and
 cycles load chain 16. Lower
 ``scan_en`` for the capture cycle, which the functional mode times. With both resets
 held asserted, this procedure shifted 64 random bits and then zeros through all 17
-chains of the final netlist of signoff-4 without a wrong or unknown bit
-(``make check-scan-shift``).
+chains of the final netlist of signoff-4, and of release 1.1 in run release-3, without
+a wrong or unknown bit (``make check-scan-shift``).
 
 Power and IR drop
 -----------------

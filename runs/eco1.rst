@@ -99,7 +99,10 @@ slack margins of 1.0, and fills. ``eco/README.rst`` lists the stages.
    * - router violations
      - 0
 
-Sign-off's frozen figures of the decisive run are in the table below with its slack.
+In run signoff-5, the full sign-off of release 1.1 from a clean checkout of commit 164b2e8
+(``runs/release.rst``), sign-off counted the same change: 7,894 cells added, 2,742
+removed, 7 resized, 0 moved, and 15,531 nets rerouted, which also counts 1.0 nets that
+the router moved. Every goal of the configuration passed (17 of 17).
 
 .. list-table:: Worst slack in ps, sign-off's timing on its own parasitics
    :header-rows: 1
@@ -130,8 +133,10 @@ Sign-off's frozen figures of the decisive run are in the table below with its sl
      - 12.0
      - 12.1
 
-The 1.0 column is run release-1; the 1.1 column is run eco1-slack4 on the database of
-commit 276fffd.
+The 1.0 column is run release-1 (commit 43bfe11), the 1.1 column run signoff-5 (commit
+164b2e8), whose database equals that of run eco1-slack4 on commit 276fffd. The clock skew
+among the registers rose from 32.0 to 43.5 ps and the worst port register lies 22.3 ps
+from the mean arrival (11.9 ps in 1.0), within the 30 ps of the specification.
 
 What the stage had to work around
 ---------------------------------

@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``limpkin`` is commit 43bfe11. In a fresh clone of that commit with an
 empty ``build/``, ``make signoff THREADS=8`` rebuilt the block from synthesis to GDS, the
@@ -28,3 +31,49 @@ bounds, and the figure line of release-2 is the one of signoff-4. Neither run re
 ``views/`` (``rebuilt``).
 
 What stays open is listed in the README and, for the cell count, in ``signoff/pending``.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 164b2e8. In a fresh clone of that commit with an empty ``build/``,
+``make signoff THREADS=8 SIGNOFF_FLAGS="--release --record"`` (run release-3) rebuilt
+release 1.0 from synthesis to GDS, applied functional ECO 1 to its routed database, built
+the 1.1 views and picture, and ran the six own checks on both databases. All twelve
+passed. The 1.0 final DEF is byte for byte the one of release-1, and the 1.1 final DEF
+the one of run eco1-slack4. Sign-off refused the flags, since a run that renews the
+record cannot also be judged against it:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+   signoff checks failed: none
+   6 passed, 0 failed
+   signoff checks failed: none
+   6 passed, 0 failed
+   make signoff failed: signoff-run signoff-run-eco1
+
+So sign-off ran again on that build, one run at a time, each with ``-j 8``:
+
+.. code-block:: text
+
+   signoff run signoff/limpkin_eco1.toml --record (signoff-5, 24 minutes)
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        17 of 17 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS limpkin_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+   make signoff-run (signoff-6)
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS limpkin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/limpkin_eco1.toml --release (release-4)
+   PASS  rebuilt      3 of 3 items passed
+   PASS  goals        17 of 17 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS limpkin_eco1: 31 passed; not applicable: antenna, levels, faults
+
+signoff-5 wrote the rows of ``limpkin_eco1`` in ``runs/signoff.csv``, which this record's
+commit carries. signoff-6 found release 1.0's recorded figures unchanged. It counts 29
+checks where release-1 counted 30, because the committed views now belong to release 1.1
+and its configuration holds them. The views that release-3 built are the committed ones (``rebuilt`` in
+signoff-5 and release-4).

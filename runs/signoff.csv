@@ -18,3 +18,22 @@ limpkin,setup_slack_ns,0.043071
 limpkin,synth_cells,86034
 limpkin,timed_endpoints,88686
 limpkin,wire_length_um,615661
+limpkin_eco1,bench_frame_cycles,4
+limpkin_eco1,bench_latency_max_cycles,320
+limpkin_eco1,bench_latency_min_cycles,320
+limpkin_eco1,bench_swap_channels,16
+limpkin_eco1,bench_traffic_from_ns,5704
+limpkin_eco1,bench_traffic_to_ns,7062
+limpkin_eco1,cell_area_um2,16204.3
+limpkin_eco1,core_area_um2,39381.7
+limpkin_eco1,die_area_um2,40544.9
+limpkin_eco1,excepted_endpoints,1204
+limpkin_eco1,exceptions,14
+limpkin_eco1,hold_slack_ns,0.012085
+limpkin_eco1,max_delays_ns,7.8889
+limpkin_eco1,period_ns,0.8889
+limpkin_eco1,power_mw,100.194
+limpkin_eco1,setup_slack_ns,0.043071
+limpkin_eco1,synth_cells,89020
+limpkin_eco1,timed_endpoints,89438
+limpkin_eco1,wire_length_um,682454

@@ -243,6 +243,61 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - –
      - –
 
+   * - views-4
+     - 276fffd
+     - release 1.1, hand-off views and port table of the ECO database
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+
+   * - release-3
+     - 164b2e8
+     - clean checkout, make signoff: both builds, own checks 12 of 12; sign-off refused the flags
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+
+   * - signoff-5
+     - 164b2e8
+     - release 1.1 on the build of release-3, --record: PASS
+     - +43.1
+     - 0
+     - +12.1 (FF, both modes)
+     - –
+     - 0
+     - 102,082
+     - 48.8%
+
+   * - signoff-6
+     - 164b2e8
+     - release 1.0 on the build of release-3: PASS
+     - +43.1
+     - 0
+     - +12.0 (FF, both modes)
+     - –
+     - 0
+     - 96,930
+     - 47.4%
+
+   * - release-4
+     - 164b2e8
+     - release 1.1, --release on the build of release-3: PASS
+     - +43.1
+     - 0
+     - +12.1 (FF, both modes)
+     - –
+     - 0
+     - 102,082
+     - 48.8%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 

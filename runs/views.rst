@@ -152,6 +152,27 @@ on one side and into the routed net on the other. Ports that are not timed are t
 reserved ``grant_data[63:60]``, which nothing reads, and ``report_data[63]``, which is
 tied to 0.
 
+Release 1.1
+-----------
+
+Run views-4: ``make eco1-views`` (``THREADS=8``) on the database of commit 276fffd, and
+``make port-table BUILD_DIR=build/eco1 FLOW_STAGES=no`` (``THREADS=4``) on its views. The
+abstract is byte for byte the one of views-3, since the change keeps the pins, outline and
+supply pins. The timing models are new. Against the flat 1.1 block they agree as closely
+as the 1.0 models did against theirs:
+
+.. code-block:: text
+
+   Interface     Ports Timed Model furthest      Model (ps) File furthest       File (ps)
+   Front end     33    33    ``fe_q0[3]``        0.1        ``fe_q0[3]``        0.1
+   Equalizer     152   152   ``eq0_i[9]``        0.7        ``eq3_chan[2]``     25.7
+   Grant link    66    62    ``grant_ready``     0.4        ``grant_ready``     24.5
+   Report link   66    65    ``report_data[46]`` 0.6        ``report_data[62]`` 25.3
+   Register port 83    83    ``reg_rdata[12]``   0.6        ``reg_rdata[1]``    18.7
+
+The clean-checkout run release-3 built the same views, and sign-off's ``rebuilt`` check
+found them equal to the committed ones (``runs/release.rst``).
+
 Not checked
 -----------
 

@@ -10,10 +10,11 @@ RTL, testbench and cases stay in the tree as signed off. The 1.1 sources are a c
 Building the sources
 --------------------
 
-``source.mk`` holds two targets for a makefile that includes it and runs from the project
-root. It takes the ``content_key`` function from the project Makefile, so you read both::
+``source.mk`` holds two targets, which the project Makefile includes, together with the
+ECO's own stages in ``eco/eco1.mk``. It takes the ``content_key`` function from the
+Makefile::
 
-    make -f Makefile -f eco/eco1/source.mk eco1-source eco1-cases
+    make eco1-source eco1-cases
 
 .. list-table::
    :header-rows: 1
@@ -119,11 +120,10 @@ run one after the other from the project root with ``+period_ns=0.889``.
      -
      - 1.0 s
 
-``handover_sweep`` takes 0.3 s of the 1.1 set. The sign-off command, with the project's
-configuration pointed at this ``design.json`` and run with ``--only design,bench``, passed both
-groups (14 and 16 items, the bench in 17 s), and reported that the runs applied ``clk`` periods
-of 0.889 and 5.0 ns. That run was made before the two rounds with a pending burst were added,
-and has not been repeated since. On the 1.0 RTL the testbench gives a wrong status
+``handover_sweep`` takes 0.3 s of the 1.1 set. The full sign-off run of release 1.1 from a
+clean checkout (signoff-5, ``runs/release.rst``) passed the design, bench, coverage and mutant
+groups on the final cases, and an earlier ``--only design,bench`` run reported that the runs
+applied ``clk`` periods of 0.889 and 5.0 ns. On the 1.0 RTL the testbench gives a wrong status
 for B in 16 schedules:
 
 .. list-table::
