@@ -11,6 +11,10 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version; $(LAYPNR) --version; $(EQCHECK) -
 # Synthesis, by tools/synth.tcl
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 
+# Options of the layout tool that OpenROAD lacks, called by the flow's scripts
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # Layout: runs one flow script and logs it under the build folder
 LAYOUT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD_DIR)/logs/$(basename $(@F)).log
 
