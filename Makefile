@@ -19,8 +19,8 @@ RTL_INCLUDES := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 RTL_HEADERS := $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.svh $(folder)/*.vh))
 
-# Outline in um, width and height, fixed from the frozen netlist at 46% starting utilization
-OUTLINE ?= 450.95 89.91
+# Layout settings: outline, regions, grid, clock tree and repair margins
+FLOW_SETTINGS ?= flow/settings/limpkin.tcl
 
 # Runs
 THREADS ?= 8
@@ -55,7 +55,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 
 include tools/tools.mk
 
-export DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES OUTLINE THREADS BUILD_DIR PLATFORM_DIR
+export DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES FLOW_SETTINGS THREADS BUILD_DIR PLATFORM_DIR
 export SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS DONT_USE DONT_USE_LAYOUT SDC LAYOUT_SDC
 export SYNTH_DIR = $(BUILD_DIR)/synth
 export SYNTH_SDC = $(SDC)
@@ -86,8 +86,11 @@ endef
 TIMEFORMAT = $(@F) took %0R s
 export TIMEFORMAT
 
-FLOW_COMMON = flow/setup.tcl flow/checks.tcl $(SDC_FILES)
-LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(DESIGN_TOP) $(OUTLINE) $(DONT_USE_LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(MACRO_LEFS)
+FLOW_COMMON = flow/setup.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FILES) $(FLOW_SETTINGS)
+
+# Abstract whose pin order the settings keep, if any
+PIN_REFERENCE := $(shell sed -n 's/^set pin_reference \([^{ ]*\)$$/\1/p' $(FLOW_SETTINGS))
+LAYOUT_SETTINGS = $(TOOL_VERSIONS) $(DESIGN_TOP) $(DONT_USE_LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(MACRO_LEFS)
 
 # The stages from synthesis to the final database
 # FLOW_STAGES = no leaves them out, so that a later step (views, picture, checks) can run on a database
@@ -105,7 +108,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key
 
 # Floorplan, pins, taps and scan flops
 $(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/synth.v FORCE
-	$(call content_key,$< $(FLOW_COMMON) flow/regions.tcl flow/floorplan.tcl flow/scan_swap.tcl,$(LAYOUT_SETTINGS))
+	$(call content_key,$< $(FLOW_COMMON) flow/regions.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl $(PIN_REFERENCE),$(LAYOUT_SETTINGS))
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key
 	time $(LAYOUT) flow/floorplan.tcl
@@ -276,11 +279,12 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_DIR)/$(DESIGN_TOP)_%.lib
 # The abstract and the timing models are kept in views/ and held to the built ones by sign-off.
 # After a new final database, build the views, copy them over with this target and commit them.
 COMMITTED_VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+COMMITTED_VIEW_DIR ?= views
 
 .PHONY: views-commit
 views-commit: $(COMMITTED_VIEWS)
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(COMMITTED_VIEW_DIR)
+	cp $^ $(COMMITTED_VIEW_DIR)/
 
 # Port timing of the models beside the flat block, a session for each side and corner
 PORT_DIR = $(VIEW_DIR)/ports
@@ -354,8 +358,12 @@ signoff-checks: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v
 	test $$failed = 0
 
 # Floorplan and scan targets on the placed design, with the utilization of the starting placement
+PLACED_UTILIZATION ?= 46
+PLACED_UTILIZATION_TOLERANCE ?= 3
+
 ci-checks: $(BUILD_DIR)/placed.odb
-	time CHECK_STAGE=placed UTILIZATION_TARGET=46 $(LAYOUT) scripts/floorplan.tcl
+	time CHECK_STAGE=placed UTILIZATION_TARGET=$(PLACED_UTILIZATION) UTILIZATION_TOLERANCE=$(PLACED_UTILIZATION_TOLERANCE) \
+		$(LAYOUT) scripts/floorplan.tcl
 
 # Protocol models, outside CI, on four threads so that the recorded figures repeat
 .PHONY: model
@@ -434,3 +442,46 @@ signoff-checks-eco1: eco1-final eco1-source
 
 include eco/eco1/source.mk
 include eco/eco1.mk
+
+# ------------------------------------------------------------------------------------------------------------------
+# Compact derivative of release 1.1 (release 1.2)
+# ------------------------------------------------------------------------------------------------------------------
+
+# The 1.1 source as the change's copy holds it, synthesized afresh with the 1.0 settings and laid out by the same
+# flow from settings of its own, into build/compact. Its own checks add the starting utilization of 60%.
+COMPACT_DIR = build/compact
+COMPACT_SETTINGS = flow/settings/limpkin_compact.tcl
+COMPACT_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) FLOW_SETTINGS=$(COMPACT_SETTINGS) \
+	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" PLACED_UTILIZATION=60 PLACED_UTILIZATION_TOLERANCE=1 \
+	COMMITTED_VIEW_DIR=views/compact
+SIGNOFF_COMPACT = signoff run signoff/$(DESIGN_TOP)_compact.toml -j $(THREADS)
+
+.PHONY: compact-place compact-route compact-final compact-views compact-views-commit compact-ci-checks
+.PHONY: compact-equivalence signoff-run-compact signoff-checks-compact
+compact-place: eco1-source
+	$(COMPACT_SUBMAKE) place
+
+compact-route: eco1-source
+	$(COMPACT_SUBMAKE) route
+
+compact-final: eco1-source
+	$(COMPACT_SUBMAKE) gds
+
+compact-views: eco1-source
+	$(COMPACT_SUBMAKE) views picture
+
+compact-views-commit: compact-views
+	$(COMPACT_SUBMAKE) views-commit
+	cp $(COMPACT_DIR)/layout.png doc/layout_compact.png
+
+compact-ci-checks: eco1-source
+	$(COMPACT_SUBMAKE) ci-checks
+
+compact-equivalence: eco1-source
+	$(COMPACT_SUBMAKE) equivalence
+
+signoff-run-compact: compact-final compact-views eco1-cases
+	$(SIGNOFF_COMPACT) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_compact
+
+signoff-checks-compact: compact-final
+	$(COMPACT_SUBMAKE) signoff-checks ci-checks

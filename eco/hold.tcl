@@ -14,8 +14,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold in the layout's view of both modes
-# Only cells of the layout's own list are taken, so the HB delay cells that the flow's repairs use are left out.
-repair_timing -hold -hold_margin 10
+# Only cells of the layout's own list are taken, so HB delay cells that a flow's repairs may use are left out.
+# The settings may add options, such as padding only the ends that miss the margin.
+repair_timing -hold -hold_margin $routed_hold_margin {*}[hold_repair_options $routed_hold_missed_only]
 
 # Collect the nets of every new or resized cell
 set added 0

@@ -20,8 +20,9 @@ foreach clock_port {clk reg_clk} {
 puts "clock: [llength $memory_clocks] memory clock pins held back"
 
 # Register tree
-# LVT buffers keep the insertion delay short; the SDC's clock slew limit of 80 ps holds at the slow corner
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
+# LVT buffers keep the insertion delay short; the SDC's clock slew limit of 80 ps holds at the slow corner, and the
+# settings may aim the tree's slew and skew lower
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root {*}[clock_tree_targets $clock_slew_target $clock_skew_target]
 
 # Memory clock drivers
 # Each pin gets a strong buffer fed from the input of the nearest leaf buffer of its own clock, so that it is
@@ -52,7 +53,7 @@ proc leaf_buffers {clock_port} {
   }
   return $leaves
 }
-set driver_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set driver_master [[ord::get_db] findMaster $clock_root]
 set index 0
 foreach memory_clock $memory_clocks {
   lassign $memory_clock iterm clock_port
@@ -92,15 +93,18 @@ report_clock_skew
 report_clock_min_period
 
 # Timing repair
-# The HB delay cells, barred by the platform's list, pad hold paths with less area than buffers
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -setup -setup_margin 25
-repair_timing -hold -hold_margin 10
+# Where the settings free them, the HB delay cells, barred by the platform's list, pad hold paths with less area
+# than buffers
+if {[llength $hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 # Checks and reports
-check_macros 2.0 10.0
+check_macros $macro_halo $macro_channel
 check_supplies
 check_endpoints $build/logs/unconstrained_cts.txt
 check_slvt_share 32

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 set start routed
 source flow/setup.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 $routing_adjustment
 
 # Unchanged cells stay where they are; only new and resized cells move
 remove_fillers

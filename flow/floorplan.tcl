@@ -8,7 +8,7 @@ source flow/regions.tcl
 # The die is the frozen outline. The core holds the whole numbers of rows and sites nearest to the outline less
 # 1.08 um on each side, from 1.08 um in at the lower left, so its upper and right margins differ from that by less
 # than half a row or a site (1.076 um on the right).
-lassign $::env(OUTLINE) outline_width outline_height
+lassign $outline outline_width outline_height
 set margin 1.08
 set rows [expr {round(($outline_height - 2 * $margin) / 0.27)}]
 set sites [expr {round(($outline_width - 2 * $margin) / 0.054)}]
@@ -36,10 +36,10 @@ dict for {name span} $spans {
 }
 
 # Memories
-# Each has a 2 um halo. Its pins lie on the west edge in R0, so MY turns them east.
+# Each has a halo of its own. Its pins lie on the west edge in R0, so MY turns them east.
 # A memory's M4 pins sit on tracks when its y is a multiple of the M4 pitch, so every y is rounded down to it.
-set halo 2.0
-set channel 10.0
+set halo $macro_halo
+set channel $macro_channel
 proc track_floor {y} {
   expr {floor($y / 0.048) * 0.048}
 }
@@ -88,7 +88,8 @@ foreach lane {0 1 2 3} {
 }
 
 # Record banks and grant queue
-# The two banks stand at the ends of the controller region with their pins facing the logic channel between them.
+# The two banks face each other across the logic channel between them, either at the two ends of the controller
+# region or, where the settings give the channel's width, at its west end, nearest the lanes.
 # The grant queue stands below the west bank, its pins facing the same channel, and against the south edge, so
 # that the corridor between it and the bank is as wide as it can be for the wires between lanes and controller.
 set banks [memories "u_ctrl.*" fakeram_256x64]
@@ -102,14 +103,19 @@ set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set bank_bottom [track_floor [expr {$core_top - $bank_height}]]
 place_macro -macro_name [lindex $banks 0] -location [list [expr {$x0 + $halo}] $bank_bottom] -orientation MY
-place_macro -macro_name [lindex $banks 1] -location [list [expr {$x1 - $bank_width}] $bank_bottom] -orientation R0
+if {$bank_channel eq ""} {
+  set east_bank_x [expr {$x1 - $bank_width}]
+} else {
+  set east_bank_x [expr {$x0 + $halo + $bank_width + $bank_channel}]
+}
+place_macro -macro_name [lindex $banks 1] -location [list $east_bank_x $bank_bottom] -orientation R0
 place_macro -macro_name $queue -location [list [expr {$x0 + $halo}] [track_floor [expr {$core_bottom + 0.048}]]] -orientation MY
 
 check_macros $halo $channel
 
 # Pins
 # The front end lies north over the filter, the equalizer south under each lane, the MAC links and the register
-# port east below the east record bank, and the test port west.
+# port east, and the test port west.
 proc port_names {patterns} {
   lmap port [get_ports $patterns] {get_name $port}
 }
@@ -125,13 +131,65 @@ set_io_pin_constraint -pin_names clk -region top:[edge_span [list [expr {$centro
 foreach lane {0 1 2 3} {
   set_io_pin_constraint -pin_names [port_names eq${lane}_*] -region bottom:[edge_span [dict get $spans lane$lane]]
 }
+# The east pins keep below a bank that stands against the east edge
 set east_ports [port_names {grant_* report_* reg_*}]
-set_io_pin_constraint -pin_names $east_ports -region right:[edge_span [list 0 [expr {$bank_bottom - $halo}]]]
+set east_top $outline_height
+if {$east_bank_x + $bank_width > $core_right - $halo} {
+  set east_top [expr {$bank_bottom - $halo}]
+}
+set_io_pin_constraint -pin_names $east_ports -region right:[edge_span [list 0 $east_top]]
 set_io_pin_constraint -pin_names [port_names scan_*] -region left:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
+# Pins in the order of the reference abstract
+# Where the settings name one, each interface keeps the place that the pin placer chose for it, and its pins are
+# laid out again around the middle of that place in the order and on the layers of the reference.
+if {$pin_reference ne ""} {
+  source flow/pins.tcl
+  set reference [reference_pins $pin_reference]
+  set fft_span [dict get $spans fft]
+  set pin_groups [list \
+    north {fe_*} [dict get $spans filter] \
+    north {clk} [list [expr {$centroid - 1}] [expr {$centroid + 1}]] \
+    north {rst_n} $fft_span \
+    south {eq0_*} [dict get $spans lane0] \
+    south {eq1_*} [dict get $spans lane1] \
+    south {eq2_*} [dict get $spans lane2] \
+    south {eq3_*} [dict get $spans lane3] \
+    east {grant_* report_* reg_*} [list 0.5 $east_top] \
+    west {scan_*} [list 0.5 [expr {$outline_height - 0.5}]]]
+  set placed 0
+  foreach {edge patterns span} $pin_groups {
+    set names {}
+    foreach name [edge_order $reference $edge] {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend names $name
+          break
+        }
+      }
+    }
+    set along {}
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        fail "port $name of the pin reference is not in the design"
+      }
+      set box [$bterm getBBox]
+      lappend along [expr {($edge in {north south} ? [$box xCenter] : [$box yCenter]) / double($dbu)}]
+    }
+    set centre [expr {[tcl::mathop::+ {*}$along] / [llength $along]}]
+    place_group $reference $names $centre {*}$span
+    incr placed [llength $names]
+  }
+  if {$placed != [llength $reference]} {
+    fail "$placed of the [llength $reference] pins of $pin_reference were placed in its order"
+  }
+  puts "floorplan: $placed pins placed in the order and on the layers of $pin_reference"
+}
+
 # Taps and row cuts around the memories
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
 # Scan flops

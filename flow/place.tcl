@@ -8,7 +8,7 @@ source flow/regions.tcl
 # A placement by wire length alone gives each unit its shape. Each unit's registers are then moved into
 # its region of the plan, keeping their order from west to east, and the logic is placed again among them.
 # The regions only seed the timed placement below, which may move every cell, so they are guides and no fences.
-global_placement -density 0.6
+global_placement -density $placement_density
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spans [region_spans]
@@ -46,7 +46,7 @@ dict for {unit insts} $members {
 # Timed placement
 # scan_en is kept out of the placer's repairs, so that its tree is built once, from the stitched flops
 set_dont_touch [get_nets scan_en]
-global_placement -incremental -timing_driven -routability_driven -density 0.6
+global_placement -incremental -timing_driven -routability_driven -density $placement_density
 unset_dont_touch [get_nets scan_en]
 
 # Scan chains by location
@@ -63,7 +63,7 @@ detailed_placement
 check_placement
 
 # Checks
-check_macros 2.0 10.0
+check_macros $macro_halo $macro_channel
 check_supplies
 check_endpoints $build/logs/unconstrained.txt
 check_slvt_share 32

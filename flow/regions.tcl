@@ -1,8 +1,5 @@
 # Regions of the floorplan
 
-# Widths from west to east, in um of the plan's 360 um outline
-set region_plan {filter 72 lanes01 66 fft 63 lanes23 66 control 80}
-
 # Units by region
 set region_units {
   filter  {u_pfb}
@@ -14,7 +11,8 @@ set region_units {
   control {u_ctrl u_regs}
 }
 
-# Spans in um across the core: the plan's widths scaled to the core, and each pair of lanes split in halves
+# Spans in um across the core: the weights of the settings' region plan scaled to the core, and each pair of lanes
+# split in halves
 proc region_spans {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -7,13 +7,13 @@ source flow/setup.tcl
 # Layers
 # Signals route on M2 to M7 (M1 only inside cells), clocks on M4 to M7; M8 and M9 are the power grid's
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 $routing_adjustment
 
 # Global routing and repair on its wires
 global_route -congestion_iterations 50 -congestion_report_file $build/logs/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 25
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

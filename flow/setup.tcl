@@ -4,6 +4,12 @@ set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 set stage_start [clock seconds]
 
+# Settings of the block's layout: outline, regions, grid, clock tree, repair
+source $::env(FLOW_SETTINGS)
+
+# Options of the layout tool that OpenROAD lacks
+source $::env(LAYOUT_HOOKS)
+
 # Technology, cells and memories
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -36,6 +42,12 @@ read_constraints $::env(LAYOUT_SDC)
 
 # Wires, from the platform's extraction fit
 source $platform/setRC.tcl
+
+# Where the settings ask for it, estimates before routing follow the extraction rules, so that repairs at
+# placement and global route see the wires that extraction will read
+if {$correlated_estimates} {
+  correlate_estimates $platform/rcx_patterns.rules
+}
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3

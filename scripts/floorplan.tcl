@@ -1,6 +1,7 @@
 # Floorplan and scan targets
 # Seen to fail on the placed database against the starting utilization target, and on copies of it with a memory
-# turned to R0, an eq0_ port moved under lane 1, and one flop taken off its chain.
+# turned to R0, an eq0_ port moved under lane 1, one flop taken off its chain, and a pin reference with two eq0_
+# ports exchanged.
 
 set stage $::env(CHECK_STAGE)
 if {![file exists $::env(BUILD_DIR)/$stage.odb]} {
@@ -30,11 +31,15 @@ proc microns {value} {
   expr {$value / double($::dbu)}
 }
 
-# Outline of five to one
+# Outline of the settings, and its aspect where they fix one
 proc check_outline {} {
+  lassign $::outline width height
+  if {abs([microns [$::die dx]] - $width) > 0.001 || abs([microns [$::die dy]] - $height) > 0.001} {
+    fail [format "the die is %.3f x %.3f um, not the outline of %s x %s um" [microns [$::die dx]] [microns [$::die dy]] $width $height]
+  }
   set aspect [expr {[$::die dx] / double([$::die dy])}]
-  if {abs($aspect - 5.0) > 0.1} {
-    fail [format "the outline is %.2f to 1, not 5 to 1" $aspect]
+  if {$::outline_aspect ne "" && abs($aspect - $::outline_aspect) > 0.1} {
+    fail [format "the outline is %.2f to 1, not %s to 1" $aspect $::outline_aspect]
   }
   puts [format "check: outline %.2f x %.2f um, %.2f to 1" [microns [$::die dx]] [microns [$::die dy]] $aspect]
 }
@@ -46,12 +51,12 @@ proc check_utilization {} {
 
 # Memories legal, with their halos and channels
 proc check_memories_legal {} {
-  check_macros 2.0 10.0
+  check_macros $::macro_halo $::macro_channel
 }
 
-# No cell inside a memory's keep-out of 2 um
+# No cell inside a memory's keep-out
 proc check_keepouts {} {
-  set halo [expr {round(2.0 * $::dbu)}]
+  set halo [expr {round($::macro_halo * $::dbu)}]
   set zones {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -77,13 +82,13 @@ proc check_keepouts {} {
   if {$inside} {
     fail "$inside cells inside the keep-outs of the memories"
   }
-  puts "check: no cell inside the 2 um keep-out of any of [llength $zones] memories"
+  puts "check: no cell inside the $::macro_halo um keep-out of any of [llength $zones] memories"
 }
 
 # Memories where the plan puts them
 # Delay lines stand against the north edge in their own lane with their pins towards the FFT. The record banks
-# stand against the north edge at the ends of the controller region, pins facing each other, and the grant queue
-# against the south edge below the west bank, pins facing the same channel.
+# stand against the north edge in the controller region, pins facing each other, and the grant queue against the
+# south edge below the west bank, pins facing the same channel.
 proc expect_memory {name region orient edge} {
   set inst [$::block findInst $name]
   set box [$inst getBBox]
@@ -198,6 +203,58 @@ proc check_pins {} {
     }
   }
   puts "check: [tcl::mathop::+ {*}[dict values $sides]] signal ports on the sides of their interfaces"
+}
+
+# Pin order and layers of the reference abstract, where the settings name one
+proc check_pin_order {} {
+  if {$::pin_reference eq ""} {
+    puts "check: the settings name no pin reference"
+    return
+  }
+  source flow/pins.tcl
+  set reference [reference_pins $::pin_reference]
+  set design {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set edges {}
+    if {[$box yMax] >= [$::die yMax]} {lappend edges north}
+    if {[$box yMin] <= [$::die yMin]} {lappend edges south}
+    if {[$box xMax] >= [$::die xMax]} {lappend edges east}
+    if {[$box xMin] <= [$::die xMin]} {lappend edges west}
+    if {[llength $edges] != 1} {
+      fail "port [$bterm getName] lies on [llength $edges] edges"
+    }
+    set edge [lindex $edges 0]
+    set along [microns [expr {$edge in {north south} ? [$box xCenter] : [$box yCenter]}]]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    lappend design [list [$bterm getName] $layer $edge $along]
+  }
+  foreach edge {north south east west} {
+    set expected [edge_order $reference $edge]
+    set found [edge_order $design $edge]
+    if {$expected ne $found} {
+      set index 0
+      while {[lindex $expected $index] eq [lindex $found $index]} {
+        incr index
+      }
+      fail "pin order on the $edge edge departs from $::pin_reference at place $index: [lindex $found $index], not [lindex $expected $index]"
+    }
+  }
+  set other 0
+  foreach pin $design {
+    set match [lsearch -inline -exact -index 0 $reference [lindex $pin 0]]
+    if {[lindex $match 1] ne [lindex $pin 1]} {
+      if {$other < 10} {
+        puts "  port [lindex $pin 0] is on [lindex $pin 1], not [lindex $match 1]"
+      }
+      incr other
+    }
+  }
+  if {$other} {
+    fail "$other ports are on other layers than in $::pin_reference"
+  }
+  puts "check: [llength $design] pins in the order and on the layers of $::pin_reference on every edge"
 }
 
 # Scan chains, traced through the netlist
@@ -538,13 +595,13 @@ proc check_layers {} {
 # Every group, then the verdict
 set misses 0
 foreach group {check_outline check_utilization check_memories_legal check_keepouts check_memories_planned check_pins
-               check_chains check_scan_enable check_layers} {
+               check_pin_order check_chains check_scan_enable check_layers} {
   if {[catch {$group} message]} {
     puts "MISS ($group): $message"
     incr misses
   }
 }
 if {$misses} {
-  stop "$misses of 9 groups of floorplan and scan checks missed"
+  stop "$misses of 10 groups of floorplan and scan checks missed"
 }
 puts "floorplan check: pass"
