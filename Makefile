@@ -393,15 +393,22 @@ ci:
 	$(SIGNOFF) --early $(BUILD_DIR)/placed.def --out build/signoff-early
 	$(MAKE) eco1-cases
 	$(SIGNOFF_ECO1) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1
+	$(MAKE) compact-place
+	$(MAKE) compact-ci-checks
+	$(MAKE) compact-equivalence
+	$(SIGNOFF_COMPACT) --early $(COMPACT_DIR)/placed.def --out build/signoff-early-compact
 
-# Everything from a clean checkout to GDS, release 1.0 and the change of release 1.1 on its database, then the
-# sign-off command and the own checks on both. Every part runs to its end, and the target fails if one failed.
-signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views
+# Everything from a clean checkout to GDS: release 1.0, the change of release 1.1 on its database, and the compact
+# derivative of 1.1 (release 1.2), then the sign-off command and the own checks on all three. Every part runs to
+# its end, and the target fails if one failed.
+signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final compact-views
 	@failed=; \
 	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
 	$(MAKE) signoff-checks || failed="$$failed signoff-checks"; \
 	$(MAKE) signoff-run-eco1 || failed="$$failed signoff-run-eco1"; \
 	$(MAKE) signoff-checks-eco1 || failed="$$failed signoff-checks-eco1"; \
+	$(MAKE) signoff-run-compact || failed="$$failed signoff-run-compact"; \
+	$(MAKE) signoff-checks-compact || failed="$$failed signoff-checks-compact"; \
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
 

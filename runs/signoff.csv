@@ -18,6 +18,25 @@ limpkin,setup_slack_ns,0.043071
 limpkin,synth_cells,86034
 limpkin,timed_endpoints,88686
 limpkin,wire_length_um,615661
+limpkin_compact,bench_frame_cycles,4
+limpkin_compact,bench_latency_max_cycles,320
+limpkin_compact,bench_latency_min_cycles,320
+limpkin_compact,bench_swap_channels,16
+limpkin_compact,bench_traffic_from_ns,5704
+limpkin_compact,bench_traffic_to_ns,7062
+limpkin_compact,cell_area_um2,16009.7
+limpkin_compact,core_area_um2,30994.5
+limpkin_compact,die_area_um2,31951.7
+limpkin_compact,excepted_endpoints,1204
+limpkin_compact,exceptions,14
+limpkin_compact,hold_slack_ns,0.007462
+limpkin_compact,max_delays_ns,7.8889
+limpkin_compact,period_ns,0.8889
+limpkin_compact,power_mw,99.8671
+limpkin_compact,setup_slack_ns,0.048064
+limpkin_compact,synth_cells,89020
+limpkin_compact,timed_endpoints,89438
+limpkin_compact,wire_length_um,585729
 limpkin_eco1,bench_frame_cycles,4
 limpkin_eco1,bench_latency_max_cycles,320
 limpkin_eco1,bench_latency_min_cycles,320
