@@ -6,7 +6,10 @@ plan only and working concrete cases through them. A second reading of the plan 
 the cases R-1 to R-4, and R-5 came from a failing testbench case. R-6 is the fault that
 release 1.1 corrects, and R-7 to R-12 come from an independent review of that change,
 which worked concrete schedules through the requirements, the plan and the change in
-simulation. Each row gives the
+simulation. R-13 to R-18 come from an independent review of the compact derivative's
+floorplan (plan, section Compact derivative), which worked track supply, macro pins, pin
+pitch, the grid's drop and the clock tree's reach through the requirements, the plan and
+the derivative's layout. Each row gives the
 failing case, its severity, the fix that the design now carries and the test or run in
 this repository that shows it. Test names
 are runs of the top-level testbench (``tb/limpkin_tb.sv``, plusarg ``+test=``) unless
@@ -198,3 +201,46 @@ stated otherwise.
      - low
      - The ``rst_n`` row states that a state released but not yet written back is lost.
      - ``reset_swap`` (1.1 bench)
+   * - R-13
+     - The plan said that each delay line keeps its straps. How many M5 straps of a net
+       cross a delay line depends on its place: in the derivative lane 1's has one VDD and
+       one VSS strap (two VSS in 1.0), and in 1.0 one strap meant 16 mV of drop against
+       10 mV with two.
+     - medium
+     - The plan counts the straps over each delay line and quotes sign-off's drop for
+       each rail (2.03% VDD, 2.16% VSS, at lane 1's delay line). The layout is kept.
+     - signoff-7, ``ir``
+   * - R-14
+     - The plan quoted the layout's own drop estimate as 5.35% on the derivative against
+       5.58% on 1.0; the routed derivative reads 5.69% and 5.70%, and both are above 3%,
+       so the estimate cannot decide.
+     - low
+     - The plan gives the figures of the final layout and decides on sign-off's drop.
+     - signoff-7, ``ir``
+   * - R-15
+     - The centre's horizontal track supply counted 2,437 M2 tracks; M2 has seven per
+       row with one under the rail, so 1,950, and 3,709 usable in all, which makes the
+       centre crossing 28 to 31%, not 27%.
+     - low
+     - The plan's counts are corrected.
+     - compact-4 (final DEF)
+   * - R-16
+     - All gcell edges over their reduced capacity lie in the controller, at the corridor
+       between record bank 0 and the grant queue (M4 and M6 at 57%) and at bank 1's pin
+       edge, which the plan did not name.
+     - low
+     - The plan names the corridor as the derivative's busiest cut. It routed with no
+       overflow and no violations.
+     - compact-4; signoff-7, ``routing`` and ``drc``
+   * - R-17
+     - Lane 0's distance to the bank channel was given to the channel's edge for the
+       derivative and to its centre for 1.0.
+     - low
+     - Both centre to centre: 196 um against 284 um.
+     - none (a figure of the plan)
+   * - R-18
+     - The plan put ``rst_n`` at the lanes' centroid; it lies 18 um east of it, within
+       the FFT region.
+     - low
+     - The plan says that only ``clk`` is at the centroid.
+     - the floorplan and scan check, pin rules

@@ -18,9 +18,11 @@ runs.
 Releases
 --------
 
-Two releases exist. Release 1.1 changes how the block hands an ONU's record from one
+Three releases exist. Release 1.1 changes how the block hands an ONU's record from one
 burst to the next when the ONU moves between channels, and is built as a functional
-ECO on the routed database of release 1.0. Use release 1.1.
+ECO on the routed database of release 1.0. Release 1.2 adds a derivative of 1.1 in a
+narrower outline (section Compact derivative). Use release 1.1, or its derivative where
+the narrower outline is wanted.
 
 .. list-table::
    :header-rows: 1
@@ -39,6 +41,9 @@ ECO on the routed database of release 1.0. Use release 1.1.
        and a record command claims its ONU at a defined cycle and waits for the bursts of
        that ONU that are busy at that cycle. The record commands' register interface is
        unchanged.
+   * - 1.2
+     - Release 1.1 unchanged, and the compact derivative of 1.1 beside it: the same
+       function, pins and pin order in an outline of 355.374 x 89.91 um.
 
 Release 1.1 changes nothing at the ports: the pins, the outline and the power pins are
 those of 1.0, and the abstract that ``make eco1-views`` writes from the 1.1 database is
@@ -46,6 +51,103 @@ byte for byte that of 1.0. The timing models are rebuilt from the 1.1 database, 
 sign-off holds its slack at SS and FF, in both modes, to no less than 1.0's. The scan
 chains 11, 12 and 13 are longer (section Scan). The figures in the rest of this guide
 come from the 1.0 runs that each table names, unless a table names a 1.1 run.
+
+Compact derivative (release 1.2)
+--------------------------------
+
+Release 1.2 adds a derivative of release 1.1 for a chip floorplan that keeps the row
+height of the eight instances and takes width back. It has 1.1's function, bench,
+ports, pin edges, pin order along each edge and pin layers, in an outline of
+355.374 x 89.91 um (31,951.7 um2) instead of 450.95 x 89.91 um. Release 1.2 changes
+nothing in 1.1: its database, views and figures are those of 1.1. Use the derivative
+where the narrower outline is wanted, and treat it as a block of its own: its layout is
+new, so its internal timing differs from 1.1's. Its figures below come from sign-off run
+signoff-7 and the views written on the same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Release 1.1
+     - Derivative
+   * - Abstract and timing models
+     - ``views/limpkin.lef``, ``views/limpkin_ss.lib``, ``views/limpkin_ff.lib``
+     - ``views/compact/limpkin.lef``, ``views/compact/limpkin_ss.lib``,
+       ``views/compact/limpkin_ff.lib``
+   * - Outline
+     - 450.95 x 89.91 um
+     - 355.374 x 89.91 um
+   * - Supply pins (M9 straps, 1.6 um, y 1.071 to 88.839 um)
+     - 31 per net, VDD at x = 7.88 + 14.4 k, VSS at x = 4.28 + 14.4 k
+     - 25 per net (k = 0 to 24), at the same x
+   * - ``clk`` pin load, SS and FF
+     - 1.31 and 1.54 fF
+     - 1.95 and 2.18 fF
+   * - ``reg_clk`` pin load, SS and FF
+     - 1.47 and 1.70 fF
+     - 1.51 and 1.74 fF
+   * - ``clk`` insertion, mean arrival at the registers, SS, TT, FF
+     - 272.8, 201.3, 160.5 ps (1.0, signoff-4)
+     - 312.1, 230.1, 183.2 ps
+   * - ``reg_clk`` insertion, SS, TT, FF
+     - 99.7, 74.7, 60.1 ps (1.0, signoff-4)
+     - 128.2, 95.7, 76.9 ps
+   * - Register skew on ``clk``, port registers from the mean arrival
+     - 43.5 ps, 22.3 ps
+     - 21.0 ps, 11.4 ps
+   * - Setup at SS, hold at FF (both modes)
+     - +43.1 ps, +12.1 ps
+     - +48.1 ps, +7.5 ps
+   * - Static IR drop inside the block, VDD and VSS
+     - 2.31%, 2.35%
+     - 2.03%, 2.16%
+
+Every signal pin keeps its edge, its layer and its place in the order along the edge,
+but the pins stand at other positions. Each interface's pins are one every 0.192 um,
+where 1.1 packed them at about 0.054 um. The spans in um from the lower left corner, from
+``views/compact/limpkin.lef``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 48 30
+
+   * - Edge
+     - Layers
+     - Ports
+     - Position along the edge
+   * - North
+     - M5, M7
+     - ``fe_valid``, ``fe_i0``, ``fe_q0``, ``fe_i1``, ``fe_q1`` (33 pins)
+     - x 8.06 to 14.24
+   * - North
+     - M5
+     - ``clk``
+     - x 120.58 to 120.60
+   * - North
+     - M5
+     - ``rst_n``
+     - x 137.66 to 137.69
+   * - South
+     - M5, M7
+     - ``eq0_*``, ``eq1_*``, ``eq2_*``, ``eq3_*`` (38 pins each)
+     - x 58.18 to 65.31, 94.27 to 101.40, 154.37 to 161.50, 184.70 to 191.84
+   * - East
+     - M4, M6
+     - ``grant_*``, ``report_*``, ``reg_*`` with ``reg_clk`` (M4, y 45.12) and
+       ``reg_rst_n`` (M4, y 43.78) (217 pins)
+     - y 17.47 to 58.97, in 1.1's order
+   * - West
+     - M4, M6
+     - ``scan_in[16:0]``, ``scan_out[16:0]``, ``scan_en`` (M6, y 18.07)
+     - y 11.52 to 14.62, 14.78 to 17.88
+
+Mirroring, the closed layers (M1 to M8), the keep-out of 2 um and the chip grid's rules
+are as for 1.1 (sections Outline and placement, Power pins and the chip grid). The
+derivative's scan chains are 1,365 or 1,366 flops on ``clk`` and 139 on ``reg_clk``,
+where 1.1's chains 11 to 13 are longer, so its shift takes 1,366 cycles. The
+derivative's internal hold margin at FF is 7.5 ps against 1.1's 12.1, so leave the
+margin of section Clocks for flat timing at the chip.
 
 Views
 -----

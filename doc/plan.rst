@@ -182,3 +182,245 @@ about 100 um apart.
 Signals route on M1 to M7. M8 and M9 carry the power mesh, and the block's power pins
 are on M9. The SDC limits clock-path slew to 80 ps, and the tree is built to meet that
 at the slow corner, where slews run about 1.5 times the typical ones.
+
+Compact derivative
+------------------
+
+The compact derivative is release 1.1 in a narrower outline for a chip floorplan that
+keeps the row height of the eight instances and takes width back. It has the function,
+pins, pin order, pin layers and sides of release 1.1, and the height of its outline
+(89.91 um). Its layout is built by the same flow from ``flow/settings/limpkin_compact.tcl``
+into ``build/compact``, from a fresh synthesis of the 1.1 source (the RTL with
+``eco/eco1/rtl.patch``) with the 1.0 synthesis settings. The figures in this section come
+from run compact-4 unless another run is named (``runs/compact.rst``).
+
+Outline
+~~~~~~~
+
+The width is fixed by the measure that fixed 1.0's outline at 46%: placed cells, taps
+and memories over the core, at the starting placement. A trial placement at 357 um gave
+15,588 um2 of cells, 120 um2 of taps and 2,889 um2 of memories, 18,596 um2 in all. At
+60% that needs a core of 30,994 um2, and with the core's 325 rows (87.75 um) a core
+width of 353.21 um (run compact-1). Rounded to the site grid, the core holds 6,541 sites (353.214 um),
+and with the margins of 1.08 um the die is 355.374 x 89.91 um (31,951.7 um2), 21% narrower
+than 1.1's 450.95 um. The placement in that outline measures 60.0%. The outline is about
+4:1, not 5:1, because the height is kept.
+
+Regions
+~~~~~~~
+
+In 1.0 the regions kept the first plan's shares of the width, so the controller, which
+holds 41% of the placed area, had 23% of the width. The timed placement moved its logic
+east into lanes 2 and 3, and the regions were placed at 29% (filter), 48% and 39%
+(lanes 0 and 1), 41% (FFT), 58% and 59% (lanes 2 and 3) and 62% (controller) around a
+mean of 46%. At a mean of 60% the same shares would put the controller above 80%, so the
+derivative sizes each region for equal density. Each cell is counted with the unit of
+the register or memory that its output reaches, and the regions are weighted by the
+placed area of their units with their memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Region, west to east
+     - Placed area (um2)
+     - Width (um)
+     - Contents
+   * - Filter
+     - 1,478
+     - 28.2
+     - front-end pins above, test pins on the west edge
+   * - Lanes 0 and 1
+     - 3,775
+     - 36.1 each
+     - delay line against the north edge at the west end of each lane, pins east
+   * - FFT and permutation
+     - 1,896
+     - 36.3
+     - clock pin above at the lanes' centroid, reset pin above within the region
+   * - Lanes 2 and 3
+     - 3,770
+     - 36.0 each
+     - delay line against the north edge at the east end of each lane, pins west
+   * - Controller and registers
+     - 7,554
+     - 144.4
+     - record banks and grant queue at its west end, link and register pins east
+
+The FFT stays at the centroid of the four lanes (119.6 um). Lane 0's centre is 72 um
+from it, against 105 um in 1.0, and 196 um from the centre of the bank channel, against
+284 um in 1.0 from the centre of the controller region's channel.
+The filter's output crosses 72 um of lanes to the FFT, against 85 um in 1.0.
+
+Memories
+~~~~~~~~
+
+The delay lines keep 1.0's rule: each at the far end of its lane from the FFT, against
+the north edge, with its pins towards the FFT and the lane's logic in front of them.
+In a 36 um lane that leaves 25.7 um before each pin edge.
+
+The record banks no longer stand at the two ends of the controller region. In 144 um
+that would put them 110 um apart, with the record engine, which reads and writes both
+banks at one address, stretched between them and the east pins pushed below the east
+bank. They stand at the region's west end, nearest the lanes that they reload, facing
+each other across a channel of 30 um (``bank_channel``). The record engine (926 um2 of
+cells, about 1,540 um2 at 60%) and the hold buffers of both banks' inputs fill that
+channel. The grant queue stands below the west bank against the south edge, its pins
+facing the same channel, as in 1.0. The rest of the controller, with the report queue
+and the link and register ports, lies east of the banks, and the east edge is free of
+macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 14 26
+
+   * - Memory
+     - Lower left (um)
+     - Orientation
+     - Pins face
+   * - Delay line, lane 0
+     - 31.372, 55.200
+     - MY
+     - east, lane 0 and the FFT
+   * - Delay line, lane 1
+     - 67.516, 55.200
+     - MY
+     - east
+   * - Delay line, lane 2
+     - 163.323, 55.200
+     - R0
+     - west, lane 2 and the FFT
+   * - Delay line, lane 3
+     - 199.467, 55.200
+     - R0
+     - west
+   * - Record bank 0
+     - 211.857, 46.800
+     - MY
+     - east, the bank channel
+   * - Record bank 1
+     - 258.577, 46.800
+     - R0
+     - west, the bank channel
+   * - Grant queue
+     - 211.857, 1.104
+     - MY
+     - east, the bank channel
+
+Pins
+~~~~
+
+Every pin keeps the edge, the order along it and the layer that it has in release 1.1's
+abstract (``views/limpkin.lef``). The pin placer first chooses where each interface
+sits within its region, and each interface is then laid out again around the middle of
+that place, in 1.1's order and on 1.1's layers, one pin every 0.192 um. That step is
+four tracks of M4 and M5 and three of M6 and M7, so every pin lies on a track of its own
+layer. 1.1 packed the pins of an interface at about 0.054 um, so the derivative's
+interfaces are wider but still short against their edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 22 36
+
+   * - Interface
+     - Pins
+     - Span (um)
+     - Edge and place
+   * - Front end
+     - 33
+     - 6.1
+     - north, within the filter's 28.2 um
+   * - ``clk``, ``rst_n``
+     - 2
+     - one pin each
+     - north, ``clk`` at the lanes' centroid, ``rst_n`` within the FFT region
+   * - Equalizer, each lane
+     - 38
+     - 7.1
+     - south, within its lane's 36 um
+   * - MAC links and register port
+     - 217
+     - 41.5
+     - east, along the whole edge
+   * - Test port
+     - 35
+     - 6.5
+     - west
+
+Centre crossing
+~~~~~~~~~~~~~~~
+
+The requirements name the FFT and permutation region as the congestion risk. Across the
+87.75 um core, M2 has seven tracks per 0.27 um row, of which the one under the rail is
+lost, so 1,950 are free for signals. M4 has 1,828 tracks, and M6 1,371, of which the 34
+supply straps block 204. Of these 4,945 horizontal tracks the global router's 25%
+reserve leaves 3,709. In the final DEF 1,035 nets (1,151 wire segments) cross the middle
+of the FFT region, against 714 nets at the middle of 1.0's FFT region, because the
+narrower strip brings the filter, the lanes and the controller's links closer together.
+That is 28% of the usable tracks by nets and 31% by segments (M2 23%, M4 38%, M6 34%).
+
+The busiest cuts are in the controller, not at the centre. Every gcell edge that global
+routing left above its reduced capacity (21 after the last global route, each with free
+tracks, no overflow) lies there: at the west edges of record bank 0 and the grant queue
+(x 211.5 to 212.0 um), at bank 1's pin edge (x 258.5 um) and east of it. The two macros
+on the west side of the bank channel block M1 to M4, so M2 and M4 pass only through the
+24.1 um gap between them, where M4 and M6 run at 57%. 1,593 nets cross x = 298.4 um in
+the controller's logic. The detailed router ended with no violations, so neither the
+centre nor the controller's corridor limits the derivative, but the corridor is the
+place to widen if the controller grows.
+
+Supply grid
+~~~~~~~~~~~
+
+The grid is 1.0's: rails on M1 and M2, straps on M5 to M7 at 5.4, 5.4 and 10.8 um, and
+M8 and M9 at 7.2 and 14.4 um with the supply pins on M9. The cells' current per area
+rises by the width ratio, 1.27 times, but the highest drop in 1.0 and 1.1 was not in the
+cells. It was at the delay-line SRAMs, each counted at 4 mW and fed through its M4 bars
+from the M5 straps over it. How many straps of each net cross an 8.36 um delay line
+depends on its place against the 5.4 um pitch. In 1.0 the delay lines with one strap of
+a net dropped 15.9 to 16.5 mV on it (lane 2's VSS: 16.46 mV, 2.35%), those with two
+straps 10.1 to 10.6 mV. In the derivative lane 1's delay line has one VDD and one VSS
+strap, lane 2's two VDD straps and one VSS strap, and lanes 0 and 3 two of each. Cells
+away from the memories dropped at most 3.9 mV in 1.0, which the higher density takes to
+about 5 mV, so the worst point stays at a delay line. The layout's own estimate, at the
+slow corner with its default activity of about 281 mW, reads 5.69% (VDD) and 5.70%
+(VSS) on the derivative against 5.58% and 5.47% on 1.0. That measure is above 3% for
+both and does not decide. Sign-off, at the workload's power, reads 2.03% on VDD and
+2.16% on VSS (15.1 mV at lane 1's delay line, run signoff-7), so the grid is kept. A
+delay line placed to take two straps of each net, or M5 straps at 2.7 um over the
+memories, would lower that point to about 10 mV.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the lanes' centroid, as in 1.0, but the controller, which holds 8,065
+of the 21,989 flops, lies east of it. The tree therefore reaches 119 um west and 235 um
+east of the pin. It is built from LVT buffers as in 1.0, with aims of 55 ps of slew at
+the register clock pins and 20 ps of skew at the slow corner (``clock_slew_target``,
+``clock_skew_target``), below the SDC's 80 ps limit and sign-off's 30 ps bound on the
+port registers. The tree builder reports an insertion delay of 354 to 365 ps, 10.8 ps
+of skew and at most 54.4 ps of slew at a register. The SRAM clock pins keep their own
+strong drivers beside the nearest leaf of their clock. Sign-off reads 21.0 ps of skew among the
+registers and every port register, the MAC links' on the east edge too, within 11.4 ps
+of the mean arrival (run signoff-7).
+
+Repair
+~~~~~~
+
+Hold is repaired before routing on estimates that follow the extraction rules, with a
+margin of 12 ps and with buffers from the layout's own cell list only, so no HB delay
+cells. On the routed derivative of run compact-2 the estimated and extracted hold slacks of the 4,129
+nearest ends differ by 0.06 ps on average and by at most 7.3 ps. After routing, only
+ends that miss the 10 ps margin are padded: one buffer, against 1,416 in 1.0, where the
+post-route repair also padded every end that met the margin narrowly. Setup repairs
+aim at 25 ps, as in 1.0.
+
+Worst paths and the limit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the routed derivative, by the layout's extraction at the slow corner, the worst
+setup paths are lane 2's energy sum in acquisition (+35.5 ps) and a filter branch's
+multiply and sum (+39.8 ps), both inside their units. In 1.0 they are the FFT corner
+turn's multiply (+36.7 ps) and the same filter branch (+39.8 ps). No worst path crosses
+a region boundary, so the clock is limited by the logic depth of these units at the slow
+corner, as in 1.0, not by the narrower strip or the centre crossing.

@@ -298,6 +298,61 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 102,082
      - 48.8%
 
+   * - compact-1
+     - uncommitted, trial settings
+     - compact derivative, placement at 357 x 89.91 um
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 59.7%
+
+   * - compact-2
+     - uncommitted, settings before 66c8f44
+     - compact derivative, 355.374 um, GDS; post-route hold repair pads near misses
+     - +37.3 (layout)
+     - 0
+     - −3.8, then +12.0 with 1,209 buffers
+     - 0 (18 edges full)
+     - 0 router
+     - –
+     - 60.0%
+
+   * - compact-3
+     - uncommitted, settings before 66c8f44
+     - as compact-2, post-route padding of misses only; partial sign-off
+     - +43.6
+     - 0
+     - +11.0 (FF), 1 buffer after routing
+     - 0
+     - 0 router
+     - –
+     - 60.0%
+
+   * - compact-4
+     - 66c8f44
+     - as compact-3 with the pins in release 1.1's order and layers, GDS
+     - +35.5 (layout)
+     - 0
+     - +8.7, then +10.9 with 1 buffer (layout)
+     - 0 (31 edges full)
+     - 0 router
+     - –
+     - 60.0%
+
+   * - signoff-7
+     - 34b23cb
+     - compact derivative (compact-4), --record: PASS
+     - +48.1
+     - 0
+     - +7.5 (FF, both modes)
+     - –
+     - 0
+     - 97,976
+     - 61.4%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
@@ -305,4 +360,4 @@ The signoff rows are sign-off's timing on its own parasitics; the slack rows are
 sign-off runs. The views-1 row is the layout tool's timing on its own extraction, one corner a session, in
 the sessions that write the timing models.
 
-Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`.
+Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`, :doc:`compact`.
