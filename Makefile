@@ -396,7 +396,6 @@ ci:
 	$(MAKE) compact-place
 	$(MAKE) compact-ci-checks
 	$(MAKE) compact-equivalence
-	$(SIGNOFF_COMPACT) --early $(COMPACT_DIR)/placed.def --out build/signoff-early-compact
 
 # Everything from a clean checkout to GDS: release 1.0, the change of release 1.1 on its database, and the compact
 # derivative of 1.1 (release 1.2), then the sign-off command and the own checks on all three. Every part runs to

@@ -18,6 +18,16 @@ synthesizes for its patch (89,027 cells and 21,989 registers by synthesis, 89,02
 by sign-off's count). No RTL changed. The layout swaps every flop for a scan flop, and
 the sixteen ``clk`` chains hold 1,365 or 1,366 flops each, the ``reg_clk`` chain 139.
 
+Shared flow scripts
+-------------------
+
+The flow's outline, regions, grid, clock tree and repair margins moved from the scripts
+into a settings file per block, and three options of the layout tool came in through
+hooks. Release 1.0 is ECO 1's base, so both were rebuilt with the changed scripts and
+compared: the 1.0 final DEF (sha256 363549ae...) and the ECO 1 final DEF (f8c17dd9...)
+are byte for byte those of the clean-checkout build of release 1.1, with
+``flow/settings/limpkin.tcl``.
+
 Runs
 ----
 
