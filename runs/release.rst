@@ -77,3 +77,45 @@ commit carries. signoff-6 found release 1.0's recorded figures unchanged. It cou
 checks where release-1 counted 30, because the committed views now belong to release 1.1
 and its configuration holds them. The views that release-3 built are the committed ones (``rebuilt`` in
 signoff-5 and release-4).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 34b23cb. It adds the compact derivative of release 1.1 and changes
+nothing in 1.1. In a fresh clone of that commit with an empty ``build/``,
+``make signoff THREADS=8`` (run release-5, 78 minutes) rebuilt release 1.0 from
+synthesis to GDS, applied functional ECO 1 to its routed database, built the derivative
+from a new synthesis of the 1.1 source, wrote the views and pictures of 1.1 and the
+derivative, and ran sign-off and the own checks on all three databases:
+
+.. code-block:: text
+
+   SIGNOFF PASS limpkin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff checks failed: none
+   6 passed, 0 failed
+   SIGNOFF PASS limpkin_eco1: 31 passed; not applicable: antenna, levels, faults
+   signoff checks failed: none
+   6 passed, 0 failed
+   SIGNOFF PASS limpkin_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff checks failed: none
+   6 passed, 0 failed
+   make signoff failed: none
+
+The ``record`` check passed 21 of 21 items in each configuration, so the figures of 1.0
+and 1.1 are those of their records, and the derivative's those of signoff-7. The final
+DEFs are byte for byte those of the earlier builds: 1.0 sha256 363549ae, 1.1 f8c17dd9,
+and the derivative 416ec10a, as in signoff-7. The committed views of 1.1 and of the
+derivative are equal to the built ones (``rebuilt``). The derivative's own checks
+include the placed-stage floorplan and scan check at 60.0%.
+
+From that build, ``signoff run signoff/limpkin_compact.toml -j 8 --release`` applied the
+release bars to the derivative (run release-6, 19 minutes):
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS limpkin_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Neither run renewed ``runs/signoff.csv``. What stays open is listed in the README.

@@ -353,6 +353,28 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 97,976
      - 61.4%
 
+   * - release-5
+     - 34b23cb
+     - clean checkout, make signoff: PASS for limpkin, limpkin_eco1 and limpkin_compact, own checks 18 of 18
+     - +48.1 (derivative)
+     - 0
+     - +7.5 (derivative, FF)
+     - –
+     - 0
+     - 97,976
+     - 61.4%
+
+   * - release-6
+     - 34b23cb
+     - the derivative, --release on the build of release-5: PASS
+     - +48.1
+     - 0
+     - +7.5 (FF, both modes)
+     - –
+     - 0
+     - 97,976
+     - 61.4%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
