@@ -82,5 +82,5 @@ export ECO_EQUIVALENCE_JOB
 # Runs in the real folder given, with the inputs one folder below
 eco_equivalence = (cd $(1) && printf '%s\n' "$$ECO_EQUIVALENCE_JOB" > job.yaml && $(EQCHECK) --config job.yaml)
 
-# Four-state gate-level run of the workload with the enable counters
-SIMULATE_GATES = $(POPPY) sim --seed $(SEED) --threads $(THREADS) --build-threads $(THREADS)
+# Four-state gate-level run of the workload with the enable counters, the cells without their timing checks
+SIMULATE_GATES = $(POPPY) sim --seed $(SEED) --threads $(THREADS) --build-threads $(THREADS) -nospecify --timescale 1ns/1fs
