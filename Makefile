@@ -365,6 +365,30 @@ ci-checks: $(BUILD_DIR)/placed.odb
 	time CHECK_STAGE=placed UTILIZATION_TARGET=$(PLACED_UTILIZATION) UTILIZATION_TOLERANCE=$(PLACED_UTILIZATION_TOLERANCE) \
 		$(LAYOUT) scripts/floorplan.tcl
 
+# Power analysis for clock gating, outside CI, on four threads
+# The shares come from a gate-level workload run of a gated netlist, and the power from a sign-off run of a
+# laid-out database.
+GATED_NETLIST ?= build/gating/trial/synth.v
+UNGATED_NETLIST ?= build/compact/synth.v
+POWER_NETLIST ?= build/compact/final.v
+POWER_RUN ?= build/signoff/limpkin_compact
+GATING_DIR ?= build/gating
+CLOCK_SLEW_NS ?= 0.020
+
+.PHONY: enable-share gating-analysis
+enable-share:
+	@mkdir -p $(GATING_DIR)
+	time SIMULATOR="$(SIMULATE_GATES)" CELL_MODELS=$(CELL_MODELS) NETLIST=$(GATED_NETLIST) \
+		WORK_DIR=$(GATING_DIR)/enable TABLE=$(GATING_DIR)/enable.tsv scripts/enable_share.sh
+
+gating-analysis: enable-share
+	python3 scripts/power_breakdown.py $(POWER_NETLIST) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json \
+		signoff/limpkin.limits.toml $(GATING_DIR)/power.json
+	LIB_DIR=$(LIB_DIR) WORK_DIR=$(GATING_DIR)/cells CLOCK_SLEW_NS=$(CLOCK_SLEW_NS) sta -no_splash -exit scripts/gate_cells.tcl
+	python3 scripts/gating_estimate.py $(GATED_NETLIST) $(UNGATED_NETLIST) $(GATING_DIR)/enable.tsv \
+		$(GATING_DIR)/cells/gate_cells.tsv $(GATING_DIR)/power.json $(POWER_NETLIST) $(POWER_RUN)/power/instances.tsv \
+		$(GATING_DIR)/estimate.json $(GATING_DIR)/gates.tsv
+
 # Protocol models, outside CI, on four threads so that the recorded figures repeat
 .PHONY: model
 model:
