@@ -55,6 +55,12 @@ if {[llength $gates]} {
 # Functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Clock gates inferred from the enabled registers, where the build asks for them
+if {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING) ne ""} {
+  puts "synthesis: clock gating $::env(CLOCK_GATING)"
+  set_clock_gating {*}$::env(CLOCK_GATING)
+}
+
 # Build
 synthesize -stages $out/stages
 
