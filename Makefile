@@ -45,6 +45,11 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 # and in synthesis the scan flops and clock gates, which come only from the scan step and the RTL
 DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
 DONT_USE = $(DONT_USE_LAYOUT) SDF* ICG*
+# Release 2.0 frees the clock gates in synthesis, where its gating option names the one cell that it infers
+GATED_DONT_USE = $(DONT_USE_LAYOUT) SDF*
+
+# Options of synthesis for clock gates inferred from the enabled registers; none by default
+CLOCK_GATING ?=
 
 # Constraints
 # Sign-off, synthesis and the timing views take the functional mode. The layout flow takes a view of both modes,
@@ -56,7 +61,7 @@ SDC_FILES = $(wildcard constraints/*.sdc)
 include tools/tools.mk
 
 export DESIGN_TOP RTL_FILES RTL_INCLUDES RTL_DEFINES FLOW_SETTINGS THREADS BUILD_DIR PLATFORM_DIR
-export SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS DONT_USE DONT_USE_LAYOUT SDC LAYOUT_SDC
+export SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS DONT_USE DONT_USE_LAYOUT SDC LAYOUT_SDC CLOCK_GATING
 export SYNTH_DIR = $(BUILD_DIR)/synth
 export SYNTH_SDC = $(SDC)
 export SYNTH_NETLIST = $(BUILD_DIR)/synth.v
@@ -100,7 +105,7 @@ ifeq ($(FLOW_STAGES),yes)
 
 # Synthesis
 $(BUILD_DIR)/synth.key: FORCE
-	$(call content_key,$(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl $(SDC_FILES),$(TOOL_VERSIONS) $(DESIGN_TOP) $(RTL_DEFINES) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS))
+	$(call content_key,$(RTL_FILES) $(RTL_HEADERS) tools/synth.tcl $(SDC_FILES),$(TOOL_VERSIONS) $(DESIGN_TOP) $(RTL_DEFINES) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS) $(CLOCK_GATING))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key
 	@mkdir -p $(SYNTH_DIR)
@@ -515,3 +520,51 @@ signoff-run-compact: compact-final compact-views eco1-cases
 
 signoff-checks-compact: compact-final
 	$(COMPACT_SUBMAKE) signoff-checks ci-checks
+
+# ------------------------------------------------------------------------------------------------------------------
+# Release 2.0: release 1.1 with clock gating, a drop-in for the compact derivative
+# ------------------------------------------------------------------------------------------------------------------
+
+# The 1.1 source as the change's copy holds it, synthesized with clock gates inferred from its enabled registers,
+# and laid out by the same flow into build/gated in the outline and on the pins of the derivative.
+GATED_DIR = build/gated
+GATED_SETTINGS = flow/settings/limpkin_gated.tcl
+GATED_PLACED_UTILIZATION ?= 58
+GATED_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GATED_DIR) FLOW_SETTINGS=$(GATED_SETTINGS) \
+	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" DONT_USE="$(GATED_DONT_USE)" \
+	CLOCK_GATING="$(GATED_CLOCK_GATING)" PLACED_UTILIZATION=$(GATED_PLACED_UTILIZATION) PLACED_UTILIZATION_TOLERANCE=1 \
+	COMMITTED_VIEW_DIR=views/gated
+SIGNOFF_GATED = signoff run signoff/$(DESIGN_TOP)_gated.toml -j $(THREADS)
+
+.PHONY: gated-synth gated-place gated-route gated-final gated-views gated-views-commit gated-ci-checks
+.PHONY: gated-equivalence signoff-run-gated signoff-checks-gated
+gated-synth: eco1-source
+	$(GATED_SUBMAKE) synth
+
+gated-place: eco1-source
+	$(GATED_SUBMAKE) place
+
+gated-route: eco1-source
+	$(GATED_SUBMAKE) route
+
+gated-final: eco1-source
+	$(GATED_SUBMAKE) gds
+
+gated-views: eco1-source
+	$(GATED_SUBMAKE) views picture
+
+gated-views-commit: gated-views
+	$(GATED_SUBMAKE) views-commit
+	cp $(GATED_DIR)/layout.png doc/layout_gated.png
+
+gated-ci-checks: eco1-source
+	$(GATED_SUBMAKE) ci-checks
+
+gated-equivalence: eco1-source
+	$(GATED_SUBMAKE) equivalence
+
+signoff-run-gated: gated-final gated-views eco1-cases
+	$(SIGNOFF_GATED) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_gated
+
+signoff-checks-gated: gated-final
+	$(GATED_SUBMAKE) signoff-checks ci-checks

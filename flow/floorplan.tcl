@@ -144,7 +144,12 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 # Pins in the order of the reference abstract
 # Where the settings name one, each interface keeps the place that the pin placer chose for it, and its pins are
 # laid out again around the middle of that place in the order and on the layers of the reference.
-if {$pin_reference ne ""} {
+if {$pin_reference ne "" && $pin_placement eq "exact"} {
+  source flow/pins.tcl
+  set reference [reference_pins $pin_reference]
+  place_exact $reference
+  puts "floorplan: [llength $reference] pins placed where $pin_reference has them"
+} elseif {$pin_reference ne ""} {
   source flow/pins.tcl
   set reference [reference_pins $pin_reference]
   set fft_span [dict get $spans fft]

@@ -113,3 +113,33 @@ proc place_group {reference names centre low high} {
     incr index
   }
 }
+
+# Pins where the reference has them, on its layers and with its sizes
+# A drop-in replacement keeps every pin of the abstract that it replaces, so no pin is placed by the pin placer.
+proc place_exact {reference} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {[$die dx] / double($dbu)}]
+  set height [expr {[$die dy] / double($dbu)}]
+  set ports [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    $bterm getName
+  }]
+  foreach pin $reference {
+    lassign $pin name layer edge along size_x size_y
+    if {[$block findBTerm $name] eq "NULL"} {
+      fail "port $name of the pin reference is not in the design"
+    }
+    switch $edge {
+      north {set location [list $along [expr {$height - $size_y / 2.0}]]}
+      south {set location [list $along [expr {$size_y / 2.0}]]}
+      east  {set location [list [expr {$width - $size_x / 2.0}] $along]}
+      west  {set location [list [expr {$size_x / 2.0}] $along]}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $size_x $size_y]
+  }
+  if {[llength $ports] != [llength $reference]} {
+    fail "the design has [llength $ports] signal ports and the pin reference [llength $reference]"
+  }
+}

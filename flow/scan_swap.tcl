@@ -41,3 +41,32 @@ if {$plain} {
   fail "$plain flops or latches are left without scan"
 }
 puts "scan: $swapped flops swapped for scan flops"
+
+# Test enables of the clock gates
+# Synthesis ties the test enable of every gate that it infers low. Each gate takes scan_en instead, so that shift
+# mode clocks every flop behind it, and a tie cell that is left with no load is removed.
+set joined 0
+set released {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net ne "NULL" && [$net getName] eq "scan_en"} continue
+  if {$net ne "NULL"} {
+    $test_enable disconnect
+    lappend released $net
+  }
+  $test_enable connect $scan_enable
+  incr joined
+}
+set ties 0
+foreach net [lsort -unique $released] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]]} continue
+  set driver [[lindex $iterms 0] getInst]
+  if {![string match TIE* [[$driver getMaster] getName]]} continue
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr ties
+}
+puts "scan: $joined clock gate test enables joined to scan_en, $ties tie cells removed"

@@ -16,7 +16,8 @@ set macro_channel 10.0
 set bank_channel 30.0
 set tap_distance 25
 
-# Abstract whose pin order and layers the pins keep, if any
+# Abstract whose pin order and layers the pins keep, if any, and whether they keep its exact places
+set pin_placement order
 set pin_reference views/limpkin.lef
 
 # Power grid straps: layer, width, spacing, pitch and offset in um

@@ -1,0 +1,53 @@
+# Layout settings, release 2.0: release 1.1 with clock gating, a drop-in for the compact derivative
+
+# Floorplan
+# Outline of the compact derivative, which this netlist replaces
+set outline {355.374 89.91}
+set outline_aspect {}
+
+# Region weights from west to east: each region's placed area with its memories, for equal density
+set region_plan {filter 1478 lanes01 3775 fft 1896 lanes23 3770 control 7554}
+
+# Memory keep-out and the free channel before each pin edge
+set macro_halo 2.0
+set macro_channel 10.0
+
+# Record banks at the west end of the controller region, facing each other across a channel of this width
+set bank_channel 30.0
+set tap_distance 25
+
+# Abstract whose pin order and layers the pins keep, if any, and whether they keep its exact places
+set pin_placement exact
+set pin_reference views/compact/limpkin.lef
+
+# Power grid straps: layer, width, spacing, pitch and offset in um
+set grid_straps {
+  M5 0.12  0.072 5.4  0.3
+  M6 0.288 0.096 5.4  0.513
+  M7 0.544 0.096 10.8 2.0
+  M8 1.6   2.0   7.2  2.0
+  M9 1.6   2.0   14.4 4.0
+}
+
+# Placement
+set placement_density 0.7
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root BUFx12_ASAP7_75t_L
+# Aims of the tree at the slow corner in ps, slew at the register clock pins and skew; none where empty
+set clock_slew_target 55
+set clock_skew_target 20
+
+# Repair
+# Margins in ps. Hold is padded only with cells of the layout's own list, and before routing on estimates that
+# follow the extraction rules.
+set setup_margin 25
+set hold_margin 12
+set routed_hold_margin 10
+set routed_hold_missed_only 1
+set hold_cells {}
+set correlated_estimates 1
+
+# Routing
+set routing_adjustment 0.25

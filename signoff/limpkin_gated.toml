@@ -1,0 +1,107 @@
+# Limpkin-CHN sign-off configuration, release 2.0: release 1.1 with clock gating, a drop-in for the compact derivative
+include = "signoff/limpkin.limits.toml"
+# The clock gates are inferred by synthesis, so the design description and bench are those of release 1.1
+name = "limpkin_gated"
+design = "eco/eco1/design.json"
+
+[files]
+synth = "build/gated/synth.v"
+def = "build/gated/final.def"
+gds = "build/gated/final.gds"
+
+# Outline of the compact derivative, which release 2.0 replaces (plan, section Compact derivative)
+[[goal]]
+figure = "die_area_um2"
+max = 31951.7
+
+# Cells of the synthesized netlist, the hold multiplexers of the gated registers removed (1.2: 89,020 in run signoff-7)
+[[goal]]
+figure = "synth_cells"
+max = 85000
+
+# Power of the sustained workload (1.2: 99.87 mW in run signoff-7)
+[[goal]]
+figure = "power_mw"
+max = 95.0
+
+# Power of the logic, without the memories' typical-only views (1.2: 37.6 mW in run signoff-7)
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 32.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros, with the project's behavioural models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# register port crossing
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters its own two-flop synchronizer"
+
+# reserved link bits
+[[allow]]
+what = "constant_output"
+names = ["report_data[63]"]
+reason = "bit 63 of the report word is reserved and always 0 by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["grant_data[60]", "grant_data[61]", "grant_data[62]", "grant_data[63]"]
+reason = "bits 63 to 60 of the grant word are reserved and ignored by the interface specification"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.port_req", "u_regs.u_target.target_ack"]
+reason = "the four-phase request and acknowledge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.read_data"]
+to = ["u_regs.u_port.reg_rdata"]
+reason = "read data is held on clk from the access until the request falls, and loaded on reg_clk when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.held_addr", "u_regs.u_port.held_wdata", "u_regs.u_port.held_we"]
+reason = "address, data and write enable are held on reg_clk while the request is high, and used on clk only after the synchronized request"
+
+# hand-off views of release 2.0, copied from its build by make gated-views-commit
+[[rebuilt]]
+committed = "views/gated/limpkin.lef"
+built = "build/gated/views/limpkin.lef"
+
+[[rebuilt]]
+committed = "views/gated/limpkin_ss.lib"
+built = "build/gated/views/limpkin_ss.lib"
+
+[[rebuilt]]
+committed = "views/gated/limpkin_ff.lib"
+built = "build/gated/views/limpkin_ff.lib"
