@@ -16,10 +16,11 @@ LAYOUT_HOOKS = tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 
 # Clock gating of release 2.0: one gate per enable and clock, with its test enable tied low until the floorplan
-# joins it to scan_en; sets of fewer than GATE_MIN_BITS bits keep their hold multiplexers, and no gate goes behind
-# the lane gates of the RTL (plan, section Clock gating)
-GATE_MIN_BITS = 8
-GATED_CLOCK_GATING = -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits $(GATE_MIN_BITS) -max_bits 100000
+# joins it to scan_en; sets of fewer than GATE_MIN_BITS bits keep their hold multiplexers, larger sets than
+# GATE_MAX_BITS are split, and no gate goes behind the lane gates of the RTL (plan, section Clock gating)
+GATE_MIN_BITS = 2
+GATE_MAX_BITS = 64
+GATED_CLOCK_GATING = -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits $(GATE_MIN_BITS) -max_bits $(GATE_MAX_BITS)
 
 # Layout: runs one flow script and logs it under the build folder
 LAYOUT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD_DIR)/logs/$(basename $(@F)).log
