@@ -45,8 +45,10 @@ MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 # and in synthesis the scan flops and clock gates, which come only from the scan step and the RTL
 DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
 DONT_USE = $(DONT_USE_LAYOUT) SDF* ICG*
-# Release 2.0 frees the clock gates in synthesis, where its gating option names the one cell that it infers
-GATED_DONT_USE = $(DONT_USE_LAYOUT) SDF*
+# Release 2.0 frees the clock gates in synthesis, where its gating option names the one cell that it infers. The
+# gate cells with a 5.9 fF clock pin are kept out of its layout, since every gate's clock pin loads the trunk.
+GATED_DONT_USE_LAYOUT = $(DONT_USE_LAYOUT) ICG*DC*
+GATED_DONT_USE = $(GATED_DONT_USE_LAYOUT) SDF*
 
 # Options of synthesis for clock gates inferred from the enabled registers; none by default
 CLOCK_GATING ?=
@@ -532,6 +534,7 @@ GATED_SETTINGS = flow/settings/limpkin_gated.tcl
 GATED_PLACED_UTILIZATION ?= 58
 GATED_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GATED_DIR) FLOW_SETTINGS=$(GATED_SETTINGS) \
 	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" DONT_USE="$(GATED_DONT_USE)" \
+	DONT_USE_LAYOUT="$(GATED_DONT_USE_LAYOUT)" \
 	CLOCK_GATING="$(GATED_CLOCK_GATING)" PLACED_UTILIZATION=$(GATED_PLACED_UTILIZATION) PLACED_UTILIZATION_TOLERANCE=1 \
 	COMMITTED_VIEW_DIR=views/gated
 SIGNOFF_GATED = signoff run signoff/$(DESIGN_TOP)_gated.toml -j $(THREADS)

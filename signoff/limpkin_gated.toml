@@ -19,16 +19,18 @@ max = 31951.7
 figure = "synth_cells"
 max = 85000
 
-# Power of the sustained workload (1.2: 99.87 mW in run signoff-7)
+# Power of the sustained workload: the clock gating analysis's estimate for the planned gates (runs/gating_analysis.rst,
+# run gating-2), tighter than 95.0 mW (1.2: 99.87 mW in run signoff-7)
 [[goal]]
 figure = "power_mw"
-max = 95.0
+max = 88.34
 
-# Power of the logic, without the memories' typical-only views (1.2: 37.6 mW in run signoff-7)
+# Power of the logic, without the memories' typical-only views: the analysis's estimate (run gating-2), tighter than
+# 32.0 mW (1.2: 37.6 mW in run signoff-7)
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 32.0
+max = 26.09
 
 [[mode]]
 name = "func"
