@@ -334,6 +334,20 @@ $(CHECK_DIR)/clock_slew_%.pass: FORCE
 		$(LAYOUT) scripts/clock_slew.tcl
 	@touch $@
 
+# Clock gate timing, a session for each corner and mode: each gate's unit and registers, how much earlier its clock
+# is than theirs, and its enable's setup and hold slack
+GATE_TIMING_CORNERS = SS FF
+gate_timing_runs = $(foreach corner,$(GATE_TIMING_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/gate_timing_$(corner)_$(mode).tsv))
+
+.PHONY: gate-timing
+gate-timing:
+	@for run in $(gate_timing_runs); do $(MAKE) --no-print-directory $$run || exit 1; done
+
+$(CHECK_DIR)/gate_timing_%.tsv: FORCE
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	time CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$@ \
+		$(LAYOUT) scripts/gate_timing.tcl
+
 check-slvt:
 	time CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/slvt_share.tcl
 
@@ -375,7 +389,7 @@ ci-checks: $(BUILD_DIR)/placed.odb
 # Power analysis for clock gating, outside CI, on four threads
 # The shares come from a gate-level workload run of a gated netlist, and the power from a sign-off run of a
 # laid-out database.
-GATED_NETLIST ?= build/gating/trial/synth.v
+GATED_NETLIST ?= $(GATED_DIR)/synth.v
 UNGATED_NETLIST ?= build/compact/synth.v
 POWER_NETLIST ?= build/compact/final.v
 POWER_RUN ?= build/signoff/limpkin_compact
@@ -540,7 +554,7 @@ GATED_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GATED_DIR) FLOW_SETTING
 SIGNOFF_GATED = signoff run signoff/$(DESIGN_TOP)_gated.toml -j $(THREADS)
 
 .PHONY: gated-synth gated-place gated-route gated-final gated-views gated-views-commit gated-ci-checks
-.PHONY: gated-equivalence signoff-run-gated signoff-checks-gated
+.PHONY: gated-equivalence gated-gate-timing signoff-run-gated signoff-checks-gated
 gated-synth: eco1-source
 	$(GATED_SUBMAKE) synth
 
@@ -559,6 +573,9 @@ gated-views: eco1-source
 gated-views-commit: gated-views
 	$(GATED_SUBMAKE) views-commit
 	cp $(GATED_DIR)/layout.png doc/layout_gated.png
+
+gated-gate-timing: gated-final
+	$(GATED_SUBMAKE) gate-timing
 
 gated-ci-checks: eco1-source
 	$(GATED_SUBMAKE) ci-checks

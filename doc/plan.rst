@@ -424,3 +424,120 @@ multiply and sum (+39.8 ps), both inside their units. In 1.0 they are the FFT co
 turn's multiply (+36.7 ps) and the same filter branch (+39.8 ps). No worst path crosses
 a region boundary, so the clock is limited by the logic depth of these units at the slow
 corner, as in 1.0, not by the narrower strip or the centre crossing.
+
+Clock gating
+------------
+
+Release 2.0 is release 1.1's function with clock gates on its enabled registers, laid
+out as a drop-in for the compact derivative. The gates are inferred by synthesis from the
+1.1 source (``eco/eco1/design.json``), which stays as it is. Its layout is built by the
+same flow from ``flow/settings/limpkin_gated.tcl`` into ``build/gated``. The analysis
+that this section rests on is ``runs/gating_analysis.rst`` (run gating-1 on the 1.2
+database and signoff-7), and the layout figures come from ``runs/gated.rst``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of 1.2's 37.6 mW of logic at the workload, the flops take 24.4 mW and the clock tree
+8.4 mW. Synthesis finds 6,929 register bits that hold their value through a feedback
+multiplexer, 4,096 of them in the controller's per-channel stages and 1,024 in the
+report queue. Their enables are asserted in 4.3% of the cycles of the workload, weighted
+by bits, and 5,086 of the bits sit behind enables asserted in under 0.1%. The flops
+without an enable (filter, FFT, permutation network, lane links and the lanes' free
+registers) load every cycle and set the floor of the logic's power after gating.
+
+Gates by synthesis
+~~~~~~~~~~~~~~~~~~
+
+Synthesis infers the gates rather than the RTL instantiating them through
+``clock_gate``. It sees the hold condition of every register bit after optimization, so
+one rule covers about 200 enable sets in 15 modules, and the 1.1 source, bench, mutants
+and coverage stay exactly those of release 1.1. The equivalence checker proves the gated
+netlist against that source with synthesis's stage files. The gates take synthesis's
+names (``clockgate$_N``), so the flow and the checks find them by cell type, not by name.
+The four lane gates of the RTL stay as they are, and no gate is inferred behind them.
+
+Grouping rule
+~~~~~~~~~~~~~
+
+Every register bit that holds its value under the same enable and clock goes behind one
+gate. A set of fewer than two bits keeps its hold multiplexer. By the analysis a gate
+pays for itself in power above one bit at the workload's shares and in area above 1.6
+bits, and only a set enabled in more than 90% of the cycles would need 12 bits or more.
+No set here is enabled that often. A set of more than 64 bits is split into gates of at
+most 64, each with a copy of the enable, so that a gate drives about as many clock pins
+as a leaf buffer of the tree. No set spans two units, so every gate serves registers of
+one unit and is placed by the placer next to them, inside that unit's region.
+
+Test enable and scan
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis ties the test enable (SE) of each gate it infers low. The floorplan stage
+joins every gate's SE to ``scan_en``, as the lane gates already are, before the flops
+are swapped for scan flops. In ``shift`` mode every gate is then open and every flop
+shifts, so every flop stays a scan flop and the chains keep their lengths (1,365 or
+1,366 flops on ``clk``, 139 on ``reg_clk``). A change from ``func`` to ``shift`` with a
+gate closed opens it at the next low phase of the clock, before the first shift edge,
+because SE is ORed with the enable in front of the gate's latch.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's enable must be stable for the gate's setup time before the clock edge reaches
+the gate's CLK pin. That edge comes earlier than the edge at the gate's flops, by the
+gate's own delay and the tree below it, so an enable path has the period less that
+difference, less the launching flop's clock-to-output and the gate's setup time.
+Synthesis keeps the multiplexer of any enable that it finds late, and found none. The
+layout times every enable path in both modes with the extracted tree, and
+``make gated-gate-timing`` reports each gate. On the routed layout (run gated-1) the
+gates are clocked up to 142 ps before their registers at the slow corner, and the worst
+enable path still has 113.9 ps of setup slack there (a per-channel stage whose gate is
+clocked 42 ps early). Hold at a gate is easier than at a flop, because the launching flop
+is clocked later than the gate by the tree below it: the worst enable has 58.1 ps of
+hold slack at the fast corner.
+
+Clock tree through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built through the gates with 1.2's aims: 55 ps of slew at the register
+clock pins and 20 ps of skew at the slow corner. The tree builder places each gate as a
+stage of the tree and balances the branches behind the gates against the free
+branches. The gate cells with a 5.9 fF clock pin (``ICG*DC``) are kept out of the
+layout, since every gate's clock pin is a load on the trunk, which switches every cycle;
+the other gate cells have 2.2 fF. The memory clock pins keep their own strong drivers,
+as in 1.2.
+
+Resets through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register with a synchronous reset loads in each cycle of its reset, so synthesis
+builds its gate's enable as the reset ORed with the register's own load condition. Each
+gate is therefore open in every cycle in which its reset is asserted, at power-up too:
+the gate's latch starts unknown, takes the enable while the clock is low, and the reset
+holds that enable at 1. This is the fault of review row DR-2, which the lane gates carry
+by an explicit term, and the inferred gates carry by construction. No gate adds a stage
+to the reset path, so the minimum reset lengths stay as they are. Registers without a
+reset behave as in the RTL. The register port's three gates are on ``reg_clk`` and take
+enables launched on ``reg_clk``, so no enable crosses a clock domain. The four-state
+reset simulation runs on the gated netlist, the bench's reset cases run on it in
+sign-off's gate-level simulation, and the equivalence checker proves it equal to the RTL.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+The memories' clocks are not gated in 2.0. The kit's typical-only memory views charge
+each clock edge whether or not the memory is accessed, so gating the record banks' and
+grant queue's clocks by their accesses (0.8% and 0.6% of the cycles) and the delay
+lines' write clocks (50%) would save an estimated 15.1 mW by those views, apart from the
+logic's saving. That figure is an artifact of views without access-dependent power, the
+delay lines read every cycle, and the gates would need instantiated cells in the memory
+wrappers, a change of the 1.1 source. It stays an open item.
+
+Power goals
+~~~~~~~~~~~
+
+The analysis estimates the logic at 26.09 mW and the block at 88.34 mW for the planned
+gates (run gating-2 on the planned netlist), assuming that the rebuilt tree costs what
+1.2's leaves cost per flop and that the trunk is unchanged. These are tighter than 32.0
+mW and 95.0 mW, so sign-off's goals for release 2.0 stand at the estimates. Cells are held to 85,000,
+since the analysis gives no estimate of them beyond the trial syntheses themselves.

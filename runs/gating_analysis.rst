@@ -16,7 +16,9 @@ It reads the sign-off run signoff-7 of the 1.2 database (``report.json`` gives 9
 mW, so it is that run), its final netlist and the fresh synthesis of the 1.1 source that
 1.2 was laid out from. Two trial netlists were analysed. Both are synthesized from the
 1.1 source by the project's synthesis script with inferred clock gating (ICGx1, one gate
-per enable and clock, no gate behind the four lane gates). The first gates every enable
+per enable and clock, no gate behind the four lane gates). Release 2.0's synthesis target
+builds them with other set sizes, for example
+``make gated-synth GATED_DIR=build/gating/m1 GATE_MIN_BITS=1 GATE_MAX_BITS=100000``. The first gates every enable
 set (m1, 198 gates, 78,406 cells) and the second sets of 8 bits or more (m8, 158 gates,
 78,699 cells). Figures are for m1 unless m8 is named.
 
@@ -417,6 +419,36 @@ cycle), 15.06 mW in all, apart from the logic's 11.57 mW. This saving is an arti
 typical-only views without access-dependent power: a real memory with its chip enable low
 draws little at its clock, and sign-off's fixed 4.0 mW a macro does not change. It is
 not counted in the totals above.
+
+Planned netlist
+---------------
+
+The plan (section Clock gating) takes the analysis's break-even: every set of two bits or
+more gets a gate, and a set of more than 64 bits is split into gates of at most 64 bits
+with copies of its enable, so that a gate drives about as many clock pins as a leaf
+buffer. Run gating-2 repeats the estimate on that netlist, release 2.0's synthesis
+(``build/gated/synth.v``, 206 gates for 6,913 bits, 236 bits in sets too small):
+
+.. code-block:: text
+
+   make gating-analysis THREADS=4 GATED_NETLIST=build/gated/synth.v GATING_DIR=build/gating/planned
+
+.. list-table:: Estimate for the planned netlist (gating-2)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Logic, mW
+     - Total, mW
+     - Saving, mW
+   * - Gates on every set of 2 bits or more, split above 64
+     - 26.09
+     - 88.34
+     - 11.53
+
+The split adds gates but no estimated cost beyond their own, since the estimate takes
+the tree behind a gate to cost what 1.2's leaves cost. These two figures are the goals
+of release 2.0's sign-off configuration.
 
 What was not measured
 ---------------------
