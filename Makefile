@@ -437,15 +437,20 @@ ci:
 	$(MAKE) equivalence
 	$(SIGNOFF) --early $(BUILD_DIR)/placed.def --out build/signoff-early
 	$(MAKE) eco1-cases
-	$(SIGNOFF_ECO1) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco1
 	$(MAKE) compact-place
 	$(MAKE) compact-ci-checks
 	$(MAKE) compact-equivalence
+	$(SIGNOFF_COMPACT) --early $(COMPACT_DIR)/placed.def --out build/signoff-early-compact
+	$(SIGNOFF_GATED) --only lock,design,bench,mutants,coverage --out build/signoff-ci-gated
+	$(MAKE) gated-place
+	$(MAKE) gated-ci-checks
+	$(MAKE) gated-equivalence
+	$(SIGNOFF_GATED) --early $(GATED_DIR)/placed.def --out build/signoff-early-gated
 
-# Everything from a clean checkout to GDS: release 1.0, the change of release 1.1 on its database, and the compact
-# derivative of 1.1 (release 1.2), then the sign-off command and the own checks on all three. Every part runs to
-# its end, and the target fails if one failed.
-signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final compact-views
+# Everything from a clean checkout to GDS: release 1.0, the change of release 1.1 on its database, the compact
+# derivative of 1.1 (release 1.2) and its clock-gated drop-in (release 2.0), then the sign-off command and the own
+# checks on all four. Every part runs to its end, and the target fails if one failed.
+signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final compact-views gated-final gated-views
 	@failed=; \
 	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
 	$(MAKE) signoff-checks || failed="$$failed signoff-checks"; \
@@ -453,6 +458,8 @@ signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final 
 	$(MAKE) signoff-checks-eco1 || failed="$$failed signoff-checks-eco1"; \
 	$(MAKE) signoff-run-compact || failed="$$failed signoff-run-compact"; \
 	$(MAKE) signoff-checks-compact || failed="$$failed signoff-checks-compact"; \
+	$(MAKE) signoff-run-gated || failed="$$failed signoff-run-gated"; \
+	$(MAKE) signoff-checks-gated || failed="$$failed signoff-checks-gated"; \
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
 
