@@ -1,7 +1,8 @@
 # Floorplan and scan targets
 # Seen to fail on the placed database against the starting utilization target, and on copies of it with a memory
 # turned to R0, an eq0_ port moved under lane 1, one flop taken off its chain, and a pin reference with two eq0_
-# ports exchanged.
+# ports exchanged. With exact pin places (release 2.0 layout), seen to fail on copies of its pin reference with
+# fe_valid moved one M7 track (64 nm) east and with fe_valid left out.
 
 set stage $::env(CHECK_STAGE)
 if {![file exists $::env(BUILD_DIR)/$stage.odb]} {
@@ -255,6 +256,117 @@ proc check_pin_order {} {
     fail "$other ports are on other layers than in $::pin_reference"
   }
   puts "check: [llength $design] pins in the order and on the layers of $::pin_reference on every edge"
+}
+
+# Pin shapes of the reference abstract, where the settings keep its exact places
+# Every shape of every signal pin must match the reference on the same layer within 1 nm, with no pin or shape
+# missing or extra on either side.
+proc reference_shapes {lef} {
+  if {![file exists $lef]} {
+    fail "the pin reference $lef is missing"
+  }
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set shapes {}
+  set name ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set supply 0
+      set layer ""
+      set boxes {}
+    } elseif {$name eq ""} {
+      continue
+    } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+      set supply 1
+    } elseif {[regexp {^\s*LAYER\s+(\w+)} $line -> layer]} {
+    } elseif {[regexp {^\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;} $line -> x0 y0 x1 y1]} {
+      if {$layer eq ""} {
+        fail "pin $name of $lef has a rectangle before any layer"
+      }
+      lappend boxes [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^\s*(POLYGON|VIA)\M} $line]} {
+      fail "pin $name of $lef has a shape other than a rectangle"
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $name} {
+      set name ""
+      if {$supply} continue
+      if {![llength $boxes]} {
+        fail "pin $ended of $lef has no rectangle"
+      }
+      dict set shapes $ended [lsort $boxes]
+    }
+  }
+  if {![dict size $shapes]} {
+    fail "$lef holds no signal pins"
+  }
+  return $shapes
+}
+
+proc same_shapes {expected found} {
+  if {[llength $expected] != [llength $found]} {
+    return 0
+  }
+  foreach a $expected b $found {
+    if {[lindex $a 0] ne [lindex $b 0]} {
+      return 0
+    }
+    foreach u [lrange $a 1 end] v [lrange $b 1 end] {
+      if {abs(round($u * 1000) - round($v * 1000)) > 1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc check_pin_places {} {
+  if {$::pin_placement ne "exact"} {
+    puts "check: the settings keep the pin order only ($::pin_placement)"
+    return
+  }
+  if {$::pin_reference eq ""} {
+    fail "the settings ask for exact pin places and name no pin reference"
+  }
+  set reference [reference_shapes $::pin_reference]
+  set design {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] \
+          [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+      }
+    }
+    dict set design [$bterm getName] [lsort $boxes]
+  }
+
+  # Compare both ways, so that a pin missing on either side counts
+  set moved 0
+  set missing 0
+  set extra 0
+  dict for {name boxes} $reference {
+    if {![dict exists $design $name]} {
+      puts "  port $name of $::pin_reference is not in the layout"
+      incr missing
+    } elseif {![same_shapes [lsort -real -index 1 [lsort -real -index 2 $boxes]] \
+                            [lsort -real -index 1 [lsort -real -index 2 [dict get $design $name]]]]} {
+      if {$moved < 10} {
+        puts "  port $name is [dict get $design $name], not [dict get $reference $name]"
+      }
+      incr moved
+    }
+  }
+  foreach name [dict keys $design] {
+    if {![dict exists $reference $name]} {
+      puts "  port $name is not in $::pin_reference"
+      incr extra
+    }
+  }
+  if {$moved || $missing || $extra} {
+    fail "$moved signal pins differ from $::pin_reference in layer or shape, $missing are missing from the layout and $extra are not in the reference"
+  }
+  puts "check: all [dict size $design] signal pins on the layers and rectangles of $::pin_reference within 1 nm"
 }
 
 # Scan chains, traced through the netlist
@@ -595,13 +707,13 @@ proc check_layers {} {
 # Every group, then the verdict
 set misses 0
 foreach group {check_outline check_utilization check_memories_legal check_keepouts check_memories_planned check_pins
-               check_pin_order check_chains check_scan_enable check_layers} {
+               check_pin_order check_pin_places check_chains check_scan_enable check_layers} {
   if {[catch {$group} message]} {
     puts "MISS ($group): $message"
     incr misses
   }
 }
 if {$misses} {
-  stop "$misses of 10 groups of floorplan and scan checks missed"
+  stop "$misses of 11 groups of floorplan and scan checks missed"
 }
 puts "floorplan check: pass"
