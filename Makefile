@@ -190,6 +190,7 @@ FORCE:
 
 .PHONY: finish gds views picture signoff-checks ci-checks
 .PHONY: check-clock-slew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown
+.PHONY: check-abstract
 
 # Open tools
 KLAYOUT ?= klayout
@@ -317,7 +318,12 @@ $(PORT_DIR)/%.csv: FORCE
 CHECK_CORNERS = SS TT FF
 CHECK_MODES = func shift
 clock_slew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/clock_slew_$(corner)_$(mode).pass))
-SIGNOFF_CHECKS = check-clock-slew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown
+SIGNOFF_CHECKS = check-clock-slew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown \
+	$(if $(ABSTRACT_REFERENCE),check-abstract)
+
+# Abstract that the built one must equal, for a drop-in; none by default
+ABSTRACT_REFERENCE ?=
+ABSTRACT_TOLERANCE_NM ?= 0
 
 # Clock tree slew, a session for each corner and mode
 check-clock-slew:
@@ -365,6 +371,11 @@ check-scan-shift:
 check-reset-unknown:
 	@mkdir -p $(CHECK_DIR)
 	time SIMULATOR="$(SIMULATE_X)" WORK_DIR=$(CHECK_DIR)/reset_unknown scripts/reset_unknown.sh
+
+# Built abstract against the reference: size, and every pin's direction, use, layers and shapes
+check-abstract: $(VIEW_DIR)/$(DESIGN_TOP).lef
+	@test -n "$(ABSTRACT_REFERENCE)" || { echo "check-abstract: ABSTRACT_REFERENCE names no abstract"; exit 1; }
+	python3 scripts/compare_abstract.py $< $(ABSTRACT_REFERENCE) --tolerance-nm $(ABSTRACT_TOLERANCE_NM)
 
 # All checks on the final layout, each run to its end
 signoff-checks: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v
@@ -557,7 +568,7 @@ GATED_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GATED_DIR) FLOW_SETTING
 	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" DONT_USE="$(GATED_DONT_USE)" \
 	DONT_USE_LAYOUT="$(GATED_DONT_USE_LAYOUT)" \
 	CLOCK_GATING="$(GATED_CLOCK_GATING)" PLACED_UTILIZATION=$(GATED_PLACED_UTILIZATION) PLACED_UTILIZATION_TOLERANCE=1 \
-	COMMITTED_VIEW_DIR=views/gated
+	COMMITTED_VIEW_DIR=views/gated ABSTRACT_REFERENCE=views/compact/limpkin.lef
 SIGNOFF_GATED = signoff run signoff/$(DESIGN_TOP)_gated.toml -j $(THREADS)
 
 .PHONY: gated-synth gated-place gated-route gated-final gated-views gated-views-commit gated-ci-checks
