@@ -1,14 +1,11 @@
 # Clock tree slew
 # Seen to fail on the placed database, which has no tree yet: each clock net there drives its registers directly.
+# Seen to fail on release 2.0's final database in a mode without reg_clk, whose 139 registers and two gates were
+# then off the tree.
 
-set platform $::env(PLATFORM_DIR)
-set build $::env(BUILD_DIR)
-set corner $::env(CHECK_CORNER)
-set mode $::env(CHECK_MODE)
-set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "final"}]
 set report_file $::env(CHECK_REPORT)
 set summary_file [file rootname $report_file].summary
-source flow/checks.tcl
+source scripts/clock_corner.tcl
 puts "clock slew: $stage layout, corner $corner, mode $mode"
 
 # Limit from the constraints
@@ -28,22 +25,21 @@ if {![llength $limits]} {
 set limit [tcl::mathfunc::min {*}$limits]
 puts "clock slew: limit $limit ps from the constraints"
 
-# One corner, the mode's constraints and extracted wires
-if {![file exists $build/$stage.odb]} {
-  fail "$build/$stage.odb is missing"
-}
-set libraries $::env([dict get {SS SLOW_LIBS TT TYPICAL_LIBS FF FAST_LIBS} $corner])
-define_corners $corner
-foreach library [concat $libraries $::env(MACRO_LIBS)] {
-  read_liberty -corner $corner $library
-}
-read_db $build/$stage.odb
-set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-
 # Pins of the tree, from each clock's source port to the clock pins of registers and memories
-# A cell whose output carries the clock (buffer, inverter, gate or mux) passes the walk on
+# The walk follows the netlist, not the timer's clock propagation: a buffer or inverter passes it on, and a
+# clock gate from CLK to GCLK. Any other load must be a register's or memory's clock pin.
+proc passes_clock {cell pin} {
+  set master [get_property $cell ref_name]
+  if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+    return 1
+  }
+  expr {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK"}
+}
+
+set register_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
 set pins {}
 set queue {}
 foreach clock [all_clocks] {
@@ -54,6 +50,7 @@ foreach clock [all_clocks] {
 }
 set cells 0
 set sinks 0
+set strays {}
 while {[llength $queue]} {
   set driver [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -62,24 +59,56 @@ while {[llength $queue]} {
       set name [get_full_name $load]
       if {[dict exists $pins $name]} continue
       dict set pins $name $load
-      set passing 0
-      foreach output [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
-        if {[sta::is_clock $output]} {
-          set passing 1
+      set cell [get_cells -of_objects $load]
+      if {[passes_clock $cell $load]} {
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
           if {![dict exists $pins [get_full_name $output]]} {
             dict set pins [get_full_name $output] $output
             lappend queue $output
             incr cells
           }
         }
-      }
-      if {!$passing} {
+      } elseif {[dict exists $register_clock_pins $name]} {
         incr sinks
+      } elseif {[get_property $cell is_memory]} {
+        # The register files' write clock has no timing check, so the timer lists it as no register clock pin
+        incr sinks
+      } else {
+        lappend strays $name
       }
     }
   }
 }
 puts "clock slew: [dict size $pins] pins in the tree, $cells cells passing the clock on, $sinks clock pins of registers and memories"
+if {[llength $strays]} {
+  fail "the clock reaches [llength $strays] pins that are neither a register's or memory's clock pin nor a clock cell's input, such as [lrange $strays 0 4]"
+}
+
+# Every register and gate on the tree, each pin with a clock
+# A register or gate that the walk misses, or a pin that the timer gives no clock, would otherwise drop out of
+# the slew figures unnoticed.
+set required [dict keys $register_clock_pins]
+foreach gate $clock_gates {
+  foreach name {CLK GCLK} {
+    lappend required [get_full_name [get_pins -of_objects $gate -filter "lib_pin_name == $name"]]
+  }
+}
+set off_tree {}
+set unclocked {}
+foreach name $required {
+  if {![dict exists $pins $name]} {
+    lappend off_tree $name
+  } elseif {![sta::is_clock [dict get $pins $name]]} {
+    lappend unclocked $name
+  }
+}
+if {[llength $off_tree]} {
+  fail "[llength $off_tree] register or gate clock pins are not on the tree, such as [lrange $off_tree 0 4]"
+}
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] register or gate clock pins carry no clock, such as [lrange $unclocked 0 4]"
+}
+puts "clock slew: all [dict size $register_clock_pins] register clock pins and the CLK and GCLK pins of all [llength $clock_gates] clock gates carry a clock"
 if {$sinks < 1000} {
   fail "only $sinks clock pins of registers and memories were found"
 }
