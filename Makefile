@@ -190,7 +190,7 @@ FORCE:
 
 .PHONY: finish gds views picture signoff-checks ci-checks
 .PHONY: check-clock-slew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown
-.PHONY: check-abstract
+.PHONY: check-abstract check-port-skew
 
 # Open tools
 KLAYOUT ?= klayout
@@ -318,7 +318,8 @@ $(PORT_DIR)/%.csv: FORCE
 CHECK_CORNERS = SS TT FF
 CHECK_MODES = func shift
 clock_slew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/clock_slew_$(corner)_$(mode).pass))
-SIGNOFF_CHECKS = check-clock-slew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown \
+port_skew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/port_skew_$(corner)_$(mode).pass))
+SIGNOFF_CHECKS = check-clock-slew check-port-skew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown \
 	$(if $(ABSTRACT_REFERENCE),check-abstract)
 
 # Abstract that the built one must equal, for a drop-in; none by default
@@ -338,6 +339,21 @@ $(CHECK_DIR)/clock_slew_%.pass: FORCE
 	@rm -f $@
 	time CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$(@:.pass=.rpt) \
 		$(LAYOUT) scripts/clock_slew.tcl
+	@touch $@
+
+# Clock arrival of the port registers against each clock's mean, a session for each corner and mode
+check-port-skew:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/port_skew_*.summary
+	@failed=0; for run in $(port_skew_runs); do $(MAKE) --no-print-directory $$run || failed=1; done; \
+		echo "port skew, worst port register of each corner, mode and clock:"; cat $(CHECK_DIR)/port_skew_*.summary; \
+		test $$failed = 0
+
+$(CHECK_DIR)/port_skew_%.pass: FORCE
+	@mkdir -p $(@D) $(BUILD_DIR)/logs
+	@rm -f $@
+	time CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$(@:.pass=.rpt) \
+		$(LAYOUT) scripts/port_skew.tcl
 	@touch $@
 
 # Clock gate timing, a session for each corner and mode: each gate's unit and registers, how much earlier its clock
