@@ -384,9 +384,17 @@ check-scan-shift:
 	time ICARUS=$(ICARUS) ICARUS_RUN=$(ICARUS_RUN) CELL_MODELS=$(CELL_MODELS) NETLIST=$(BUILD_DIR)/$(CHECK_STAGE).v \
 		SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt WORK_DIR=$(CHECK_DIR)/scan_shift scripts/scan_shift.sh
 
+# On the RTL, or where RESET_ON_NETLIST is set on the netlist of CHECK_STAGE, clock gates and all
+RESET_ON_NETLIST ?=
+
 check-reset-unknown:
 	@mkdir -p $(CHECK_DIR)
+ifeq ($(RESET_ON_NETLIST),)
 	time SIMULATOR="$(SIMULATE_X)" WORK_DIR=$(CHECK_DIR)/reset_unknown scripts/reset_unknown.sh
+else
+	time SIMULATOR="$(SIMULATE_GATES)" CELL_MODELS=$(CELL_MODELS) NETLIST=$(BUILD_DIR)/$(CHECK_STAGE).v \
+		WORK_DIR=$(CHECK_DIR)/reset_unknown scripts/reset_unknown.sh
+endif
 
 # Built abstract against the reference: size, and every pin's direction, use, layers and shapes
 check-abstract: $(VIEW_DIR)/$(DESIGN_TOP).lef
@@ -584,7 +592,7 @@ GATED_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GATED_DIR) FLOW_SETTING
 	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" DONT_USE="$(GATED_DONT_USE)" \
 	DONT_USE_LAYOUT="$(GATED_DONT_USE_LAYOUT)" \
 	CLOCK_GATING="$(GATED_CLOCK_GATING)" PLACED_UTILIZATION=$(GATED_PLACED_UTILIZATION) PLACED_UTILIZATION_TOLERANCE=1 \
-	COMMITTED_VIEW_DIR=views/gated ABSTRACT_REFERENCE=views/compact/limpkin.lef
+	COMMITTED_VIEW_DIR=views/gated ABSTRACT_REFERENCE=views/compact/limpkin.lef RESET_ON_NETLIST=yes
 SIGNOFF_GATED = signoff run signoff/$(DESIGN_TOP)_gated.toml -j $(THREADS)
 
 .PHONY: gated-synth gated-place gated-route gated-final gated-views gated-views-commit gated-ci-checks
