@@ -1,7 +1,8 @@
 #!/bin/bash
 # Scan shift simulation of the final netlist
 # Seen to fail on a copy of the netlist in which a flop's scan input was joined to the scan input of the flop
-# before it, which takes that flop off chain 3 and shortens the chain by one.
+# before it, which takes that flop off chain 3 and shortens the chain by one, and on a copy of release 2.0's
+# netlist with the test enable and enable of clockgate$_50 tied low, which left chains 11, 13 and 14 unknown.
 
 set -euo pipefail
 
