@@ -9,7 +9,12 @@ which worked concrete schedules through the requirements, the plan and the chang
 simulation. R-13 to R-18 come from an independent review of the compact derivative's
 floorplan (plan, section Compact derivative), which worked track supply, macro pins, pin
 pitch, the grid's drop and the clock tree's reach through the requirements, the plan and
-the derivative's layout. Each row gives the
+the derivative's layout. R-19 to R-22 come from an independent review of release 2.0's
+clock gating (plan, section Clock gating), which worked resets through the gates at
+power-up and in traffic, the first access after each reset, the change between the
+modes with gates closed, the shift through gated chains, the register port's clock,
+enable setup at SS and hold at FF, and a swap of all sixteen channels through the
+requirements, the plan and the gated netlist, in simulation and timing. Each row gives the
 failing case, its severity, the fix that the design now carries and the test or run in
 this repository that shows it. Test names
 are runs of the top-level testbench (``tb/limpkin_tb.sv``, plusarg ``+test=``) unless
@@ -244,3 +249,36 @@ stated otherwise.
      - low
      - The plan says that only ``clk`` is at the centroid.
      - the floorplan and scan check, pin rules
+   * - R-19
+     - The power goals stood at the analysis's estimate for a trial netlist that gates
+       sets of eight bits or more, not for the planned gates, and the first layout of the
+       planned netlist read 89.04 mW and 26.79 mW of logic, about 0.7 mW above them.
+     - medium
+     - The goals stand at the analysis's estimate for the planned netlist (88.34 mW and
+       26.09 mW, run gating-2). The layout's miss after three attempts from the power
+       report is listed as pending, with its cause, the clock tree that the estimate
+       took as unchanged.
+     - signoff-8, ``goals``; ``runs/gated.rst``
+   * - R-20
+     - The plan put all three of the register port's gates on ``reg_clk``. The gate of
+       the read data register ``u_regs.u_file.read_data`` is on ``clk``, and both
+       crossings of the port now capture through a gate rather than a multiplexer.
+     - low
+     - The plan names each gate's clock and the two crossings. Every gate's enable is
+       launched on the gate's own clock (traced for all 210 gates), and sign-off's
+       crossing check judges the gated netlist.
+     - signoff-8, ``crossings``
+   * - R-21
+     - The plan said that the enables are one or two logic levels from their flops; 111
+       of the 206 inferred enables are three to thirteen levels deep.
+     - low
+     - The plan gives the measured depth and the measured enable slack, +113.9 ps at SS
+       at worst with the gate clocked 42 ps early.
+     - ``make gated-gate-timing`` (gated-4)
+   * - R-22
+     - The plan quoted the trial netlist's enabled bits (6,929, 4,096 in the per-channel
+       stages) for the planned netlist, which gates 6,913 bits behind 206 gates, 4,080 of
+       them in the per-channel stages, and leaves 236 in small sets.
+     - low
+     - The plan quotes the planned netlist's synthesis.
+     - release 2.0's synthesis log (gated-4)

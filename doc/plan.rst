@@ -439,10 +439,12 @@ Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 Of 1.2's 37.6 mW of logic at the workload, the flops take 24.4 mW and the clock tree
-8.4 mW. Synthesis finds 6,929 register bits that hold their value through a feedback
-multiplexer, 4,096 of them in the controller's per-channel stages and 1,024 in the
-report queue. Their enables are asserted in 4.3% of the cycles of the workload, weighted
-by bits, and 5,086 of the bits sit behind enables asserted in under 0.1%. The flops
+8.4 mW. In release 2.0's synthesis 7,149 register bits hold their value under an
+enable. 6,913 of them, in sets of two bits or more, go behind 206 gates: 4,080 in the
+controller's per-channel stages and 1,024 in the report queue. By the analysis's
+workload run (on its trial netlist that gates every set), the enables are asserted in
+4.3% of the cycles, weighted by bits, and 5,086 bits sit behind enables asserted in
+under 0.1%. The flops
 without an enable (filter, FFT, permutation network, lane links and the lanes' free
 registers) load every cycle and set the floor of the logic's power after gating.
 
@@ -487,7 +489,10 @@ A gate's enable must be stable for the gate's setup time before the clock edge r
 the gate's CLK pin. That edge comes earlier than the edge at the gate's flops, by the
 gate's own delay and the tree below it, so an enable path has the period less that
 difference, less the launching flop's clock-to-output and the gate's setup time.
-Synthesis keeps the multiplexer of any enable that it finds late, and found none. The
+Of the 206 inferred enables, 95 are at most two logic levels from the flops that launch
+them and 111 are three to thirteen levels deep (the report queue's dropped count is the
+deepest). Synthesis keeps the multiplexer of any enable that it finds late, and found
+none. The
 layout times every enable path in both modes with the extracted tree, and
 ``make gated-gate-timing`` reports each gate. On the routed layout (run gated-1) the
 gates are clocked up to 142 ps before their registers at the slow corner, and the worst
@@ -517,8 +522,12 @@ the gate's latch starts unknown, takes the enable while the clock is low, and th
 holds that enable at 1. This is the fault of review row DR-2, which the lane gates carry
 by an explicit term, and the inferred gates carry by construction. No gate adds a stage
 to the reset path, so the minimum reset lengths stay as they are. Registers without a
-reset behave as in the RTL. The register port's three gates are on ``reg_clk`` and take
-enables launched on ``reg_clk``, so no enable crosses a clock domain. The four-state
+reset behave as in the RTL. Every gate's enable is launched by flops of the gate's own
+clock, so no enable crosses a clock domain. Two of the register port's three gates are
+on ``reg_clk`` (the held address, data and write enable, and the read data register
+``reg_rdata``), and the third holds the read data on ``clk`` (``u_regs.u_file``). Both
+crossings of the register port therefore capture through a gate whose enable is the
+synchronized request or acknowledge, where 1.1 captured through a multiplexer. The four-state
 reset simulation runs on the gated netlist, the bench's reset cases run on it in
 sign-off's gate-level simulation, and the equivalence checker proves it equal to the RTL.
 

@@ -1,6 +1,6 @@
 # Pins in the order of a reference abstract
 
-# Signal pins of an abstract: name, layer, edge, position along the edge and size, in um
+# Signal pins of an abstract: name, layer, edge, position along the edge, size and centre, in um
 proc reference_pins {lef} {
   if {![file exists $lef]} {
     fail "the pin reference $lef is missing"
@@ -48,7 +48,7 @@ proc reference_pins {lef} {
       } else {
         fail "pin $ended of $lef lies on no edge"
       }
-      lappend pins [list $ended $layer $edge $along [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+      lappend pins [list $ended $layer $edge $along [expr {$x1 - $x0}] [expr {$y1 - $y0}] [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
     }
   }
   if {![llength $pins]} {
@@ -116,28 +116,19 @@ proc place_group {reference names centre low high} {
 
 # Pins where the reference has them, on its layers and with its sizes
 # A drop-in replacement keeps every pin of the abstract that it replaces, so no pin is placed by the pin placer.
+# Each pin is centred on the reference's own rectangle, which may stand out of the die by a database unit.
 proc place_exact {reference} {
   set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set dbu [$block getDbUnitsPerMicron]
-  set width [expr {[$die dx] / double($dbu)}]
-  set height [expr {[$die dy] / double($dbu)}]
   set ports [lmap bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     $bterm getName
   }]
   foreach pin $reference {
-    lassign $pin name layer edge along size_x size_y
+    lassign $pin name layer edge along size_x size_y centre_x centre_y
     if {[$block findBTerm $name] eq "NULL"} {
       fail "port $name of the pin reference is not in the design"
     }
-    switch $edge {
-      north {set location [list $along [expr {$height - $size_y / 2.0}]]}
-      south {set location [list $along [expr {$size_y / 2.0}]]}
-      east  {set location [list [expr {$width - $size_x / 2.0}] $along]}
-      west  {set location [list [expr {$size_x / 2.0}] $along]}
-    }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $size_x $size_y]
+    place_pin -pin_name $name -layer $layer -location [list $centre_x $centre_y] -pin_size [list $size_x $size_y]
   }
   if {[llength $ports] != [llength $reference]} {
     fail "the design has [llength $ports] signal ports and the pin reference [llength $reference]"
