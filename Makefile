@@ -587,7 +587,7 @@ signoff-checks-compact: compact-final
 # and laid out by the same flow into build/gated in the outline and on the pins of the derivative.
 GATED_DIR = build/gated
 GATED_SETTINGS = flow/settings/limpkin_gated.tcl
-GATED_PLACED_UTILIZATION ?= 58
+GATED_PLACED_UTILIZATION ?= 57
 GATED_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GATED_DIR) FLOW_SETTINGS=$(GATED_SETTINGS) \
 	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" DONT_USE="$(GATED_DONT_USE)" \
 	DONT_USE_LAYOUT="$(GATED_DONT_USE_LAYOUT)" \

@@ -494,12 +494,13 @@ them and 111 are three to thirteen levels deep (the report queue's dropped count
 deepest). Synthesis keeps the multiplexer of any enable that it finds late, and found
 none. The
 layout times every enable path in both modes with the extracted tree, and
-``make gated-gate-timing`` reports each gate. On the routed layout (run gated-1) the
-gates are clocked up to 142 ps before their registers at the slow corner, and the worst
-enable path still has 113.9 ps of setup slack there (a per-channel stage whose gate is
-clocked 42 ps early). Hold at a gate is easier than at a flop, because the launching flop
-is clocked later than the gate by the tree below it: the worst enable has 58.1 ps of
-hold slack at the fast corner.
+``make gated-gate-timing`` reports each gate. On the release layout (run gated-6) the
+inferred gates are clocked up to 90.5 ps before their registers at the slow corner and
+the lane gates up to 131.9 ps. The worst enable path still has 120.0 ps of setup slack
+there (the permutation control's 64-bit set, whose gate is clocked 78.3 ps early). Hold
+at a gate is easier than at a flop, because the launching flop is clocked later than
+the gate by the tree below it: the worst enable has 64.2 ps of hold slack at the fast
+corner.
 
 Clock tree through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
