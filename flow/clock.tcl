@@ -22,7 +22,12 @@ puts "clock: [llength $memory_clocks] memory clock pins held back"
 # Register tree
 # LVT buffers keep the insertion delay short; the SDC's clock slew limit of 80 ps holds at the slow corner, and the
 # settings may aim the tree's slew and skew lower
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root {*}[clock_tree_targets $clock_slew_target $clock_skew_target]
+set leaf_options {}
+if {$clock_leaf_loads ne ""} {
+  lappend leaf_options -sink_clustering_size $clock_leaf_loads
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root {*}$leaf_options \
+  {*}[clock_tree_targets $clock_slew_target $clock_skew_target]
 
 # Memory clock drivers
 # Each pin gets a strong buffer fed from the input of the nearest leaf buffer of its own clock, so that it is

@@ -252,7 +252,7 @@ netlist in the other simulator, from time 0) gives 22.08%, against 21.84% here.
      - 280
      - 29.3%
      - 0.344
-   * - ``u_regs`` (``reg_clk``)
+   * - ``u_regs`` (two gates on ``reg_clk``, one on ``clk``)
      - 3
      - 113
      - 5.7%

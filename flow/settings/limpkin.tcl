@@ -38,6 +38,8 @@ set clock_root BUFx12_ASAP7_75t_L
 # Aims of the tree at the slow corner in ps, slew at the register clock pins and skew; none where empty
 set clock_slew_target {}
 set clock_skew_target {}
+# Registers per leaf buffer; the tree builder's choice where empty
+set clock_leaf_loads {}
 
 # Repair
 # Margins in ps. The HB delay cells, barred by the platform's list, are freed for hold repair.

@@ -38,6 +38,9 @@ set clock_root BUFx12_ASAP7_75t_L
 # Aims of the tree at the slow corner in ps, slew at the register clock pins and skew; none where empty
 set clock_slew_target 55
 set clock_skew_target 20
+# Registers per leaf buffer, the mean of 1.2's tree: left to the tree builder, the free leaves of this netlist
+# came out at 18 registers each, and their clock power rose by 0.7 mW
+set clock_leaf_loads 45
 
 # Repair
 # Margins in ps. Hold is padded only with cells of the layout's own list, and before routing on estimates that
