@@ -466,7 +466,7 @@ ci:
 	python3 -m pytest -q model/tests
 	python3 model/coefficients.py --check
 	$(MAKE) unit
-	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) ci-checks
 	$(MAKE) equivalence

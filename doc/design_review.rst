@@ -272,13 +272,13 @@ stated otherwise.
      - The plan said that the enables are one or two logic levels from their flops; 111
        of the 206 inferred enables are three to thirteen levels deep.
      - low
-     - The plan gives the measured depth and the measured enable slack, +120.0 ps at SS
-       at worst with the gate clocked 78.3 ps early.
-     - ``make gated-gate-timing`` (gated-6)
+     - The plan gives the measured depth and the measured enable slack, +111.3 ps at SS
+       at worst with the gate clocked 37.5 ps early.
+     - ``make gated-gate-timing`` (gated-7)
    * - R-22
      - The plan quoted the trial netlist's enabled bits (6,929, 4,096 in the per-channel
        stages) for the planned netlist, which gates 6,913 bits behind 206 gates, 4,080 of
        them in the per-channel stages, and leaves 236 in small sets.
      - low
      - The plan quotes the planned netlist's synthesis.
-     - release 2.0's synthesis log (gated-6)
+     - release 2.0's synthesis log (gated-7)

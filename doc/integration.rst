@@ -18,11 +18,13 @@ runs.
 Releases
 --------
 
-Three releases exist. Release 1.1 changes how the block hands an ONU's record from one
+Four releases exist. Release 1.1 changes how the block hands an ONU's record from one
 burst to the next when the ONU moves between channels, and is built as a functional
 ECO on the routed database of release 1.0. Release 1.2 adds a derivative of 1.1 in a
-narrower outline (section Compact derivative). Use release 1.1, or its derivative where
-the narrower outline is wanted.
+narrower outline (section Compact derivative). Release 2.0 is a clock-gated drop-in for
+the derivative (section Clock-gated netlist). Use release 1.1, or its derivative where
+the narrower outline is wanted, and release 2.0 in the derivative's place for its lower
+power once its open power goals are settled.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +46,10 @@ the narrower outline is wanted.
    * - 1.2
      - Release 1.1 unchanged, and the compact derivative of 1.1 beside it: the same
        function, pins and pin order in an outline of 355.374 x 89.91 um.
+   * - 2.0
+     - The function of 1.1 with clock gates on its enabled registers, in the derivative's
+       outline with its pins and supply pins. Not signed off on its two power goals
+       (89.19 mW against the estimate of 88.34 mW).
 
 Release 1.1 changes nothing at the ports: the pins, the outline and the power pins are
 those of 1.0, and the abstract that ``make eco1-views`` writes from the 1.1 database is
@@ -147,6 +153,302 @@ are as for 1.1 (sections Outline and placement, Power pins and the chip grid). T
 derivative's scan chains are 1,365 or 1,366 flops on ``clk`` and 139 on ``reg_clk``,
 where 1.1's chains 11 to 13 are longer, so its shift takes 1,366 cycles. The
 derivative's internal hold margin at FF is 7.5 ps against 1.1's 12.1, so leave the
+margin of section Clocks for flat timing at the chip.
+
+Clock-gated netlist (release 2.0)
+---------------------------------
+
+Release 2.0 is release 1.1's function with clock gates on its enabled registers, laid
+out as a drop-in for the compact derivative. Where a chip holds the derivative, release
+2.0 goes into the same place without a change to the chip's floorplan, grid or routing
+at the block's edge: its outline, its signal pins and its supply pins are those of 1.2,
+and ``make check-abstract`` holds its abstract to ``views/compact/limpkin.lef`` to the
+nanometre. Its timing is its own, so time the chip again with its models. Its figures
+below come from sign-off run signoff-9 and the views and port table written on the same
+database (views-6); 1.2's come from signoff-7 and views-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Derivative (1.2)
+     - Release 2.0
+   * - Abstract and timing models
+     - ``views/compact/limpkin.lef``, ``limpkin_ss.lib``, ``limpkin_ff.lib``
+     - ``views/gated/limpkin.lef`` (equal to 1.2's), ``limpkin_ss.lib``, ``limpkin_ff.lib``
+   * - Outline, signal pins, supply pins
+     - 355.374 x 89.91 um; 439 pins; 25 M9 straps per net
+     - the same, every shape equal
+   * - ``clk`` pin load, SS and FF
+     - 1.95 and 2.18 fF
+     - 4.10 and 4.33 fF
+   * - ``reg_clk`` pin load, SS and FF
+     - 1.51 and 1.74 fF
+     - 1.66 and 1.89 fF
+   * - ``clk`` insertion, mean arrival at the registers, SS, TT, FF
+     - 312.1, 230.1, 183.2 ps
+     - 325.5, 240.0, 190.8 ps
+   * - ``reg_clk`` insertion, SS, TT, FF
+     - 128.2, 95.7, 76.9 ps
+     - 192.4, 143.3, 115.2 ps
+   * - Register skew on ``clk``, port registers from the mean arrival
+     - 21.0 ps, 11.4 ps
+     - 26.3 ps, 13.3 ps
+   * - Setup at SS, hold at FF (both modes)
+     - +48.1 ps, +7.5 ps
+     - +47.2 ps, +9.6 ps
+   * - Static IR drop inside the block, VDD and VSS
+     - 2.03%, 2.16%
+     - 2.03%, 2.16%
+   * - Power on the workload, of which the SRAMs (estimate)
+     - 99.87 mW, 62.25 mW
+     - 89.19 mW, 62.25 mW
+
+The ports' timing moves by up to a few tens of picoseconds, since the tree is new. The
+table gives the timing models' arcs for the same ports, at the block's clock pin with
+its 5% derates, from ``make port-table`` (setup and hold of inputs, clock to output late
+and early of outputs, in ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 11 11 11 11
+
+   * - Interface
+     - Port
+     - Arc
+     - 1.2 SS
+     - 2.0 SS
+     - 1.2 FF
+     - 2.0 FF
+   * - Front end
+     - ``fe_valid``
+     - setup
+     - -123.9
+     - -116.3
+     - -87.0
+     - -85.8
+   * - Front end
+     - ``fe_valid``
+     - hold
+     - 211.9
+     - 204.2
+     - 138.5
+     - 138.5
+   * - Front end
+     - ``fe_i0[0]``
+     - setup
+     - -127.1
+     - -112.5
+     - -89.6
+     - -85.9
+   * - Front end
+     - ``fe_i0[0]``
+     - hold
+     - 214.6
+     - 201.9
+     - 140.5
+     - 139.3
+   * - Front end
+     - ``fe_q1[7]``
+     - setup
+     - -126.3
+     - -111.5
+     - -89.3
+     - -85.2
+   * - Front end
+     - ``fe_q1[7]``
+     - hold
+     - 214.0
+     - 200.9
+     - 140.3
+     - 138.6
+   * - Equalizer
+     - ``eq0_valid``
+     - clock to output, max
+     - 484.2
+     - 496.7
+     - 262.2
+     - 269.7
+   * - Equalizer
+     - ``eq0_valid``
+     - clock to output, min
+     - 415.8
+     - 426.2
+     - 228.8
+     - 235.5
+   * - Equalizer
+     - ``eq1_i[11]``
+     - clock to output, max
+     - 493.7
+     - 497.1
+     - 268.9
+     - 270.5
+   * - Equalizer
+     - ``eq1_i[11]``
+     - clock to output, min
+     - 424.1
+     - 427.9
+     - 234.3
+     - 236.2
+   * - Equalizer
+     - ``eq3_onu[0]``
+     - clock to output, max
+     - 528.5
+     - 529.1
+     - 279.8
+     - 283.5
+   * - Equalizer
+     - ``eq3_onu[0]``
+     - clock to output, min
+     - 452.6
+     - 455.0
+     - 243.8
+     - 248.1
+   * - Grant link
+     - ``grant_valid``
+     - setup
+     - -135.8
+     - -108.8
+     - -97.7
+     - -83.1
+   * - Grant link
+     - ``grant_valid``
+     - hold
+     - 239.9
+     - 212.4
+     - 149.6
+     - 137.1
+   * - Grant link
+     - ``grant_data[0]``
+     - setup
+     - -131.5
+     - -126.7
+     - -92.2
+     - -89.9
+   * - Grant link
+     - ``grant_data[0]``
+     - hold
+     - 217.2
+     - 232.1
+     - 143.6
+     - 145.3
+   * - Grant link
+     - ``grant_ready``
+     - clock to output, max
+     - 578.2
+     - 563.6
+     - 311.7
+     - 307.2
+   * - Grant link
+     - ``grant_ready``
+     - clock to output, min
+     - 502.8
+     - 478.9
+     - 272.3
+     - 266.5
+   * - Report link
+     - ``report_ready``
+     - setup
+     - -129.3
+     - -97.0
+     - -89.2
+     - -78.2
+   * - Report link
+     - ``report_ready``
+     - hold
+     - 216.5
+     - 193.9
+     - 142.6
+     - 133.0
+   * - Report link
+     - ``report_valid``
+     - clock to output, max
+     - 510.3
+     - 523.4
+     - 277.6
+     - 284.7
+   * - Report link
+     - ``report_valid``
+     - clock to output, min
+     - 434.4
+     - 444.2
+     - 241.1
+     - 245.7
+   * - Report link
+     - ``report_data[0]``
+     - clock to output, max
+     - 530.1
+     - 515.3
+     - 285.3
+     - 280.2
+   * - Report link
+     - ``report_data[0]``
+     - clock to output, min
+     - 450.4
+     - 440.1
+     - 248.0
+     - 241.7
+   * - Register port
+     - ``reg_req``
+     - setup
+     - 1.6
+     - -53.8
+     - -14.1
+     - -44.6
+   * - Register port
+     - ``reg_req``
+     - hold
+     - 74.7
+     - 130.7
+     - 51.5
+     - 85.1
+   * - Register port
+     - ``reg_wdata[0]``
+     - setup
+     - 19.8
+     - -25.5
+     - -6.4
+     - -32.7
+   * - Register port
+     - ``reg_wdata[0]``
+     - hold
+     - 64.6
+     - 122.7
+     - 45.7
+     - 76.9
+   * - Register port
+     - ``reg_ack``
+     - clock to output, max
+     - 424.3
+     - 431.6
+     - 212.6
+     - 223.7
+   * - Register port
+     - ``reg_ack``
+     - clock to output, min
+     - 361.3
+     - 366.7
+     - 184.7
+     - 193.2
+   * - Register port
+     - ``reg_rdata[0]``
+     - clock to output, max
+     - 450.5
+     - 416.3
+     - 222.2
+     - 219.4
+   * - Register port
+     - ``reg_rdata[0]``
+     - clock to output, min
+     - 393.1
+     - 355.4
+     - 195.2
+     - 190.6
+
+Scan is as in 1.2: 17 chains, 1,365 or 1,366 flops on ``clk`` and 139 on ``reg_clk``,
+with every gate's test enable on ``scan_en``, so that shifting clocks every flop. The
+block's internal hold margin at FF is 9.6 ps, against 1.2's 7.5 ps, so leave the
 margin of section Clocks for flat timing at the chip.
 
 Views

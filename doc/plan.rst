@@ -494,13 +494,13 @@ them and 111 are three to thirteen levels deep (the report queue's dropped count
 deepest). Synthesis keeps the multiplexer of any enable that it finds late, and found
 none. The
 layout times every enable path in both modes with the extracted tree, and
-``make gated-gate-timing`` reports each gate. On the release layout (run gated-6) the
-inferred gates are clocked up to 90.5 ps before their registers at the slow corner and
-the lane gates up to 131.9 ps. The worst enable path still has 120.0 ps of setup slack
-there (the permutation control's 64-bit set, whose gate is clocked 78.3 ps early). Hold
-at a gate is easier than at a flop, because the launching flop is clocked later than
-the gate by the tree below it: the worst enable has 64.2 ps of hold slack at the fast
-corner.
+``make gated-gate-timing`` reports each gate. On the release layout (run gated-7) the
+inferred gates are clocked up to 112.7 ps before their registers at the slow corner and
+the lane gates up to 143.4 ps. The worst enable path still has 111.3 ps of setup slack
+there (a 7-bit set of the permutation control, whose gate is clocked 37.5 ps early).
+Hold at a gate is easier than at a flop, because the launching flop is clocked later
+than the gate by the tree below it: the worst enable has 63.3 ps of hold slack at the
+fast corner.
 
 Clock tree through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,8 +510,10 @@ clock pins and 20 ps of skew at the slow corner. The tree builder places each ga
 stage of the tree and balances the branches behind the gates against the free
 branches. The gate cells with a 5.9 fF clock pin (``ICG*DC``) are kept out of the
 layout, since every gate's clock pin is a load on the trunk, which switches every cycle;
-the other gate cells have 2.2 fF. The memory clock pins keep their own strong drivers,
-as in 1.2.
+the other gate cells have 2.2 fF. Each leaf buffer takes 45 registers, 1.2's mean
+(``clock_leaf_loads``), since the tree builder left to itself cut this netlist's free
+leaves to 18 registers and spent 0.7 mW more on them (runs gated-6 and gated-7). The
+memory clock pins keep their own strong drivers, as in 1.2.
 
 Resets through the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,3 +553,6 @@ gates (run gating-2 on the planned netlist), assuming that the rebuilt tree cost
 1.2's leaves cost per flop and that the trunk is unchanged. These are tighter than 32.0
 mW and 95.0 mW, so sign-off's goals for release 2.0 stand at the estimates. Cells are held to 85,000,
 since the analysis gives no estimate of them beyond the trial syntheses themselves.
+The release layout reads 89.19 mW and 26.94 mW (signoff-9): the gates need buffers of
+their own to be clocked ahead of their registers, 0.78 mW that the estimate did not
+count. Both goals stay open in ``signoff/pending``.

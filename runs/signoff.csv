@@ -56,3 +56,23 @@ limpkin_eco1,setup_slack_ns,0.043071
 limpkin_eco1,synth_cells,89020
 limpkin_eco1,timed_endpoints,89438
 limpkin_eco1,wire_length_um,682454
+limpkin_gated,bench_frame_cycles,4
+limpkin_gated,bench_latency_max_cycles,320
+limpkin_gated,bench_latency_min_cycles,320
+limpkin_gated,bench_swap_channels,16
+limpkin_gated,bench_traffic_from_ns,5704
+limpkin_gated,bench_traffic_to_ns,7062
+limpkin_gated,cell_area_um2,15312.1
+limpkin_gated,core_area_um2,30994.5
+limpkin_gated,die_area_um2,31951.7
+limpkin_gated,excepted_endpoints,1204
+limpkin_gated,exceptions,14
+limpkin_gated,hold_slack_ns,0.009561
+limpkin_gated,logic_power_mw,26.9371
+limpkin_gated,max_delays_ns,7.8889
+limpkin_gated,period_ns,0.8889
+limpkin_gated,power_mw,89.186
+limpkin_gated,setup_slack_ns,0.047197
+limpkin_gated,synth_cells,80896
+limpkin_gated,timed_endpoints,89850
+limpkin_gated,wire_length_um,552653

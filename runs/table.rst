@@ -375,6 +375,127 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 97,976
      - 61.4%
 
+   * - gating-1
+     - 60a1b98
+     - 1.2 power by unit and group, enable shares of trial gated netlists: logic estimated at 26.05 mW (all sets) and 26.19 mW (8 bits or more)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 78,406 and 78,699 (synthesis)
+     - –
+
+   * - gating-2
+     - d5d8cde
+     - the analysis's estimate for the planned gates: 88.34 mW, 26.09 mW of logic
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 80,903 (synthesis)
+     - –
+
+   * - gated-1
+     - c3db352
+     - release 2.0, one gate per set of 8 bits or more, GDS; power 89.78 mW (sign-off power check)
+     - +29.5 (layout)
+     - 0
+     - +10.5 (layout)
+     - 0
+     - 0 router
+     - –
+     - 56.5%
+
+   * - gated-2
+     - c3db352
+     - as gated-1, sets split above 32 bits; 90.26 mW
+     - +33.2 (layout)
+     - 0
+     - +10.6 (layout)
+     - 0
+     - 0 router
+     - 80,948 (synthesis)
+     - –
+
+   * - gated-3
+     - c3db352
+     - as gated-1, sets split above 64 bits; 89.41 mW
+     - +37.6 (layout)
+     - 0
+     - +10.1 (layout)
+     - 0
+     - 0 router
+     - 81,196 (synthesis)
+     - –
+
+   * - gated-4
+     - 2850ca1
+     - sets of 2 bits or more, split above 64, no ICG*DC; 89.04 mW; full sign-off OPEN on the power goals only
+     - +35.3 (layout)
+     - 0
+     - +10.5 (layout)
+     - 0
+     - 0 router
+     - 80,903 (synthesis)
+     - 57.1%
+
+   * - gated-5
+     - 2850ca1
+     - as gated-4, split above 32 bits; 90.05 mW
+     - +33.0 (layout)
+     - 0
+     - +10.2 (layout)
+     - 0
+     - 0 router
+     - 80,770 (synthesis)
+     - –
+
+   * - gated-6
+     - 25da3e3
+     - as gated-4, pins centred on 1.2's rectangles; 90.12 mW
+     - +38.5 (layout)
+     - 0
+     - +10.0 (layout)
+     - 0
+     - 0 router
+     - 92,684
+     - 57.0%
+
+   * - signoff-8
+     - 25da3e3
+     - release 2.0 (gated-6), --record: OPEN, power goals only
+     - +44.9
+     - 0
+     - +9.8 (FF, both modes)
+     - –
+     - 0
+     - 92,684
+     - 59.3%
+
+   * - gated-7
+     - 86ccf47
+     - as gated-6, 45 registers per leaf buffer; 89.19 mW
+     - +39.2 (layout)
+     - 0
+     - +10.2 (layout)
+     - 0
+     - 0 router
+     - 91,640
+     - 57.0%
+
+   * - signoff-9
+     - 86ccf47
+     - release 2.0 (gated-7), --record: OPEN, power goals only (89.19 mW, 26.94 mW of logic)
+     - +47.2
+     - 0
+     - +9.6 (FF, both modes)
+     - –
+     - 0
+     - 91,640
+     - 59.1%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
@@ -382,4 +503,4 @@ The signoff rows are sign-off's timing on its own parasitics; the slack rows are
 sign-off runs. The views-1 row is the layout tool's timing on its own extraction, one corner a session, in
 the sessions that write the timing models.
 
-Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`, :doc:`compact`, :doc:`gating_analysis`.
+Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`, :doc:`compact`, :doc:`gating_analysis`, :doc:`gated`.
