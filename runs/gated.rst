@@ -351,6 +351,14 @@ What failed or went unchecked
 - The reset check on the gated netlist watches the control outputs only, and passed
   with one inferred gate's enable tied low, which left registers behind it unknown
   without reaching an output in its window.
+- The clock slew check walks the tree through the gates and requires a slew at every
+  register and gate clock pin. In the layout tool's timer the gates kept their clock in
+  shift mode, so its branch for a gate that passes no edge never ran on a real case. A
+  memory's write clock is counted among the tree's pins but not required.
+- The port-register check takes the registers on the timer's paths from or to every
+  functional port, resets included, against the mean arrival of all registers and
+  memories of the clock, at the latest rising edge; it reads 14.81 ps at SS where
+  sign-off reads 13.3 ps.
 - No chip has been placed around release 2.0. Its abstract equals 1.2's, checked by
   ``make check-abstract``, and its timing models are held to its build by sign-off.
 - The memories' clocks are not gated, and their saving by the typical-only views (15.1

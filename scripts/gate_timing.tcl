@@ -1,6 +1,7 @@
 # Clock gate timing
 # Times are in the kit's unit, ps.
-# Stops on a gate whose enable has no timed path, which the layout would leave unchecked.
+# Stops on a gate whose enable has no timed path, which the layout would leave unchecked. Seen to fail on release
+# 2.0's database under the functional constraints with a false path to one gate's enable.
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
