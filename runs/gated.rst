@@ -8,7 +8,10 @@ analysis before them is ``runs/gating_analysis.rst`` (runs gating-1 and gating-2
 the design is in the plan, section Clock gating. Every layout run is ``make gated-final``
 at eight threads, from synthesis to GDS in about two and a half minutes, and its power
 comes from ``signoff run ... --only power`` on its final DEF (sign-off's workload, typical
-corner). Figures marked "layout" come from the layout tool's own extraction at SS.
+corner). Figures marked "layout" come from the layout tool's own extraction at SS. The
+runs went on to GDS, since the whole flow takes less time than the power check and the
+power needs the final DEF; each was read at the clock tree stage (the tree builder's
+buffers, skew and slew) before its power was measured.
 
 Synthesis
 ---------
@@ -224,7 +227,10 @@ Timing at the gates
 modes. The inferred gates are clocked up to 112.7 ps before their registers at SS,
 and the lane gates up to 143.4 ps. The worst enable has 111.3 ps of setup
 slack at SS (``clockgate$_139``, a 7-bit set of the permutation control clocked 37.5 ps early) and 63.3 ps of hold slack at FF (``clockgate$_120`` in the timebase).
-Shift mode reads the same hold, and setup of 4.2 ns and more at its 5 ns clock.
+Shift mode reads the same hold, and setup of 4.2 ns and more at its 5 ns clock. The
+placer puts each inferred gate beside its registers: the distance from a gate to the
+centre of its registers (x plus y) is 1.8 um at the median, 10.6 um for nine gates in
+ten and 27.8 um at most (gated-7's final DEF).
 
 Sign-off
 --------
