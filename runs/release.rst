@@ -119,3 +119,58 @@ release bars to the derivative (run release-6, 19 minutes):
    SIGNOFF PASS limpkin_compact: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Neither run renewed ``runs/signoff.csv``. What stays open is listed in the README.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 27e9be3. It adds the clock-gated drop-in for the 1.2 derivative and
+changes nothing in 1.0, 1.1 or 1.2. In a fresh clone of that commit with an empty
+``build/``, ``make signoff THREADS=8`` (run release-7) rebuilt release 1.0 from
+synthesis to GDS, applied functional ECO 1 to its routed database, built the derivative
+and release 2.0 from new syntheses of the 1.1 source, wrote the views and pictures of
+1.1, the derivative and 2.0, and ran sign-off and the own checks on the databases in
+turn:
+
+.. code-block:: text
+
+   SIGNOFF PASS limpkin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff checks failed: none
+   7 passed, 0 failed
+   SIGNOFF PASS limpkin_eco1: 31 passed; not applicable: antenna, levels, faults
+   signoff checks failed: none
+   7 passed, 0 failed
+   SIGNOFF PASS limpkin_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff checks failed: none
+   7 passed, 0 failed
+
+The final DEFs are byte for byte those of the earlier builds: 1.0 sha256 363549ae, 1.1
+f8c17dd9, the derivative 416ec10a, and 2.0 ea385fb8 as in signoff-9, and the committed
+views of 1.1, the derivative and 2.0 equal the built ones. Sign-off's run on 2.0 then
+stopped after 244 s with ERROR on the timing checks, because the machine's disk had
+filled with earlier builds (``No space left on device``), and ``make signoff`` ended
+without its last lines. After the old builds were removed, the rest ran on the same
+build: the own checks on 2.0 (``make signoff-checks-gated``) passed 8 of 8, with the
+abstract comparison, and the placed-stage floorplan, pin and scan check at 57.0%. A
+second sign-off run on 2.0 and the release run below were started side by side; the
+machine's memory ran out and the first was killed after 228 s, so it was run again
+alone:
+
+@REL7GATED@
+
+From the same build, ``signoff run signoff/limpkin_gated.toml -j 6 --release`` applied
+the release bars to 2.0 (run release-8):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1358 s
+   FAIL  goals        7 of 9 items passed, 0 s
+           fail power_mw: 89.186 (at most 88.34) [open: ...]
+           fail logic_power_mw: 26.937 (at most 26.09) [open: ...]
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL limpkin_gated (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+The power and every other figure are those of signoff-9 (``record`` 22 of 22).
+
+Release 2.0 is therefore not signed off: its two power goals are open (``signoff/pending``),
+and the release bars allow nothing open. Neither run renewed ``runs/signoff.csv``. What
+stays open is listed in the README.
