@@ -155,7 +155,14 @@ second sign-off run on 2.0 and the release run below were started side by side; 
 machine's memory ran out and the first was killed after 228 s, so it was run again
 alone:
 
-@REL7GATED@
+.. code-block:: text
+
+   OPEN  goals        7 of 9 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN limpkin_gated (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, faults
+
+The two open items are the power goals of ``signoff/pending``, at the figures of
+signoff-9 (``record`` 22 of 22).
 
 From the same build, ``signoff run signoff/limpkin_gated.toml -j 6 --release`` applied
 the release bars to 2.0 (run release-8):

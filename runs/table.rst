@@ -496,6 +496,28 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 91,640
      - 59.1%
 
+   * - release-7
+     - 27e9be3
+     - clean checkout, make signoff: PASS for limpkin, limpkin_eco1 and limpkin_compact, own checks 7 of 7 each; limpkin_gated OPEN (power goals only) on the same build after the disk filled, own checks 8 of 8
+     - +47.2
+     - 0
+     - +9.6 (FF, 2.0)
+     - –
+     - 0
+     - 91,640 (2.0)
+     - 59.1% (2.0)
+
+   * - release-8
+     - 27e9be3
+     - 2.0, --release on the build of release-7: FAIL on the two power goals alone, 29 passed
+     - +47.2
+     - 0
+     - +9.6 (FF, both modes)
+     - –
+     - 0
+     - 91,640
+     - 59.1%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
