@@ -190,7 +190,7 @@ FORCE:
 
 .PHONY: finish gds views picture signoff-checks ci-checks
 .PHONY: check-clock-slew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown
-.PHONY: check-abstract check-port-skew
+.PHONY: check-abstract check-port-skew check-clock-tree report-clock-tree tree-power
 
 # Open tools
 KLAYOUT ?= klayout
@@ -320,7 +320,10 @@ CHECK_MODES = func shift
 clock_slew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/clock_slew_$(corner)_$(mode).pass))
 port_skew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/port_skew_$(corner)_$(mode).pass))
 SIGNOFF_CHECKS = check-clock-slew check-port-skew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown \
-	$(if $(ABSTRACT_REFERENCE),check-abstract)
+	$(if $(ABSTRACT_REFERENCE),check-abstract) $(EXTRA_SIGNOFF_CHECKS)
+
+# Checks that one release adds to its own, such as check-clock-tree; none by default
+EXTRA_SIGNOFF_CHECKS ?=
 
 # Abstract that the built one must equal, for a drop-in; none by default
 ABSTRACT_REFERENCE ?=
@@ -355,6 +358,23 @@ $(CHECK_DIR)/port_skew_%.pass: FORCE
 	time CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) CHECK_REPORT=$(@:.pass=.rpt) \
 		$(LAYOUT) scripts/port_skew.tcl
 	@touch $@
+
+# Clock tree insertion, skew and leaf slew at SS in functional mode, against the limits of a designed tree
+CLOCK_INSERTION_LIMIT_PS ?= 280
+CLOCK_SKEW_LIMIT_PS ?= 20
+CLOCK_LEAF_SLEW_LIMIT_PS ?= 55
+
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR) $(BUILD_DIR)/logs
+	time CHECK_CORNER=SS CHECK_MODE=func CHECK_REPORT=$(CHECK_DIR)/clock_tree_SS.rpt CLOCK_TREE_LIMITS=yes \
+		CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+		CLOCK_LEAF_SLEW_LIMIT_PS=$(CLOCK_LEAF_SLEW_LIMIT_PS) $(LAYOUT) scripts/clock_tree.tcl
+
+# The same figures at FF for the records, without limits
+report-clock-tree:
+	@mkdir -p $(CHECK_DIR) $(BUILD_DIR)/logs
+	time CHECK_CORNER=FF CHECK_MODE=func CHECK_REPORT=$(CHECK_DIR)/clock_tree_FF.rpt CLOCK_TREE_LIMITS=no \
+		$(LAYOUT) scripts/clock_tree.tcl
 
 # Clock gate timing, a session for each corner and mode: each gate's unit and registers, how much earlier its clock
 # is than theirs, and its enable's setup and hold slack
