@@ -22,6 +22,10 @@ GATE_MIN_BITS = 2
 GATE_MAX_BITS = 64
 GATED_CLOCK_GATING = -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits $(GATE_MIN_BITS) -max_bits $(GATE_MAX_BITS)
 
+# Hold repair as the layout's stage logs report it, and the instance name that it gives each hold buffer
+HOLD_BUFFER_MESSAGE = Inserted ([0-9]+) hold buffers
+HOLD_BUFFER_NAME = hold[0-9]+
+
 # Layout: runs one flow script and logs it under the build folder
 LAYOUT = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD_DIR)/logs/$(basename $(@F)).log
 
