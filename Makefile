@@ -376,6 +376,16 @@ report-clock-tree:
 	time CHECK_CORNER=FF CHECK_MODE=func CHECK_REPORT=$(CHECK_DIR)/clock_tree_FF.rpt CLOCK_TREE_LIMITS=no \
 		$(LAYOUT) scripts/clock_tree.tcl
 
+# Power of the clock trees by part from a sign-off run's power folder, and the hold buffers of the layout's stages
+TREE_POWER_RUN ?= build/signoff/$(DESIGN_TOP)
+HOLD_REPAIR_STAGES = cts routed eco
+
+tree-power:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/tree_power.py $(BUILD_DIR)/final.v $(TREE_POWER_RUN)/power/instances.tsv $(CHECK_DIR)/tree_power.json \
+		--logs $(BUILD_DIR)/logs --stages $(HOLD_REPAIR_STAGES) \
+		--hold-message '$(HOLD_BUFFER_MESSAGE)' --hold-name '$(HOLD_BUFFER_NAME)'
+
 # Clock gate timing, a session for each corner and mode: each gate's unit and registers, how much earlier its clock
 # is than theirs, and its enable's setup and hold slack
 GATE_TIMING_CORNERS = SS FF
