@@ -1,5 +1,6 @@
 # Clock tree insertion, skew and leaf slew
-# Seen to fail on release 2.0's final database at SS: its mean clk insertion of 343.0 ps is over the limit of 280 ps,
+# Seen to fail on release 2.0's final database at SS: its mean clk insertion of 343.0 ps with the constraints' derates
+# (326.7 ps without them, as now measured) is over the limit of 280 ps,
 # and its skew over 20 ps, 60.2 ps (setup) and 54.7 ps (hold) on clk, 21.2 and 21.4 ps on reg_clk.
 # Seen to fail on a copy of that database with the leaf buffer clkbuf_leaf_100_clk (BUFx8, 43 registers) swapped for
 # HB1xp67. With the insertion and skew limits raised to 400 and 200 ps, under which the unchanged database passes,
@@ -101,6 +102,23 @@ foreach name [concat [dict keys $register_pins] [dict keys $memory_pins]] {
 if {[llength $off_tree]} {
   fail "[llength $off_tree] register or memory clock pins are on no clock's tree, such as [lrange $off_tree 0 4]"
 }
+# Arrivals without the constraints' on-chip variation derates, so that insertion and slew are the tree's own at the
+# corner; the skew report below takes the derates back
+set derates {}
+foreach file [glob constraints/*.sdc] {
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+      lappend derates $line
+    }
+  }
+  close $channel
+}
+if {![llength $derates]} {
+  fail "the constraints set no timing derate to take out and back"
+}
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
 set missing {}
 set figures {}
 dict for {name sink} $sinks {
@@ -119,7 +137,6 @@ if {[llength $missing]} {
 }
 
 # Insertion of each clock over its register and memory clock pins
-# The arrivals carry the late derate of the constraints (5%).
 set insertion {}
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
@@ -171,7 +188,10 @@ foreach kind {register memory gate} {
   puts [format "clock tree: worst slew at %s clock pins %.2f ps at %s" $kind [lindex $worst 1] [lindex $worst 0]]
 }
 
-# Skew by the timer's own report
+# Skew by the timer's own report, with the constraints' derates
+foreach line $derates {
+  eval $line
+}
 # The report pairs registers joined by a path and adds each clock's uncertainty to the latencies and CRPR. The
 # limit is held against the latencies and CRPR alone, since the uncertainty is a margin of the constraints and
 # no part of the tree. The report is read twice: as it stands, where a clock gate's enable check makes its CLK

@@ -1,0 +1,376 @@
+# Designed clock tree
+
+# The tree of clk is built by structure, level by level from the registers up: leaf buffers beside their
+# registers, distribution buffers, taps, two arms and a centre buffer, and a root at the clock pin. Every register
+# is two cells below a tap: a distribution buffer or its clock gate, then a leaf buffer sized by its load. A lane
+# gate sits at the level of a tap. The cells of each level come from the settings (clock_trunk), and a last pass
+# resizes the distribution and leaf buffers by their measured arrivals. reg_clk, which meets clk only through
+# bounded crossings, is left to the tree builder.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set tree_cells {}
+set tree_nets {}
+
+proc trunk_setting {name} {
+  if {![dict exists $::clock_trunk $name]} {
+    fail "the settings' clock_trunk has no $name"
+  }
+  return [dict get $::clock_trunk $name]
+}
+
+proc master_of {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    fail "no cell $name"
+  }
+  return $master
+}
+
+# Place of a pin in microns, from its instance's centre
+proc pin_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]
+}
+
+# Groups of items by place
+# Each cut halves the longer side of the group's bounding box, and the counts on both sides follow the number of
+# groups that each side gets, so that groups come out of even size and compact.
+proc split_groups {items groups} {
+  if {$groups <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set first [expr {$groups / 2}]
+  set count [expr {round([llength $items] * double($first) / $groups)}]
+  concat [split_groups [lrange $sorted 0 $count-1] $first] \
+    [split_groups [lrange $sorted $count end] [expr {$groups - $first}]]
+}
+
+proc group_count {items size} {
+  expr {max(1, int(ceil([llength $items] / double($size))))}
+}
+
+# New driver for a group of items, placed at their centroid
+# An item is {x y iterm}: a register or memory clock pin, or the input of a driver of the level below. The
+# driver's input is left open for the level above, and returned as an item.
+proc add_driver {name cell items} {
+  set master [master_of $cell]
+  set inst [odb::dbInst_create $::block $master $name]
+  set net [odb::dbNet_create $::block ${name}_clock]
+  $net setSigType CLOCK
+  foreach item $items {
+    [lindex $item 2] connect $net
+  }
+  lassign [centroid $items] x y
+  $inst setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] [expr {round($y * $::dbu - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm Y] connect $net
+  lappend ::tree_cells $inst
+  lappend ::tree_nets $net
+  list $x $y [$inst findITerm A]
+}
+
+proc add_level {prefix cell items size} {
+  set drivers {}
+  set index 0
+  foreach group [split_groups $items [group_count $items $size]] {
+    lappend drivers [add_driver ${prefix}_$index $cell $group]
+    incr index
+  }
+  return $drivers
+}
+
+# A gate moved to the centroid of what it drives, as an item of the level above
+proc gate_item {gate cell items} {
+  set master [master_of $cell]
+  $gate swapMaster $master
+  lassign [centroid $items] x y
+  $gate setLocation [expr {round($x * $::dbu - [$master getWidth] / 2)}] [expr {round($y * $::dbu - [$master getHeight] / 2)}]
+  $gate setPlacementStatus PLACED
+  lappend ::tree_cells $gate
+  lappend ::tree_nets [[$gate findITerm GCLK] getNet]
+  list $x $y [$gate findITerm CLK]
+}
+
+# Loads of clk
+# Every load comes off the clock net here and goes back on behind its driver.
+set clock_net [[$block findBTerm clk] getNet]
+set free_pins {}
+set memory_pins {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend memory_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates $inst
+  } elseif {[$master isSequential]} {
+    lappend free_pins [concat [pin_place $iterm] $iterm]
+  } else {
+    fail "clk reaches [$inst getName] ([$master getName]), which is no register, memory or clock gate"
+  }
+  $iterm disconnect
+}
+
+# Gates: lane gates with a subtree of their own, the others with one leaf buffer each
+set lane_gates {}
+set inferred_gates {}
+foreach gate $gates {
+  set bits [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+  if {$bits > [trunk_setting lane_gate_bits]} {
+    lappend lane_gates $gate
+  } else {
+    lappend inferred_gates $gate
+  }
+}
+puts "clock trunk: [llength $free_pins] free registers, [llength $memory_pins] memory pins,\
+  [llength $lane_gates] lane gates and [llength $inferred_gates] inferred gates"
+
+# Registers behind a gate, off its output
+proc gated_pins {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend pins [concat [pin_place $iterm] $iterm]
+    $iterm disconnect
+  }
+  return $pins
+}
+
+# Leaf buffer for a group, sized by its number of registers
+proc leaf_cell {count} {
+  foreach {most cell} [trunk_setting leaf_cells] {
+    if {$count <= $most} {
+      return $cell
+    }
+  }
+  fail "no leaf cell in the settings drives $count registers"
+}
+
+proc add_leaves {prefix items} {
+  set drivers {}
+  set index 0
+  foreach group [split_groups $items [group_count $items [trunk_setting leaf_loads]]] {
+    lappend drivers [add_driver ${prefix}_$index [leaf_cell [llength $group]] $group]
+    incr index
+  }
+  return $drivers
+}
+
+# Leaf level: free registers in clusters, and a driver for each memory clock pin
+set leaves [add_leaves clock_leaf $free_pins]
+set index 0
+foreach iterm $memory_pins {
+  lappend leaves [add_driver clock_memory_$index [trunk_setting memory_cell] [list [concat [pin_place $iterm] $iterm]]]
+  incr index
+}
+
+# Distribution level, with each inferred gate beside it over one leaf buffer at the centre of its registers
+set distribution [add_level clock_distribution [trunk_setting distribution_cell] $leaves [trunk_setting distribution_loads]]
+foreach gate $inferred_gates {
+  set pins [gated_pins $gate]
+  if {[llength $pins] > [trunk_setting gated_leaf_loads]} {
+    fail "[$gate getName] drives [llength $pins] registers, more than one leaf buffer takes"
+  }
+  set leaf [add_driver clock_gated_leaf_[llength $distribution] [leaf_cell [llength $pins]] $pins]
+  set net [[$gate findITerm GCLK] getNet]
+  [lindex $leaf 2] connect $net
+  lappend distribution [gate_item $gate [trunk_setting gate_cell] [list $leaf]]
+}
+
+# Taps
+set taps [add_level clock_tap [trunk_setting tap_cell] $distribution [trunk_setting tap_loads]]
+
+# Arms, each over the taps of one half of the strip
+set arms {}
+set index 0
+foreach group [split_groups $taps 2] {
+  set arm [add_driver clock_arm_$index [trunk_setting arm_cell] $group]
+  lset arm 1 [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  set inst [[lindex $arm 2] getInst]
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr {round([lindex $arm 1] * $dbu - [[$inst getMaster] getHeight] / 2)}]
+  lappend arms $arm
+  incr index
+}
+
+# Lane gates at the level of the arms
+# Each drives one tap of its own beside it, so that its lane is clocked through the same cells as the rest: a
+# gate in place of an arm, then a tap, distribution buffers and leaves.
+set lane_taps {}
+set index 0
+foreach gate $lane_gates {
+  set pins [gated_pins $gate]
+  set lane_leaves [add_leaves clock_lane_leaf_$index $pins]
+  set lane_distribution [add_level clock_lane_distribution_$index [trunk_setting distribution_cell] $lane_leaves \
+    [trunk_setting distribution_loads]]
+  set lane_tap [add_driver clock_lane_tap_$index [trunk_setting tap_cell] $lane_distribution]
+  lappend lane_taps $lane_tap
+  [lindex $lane_tap 2] connect [[$gate findITerm GCLK] getNet]
+  lappend arms [gate_item $gate [trunk_setting lane_gate_cell] [list $lane_tap]]
+  incr index
+}
+
+# Centre buffer, halfway between the two arms so that both are reached over the same length of wire
+set centre [add_driver clock_centre [trunk_setting centre_cell] $arms]
+set middle [expr {([lindex $arms 0 0] + [lindex $arms 1 0]) / 2.0}]
+set inst [[lindex $centre 2] getInst]
+lassign [$inst getLocation] x y
+$inst setLocation [expr {round($middle * $dbu - [[$inst getMaster] getWidth] / 2)}] $y
+
+# Root at the pin
+set pin [$block findBTerm clk]
+set pin_box [$pin getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {min([$core yMax] / double($dbu) - 1.0, max([$core yMin] / double($dbu) + 1.0, ([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu))}]
+set root_master [master_of [trunk_setting root_cell]]
+set root [odb::dbInst_create $block $root_master clock_root]
+$root setLocation [expr {round($pin_x * $dbu - [$root_master getWidth] / 2)}] [expr {round($pin_y * $dbu - [$root_master getHeight] / 2)}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $clock_net
+set root_net [odb::dbNet_create $block clock_root_clock]
+$root_net setSigType CLOCK
+[$root findITerm Y] connect $root_net
+[lindex $centre 2] connect $root_net
+lappend tree_cells $root
+lappend tree_nets $root_net
+
+# Trunk wires at double width and spacing: the root, centre and arm nets on the upper clock layers, the taps' below
+create_ndr -name clock_trunk -width *2 -spacing *2
+proc output_net {item} {
+  set inst [[lindex $item 2] getInst]
+  [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet
+}
+foreach {nets layers} [list [concat [list $root_net] [lmap item [concat [list $centre] $arms] {output_net $item}]] \
+    [trunk_setting trunk_layers] [lmap item [concat $taps $lane_taps] {output_net $item}] [trunk_setting tap_layers]] {
+  foreach net $nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers $layers [get_nets [$net getName]]
+  }
+}
+
+puts "clock trunk: [llength $tree_cells] cells: root, centre, 2 arms and [llength $lane_gates] lane gates,\
+  [expr {[llength $taps] + [llength $lane_taps]}] taps, [llength $distribution] distribution buffers and inferred gates"
+
+# Legal places for the new cells
+global_connect
+detailed_placement
+
+# Balance by measured arrival
+# Wire lengths and loads differ from branch to branch, so each distribution buffer and then each leaf buffer takes
+# the size of its level's list that brings the mean arrival at its registers nearest the mean of all, with the
+# slew at the registers kept under the aim.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc sink_pins {inst} {
+  set pins {}
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    set master [$load getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+      lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+    } else {
+      set pins [concat $pins [sink_pins $load]]
+    }
+  }
+  return $pins
+}
+
+proc arrival_of {pins} {
+  set total 0.0
+  set slew 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+  }
+  list [expr {$total / [llength $pins]}] $slew
+}
+
+set all_sinks [sink_pins $root]
+set target [lindex [arrival_of $all_sinks] 0]
+puts "clock trunk: mean arrival [format %.1f $target] ps over [llength $all_sinks] clock pins before balancing"
+
+proc balance {drivers sizes} {
+  set changed 0
+  foreach inst $drivers {
+    set pins [sink_pins $inst]
+    set best ""
+    foreach size $sizes {
+      $inst swapMaster [master_of $size]
+      lassign [arrival_of $pins] arrival slew
+      if {$slew > $::clock_slew_target} continue
+      set error [expr {abs($arrival - $::target)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $size $error]
+      }
+    }
+    if {$best eq ""} {
+      set best [list [lindex $sizes end] 0]
+    }
+    $inst swapMaster [master_of [lindex $best 0]]
+    incr changed
+  }
+  return $changed
+}
+
+set tap_buffers {}
+set distribution_buffers {}
+set leaf_buffers {}
+foreach inst $tree_cells {
+  if {[string match clock_*tap* [$inst getName]]} {
+    lappend tap_buffers $inst
+  } elseif {[string match clock_*distribution* [$inst getName]]} {
+    lappend distribution_buffers $inst
+  } elseif {[string match clock_*leaf* [$inst getName]] || [string match clock_memory* [$inst getName]]} {
+    lappend leaf_buffers $inst
+  }
+}
+foreach round {1 2} {
+  balance $tap_buffers [trunk_setting tap_sizes]
+  balance $distribution_buffers [trunk_setting distribution_sizes]
+  balance $leaf_buffers [trunk_setting leaf_sizes]
+  lassign [arrival_of $all_sinks] mean slew
+  puts "clock trunk: round $round, mean arrival [format %.1f $mean] ps, slew at most [format %.1f $slew] ps"
+}
+unset_propagated_clock [all_clocks]
+detailed_placement
+
+# The tree kept as built
+foreach inst $tree_cells {
+  set_dont_touch [get_cells [$inst getName]]
+}
+foreach net $tree_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+
+# reg_clk by the tree builder
+set reg_clock_net [[$block findBTerm reg_clk] getNet]
+foreach iterm [$reg_clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    fail "reg_clk reaches memory [[$iterm getInst] getName], which the designed tree does not serve"
+  }
+}
+clock_tree_synthesis -clk_nets [list [$reg_clock_net getName]] -buf_list $clock_buffers -root_buf $clock_root \
+  {*}[clock_tree_targets $clock_slew_target $clock_skew_target]
