@@ -139,7 +139,7 @@ $(BUILD_DIR)/placed.def $(BUILD_DIR)/placed.v: $(BUILD_DIR)/placed.odb
 
 # Clock tree
 $(BUILD_DIR)/cts.key: $(BUILD_DIR)/placed.odb FORCE
-	$(call content_key,$< $(FLOW_COMMON) flow/clock.tcl,$(LAYOUT_SETTINGS))
+	$(call content_key,$< $(FLOW_COMMON) flow/clock.tcl flow/clock_trunk.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.key
 	time $(LAYOUT) flow/clock.tcl
@@ -660,3 +660,56 @@ signoff-run-gated: gated-final gated-views eco1-cases
 
 signoff-checks-gated: gated-final
 	$(GATED_SUBMAKE) signoff-checks ci-checks
+
+# ------------------------------------------------------------------------------------------------------------------
+# Release 2.1: release 2.0's netlist with a designed clock tree and spare cells, a drop-in for 1.2 and 2.0
+# ------------------------------------------------------------------------------------------------------------------
+
+# The netlist of 2.0, synthesized again into build/base by the same settings, laid out from settings of its own.
+BASE_DIR = build/base
+BASE_SETTINGS = flow/settings/limpkin_base.tcl
+BASE_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(BASE_DIR) FLOW_SETTINGS=$(BASE_SETTINGS) \
+	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" DONT_USE="$(GATED_DONT_USE)" \
+	DONT_USE_LAYOUT="$(GATED_DONT_USE_LAYOUT)" \
+	CLOCK_GATING="$(GATED_CLOCK_GATING)" PLACED_UTILIZATION=$(GATED_PLACED_UTILIZATION) PLACED_UTILIZATION_TOLERANCE=1 \
+	COMMITTED_VIEW_DIR=views/base ABSTRACT_REFERENCE=views/compact/limpkin.lef RESET_ON_NETLIST=yes
+SIGNOFF_BASE = signoff run signoff/$(DESIGN_TOP)_base.toml -j $(THREADS)
+
+.PHONY: base-synth base-place base-cts base-route base-final base-views base-views-commit base-ci-checks
+.PHONY: base-equivalence base-gate-timing signoff-run-base signoff-checks-base
+base-synth: eco1-source
+	$(BASE_SUBMAKE) synth
+
+base-place: eco1-source
+	$(BASE_SUBMAKE) place
+
+base-cts: eco1-source
+	$(BASE_SUBMAKE) cts
+
+base-route: eco1-source
+	$(BASE_SUBMAKE) route
+
+base-final: eco1-source
+	$(BASE_SUBMAKE) gds
+
+base-views: eco1-source
+	$(BASE_SUBMAKE) views picture
+
+base-views-commit: base-views
+	$(BASE_SUBMAKE) views-commit
+	cp $(BASE_DIR)/layout.png doc/layout_base.png
+
+base-gate-timing: base-final
+	$(BASE_SUBMAKE) gate-timing
+
+base-ci-checks: eco1-source
+	$(BASE_SUBMAKE) ci-checks
+
+base-equivalence: eco1-source
+	$(BASE_SUBMAKE) equivalence
+
+signoff-run-base: base-final base-views eco1-cases
+	$(SIGNOFF_BASE) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_base
+
+signoff-checks-base: base-final
+	$(BASE_SUBMAKE) signoff-checks ci-checks

@@ -198,44 +198,70 @@ foreach gate $inferred_gates {
 }
 
 # Taps
-set taps [add_level clock_tap [trunk_setting tap_cell] $distribution [trunk_setting tap_loads]]
-
-# Arms, each over the taps of one half of the strip
-set arms {}
-set index 0
-foreach group [split_groups $taps 2] {
-  set arm [add_driver clock_arm_$index [trunk_setting arm_cell] $group]
-  lset arm 1 [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-  set inst [[lindex $arm 2] getInst]
-  lassign [$inst getLocation] x y
-  $inst setLocation $x [expr {round([lindex $arm 1] * $dbu - [[$inst getMaster] getHeight] / 2)}]
-  lappend arms $arm
-  incr index
+# The core is cut into columns of equal width, and each column's distribution buffers and gates into groups of
+# at most tap_loads, so that no tap spans more than its column however few loads it has.
+set columns [trunk_setting tap_columns]
+set left [expr {[$core xMin] / double($dbu)}]
+set column_width [expr {[$core dx] / double($dbu) / $columns}]
+set taps {}
+for {set column 0} {$column < $columns} {incr column} {
+  set items {}
+  foreach item $distribution {
+    if {min($columns - 1, int(([lindex $item 0] - $left) / $column_width)) == $column} {
+      lappend items $item
+    }
+  }
+  if {![llength $items]} continue
+  foreach group [split_groups $items [group_count $items [trunk_setting tap_loads]]] {
+    lappend taps [add_driver clock_tap_[llength $taps] [trunk_setting tap_cell] $group]
+  }
 }
 
-# Lane gates at the level of the arms
-# Each drives one tap of its own beside it, so that its lane is clocked through the same cells as the rest: a
-# gate in place of an arm, then a tap, distribution buffers and leaves.
-set lane_taps {}
+# Lane gates at the level of the taps, each over distribution buffers and leaves of its own
 set index 0
 foreach gate $lane_gates {
   set pins [gated_pins $gate]
   set lane_leaves [add_leaves clock_lane_leaf_$index $pins]
   set lane_distribution [add_level clock_lane_distribution_$index [trunk_setting distribution_cell] $lane_leaves \
     [trunk_setting distribution_loads]]
-  set lane_tap [add_driver clock_lane_tap_$index [trunk_setting tap_cell] $lane_distribution]
-  lappend lane_taps $lane_tap
-  [lindex $lane_tap 2] connect [[$gate findITerm GCLK] getNet]
-  lappend arms [gate_item $gate [trunk_setting lane_gate_cell] [list $lane_tap]]
+  set net [[$gate findITerm GCLK] getNet]
+  foreach driver $lane_distribution {
+    [lindex $driver 2] connect $net
+  }
+  lappend taps [gate_item $gate [trunk_setting lane_gate_cell] $lane_distribution]
   incr index
 }
 
-# Centre buffer, halfway between the two arms so that both are reached over the same length of wire
+# Arms, in each half of the strip over at most arm_loads taps
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set mid_height [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set west {}
+set east {}
+foreach tap $taps {
+  if {[lindex $tap 0] < $middle} {
+    lappend west $tap
+  } else {
+    lappend east $tap
+  }
+}
+set arms {}
+foreach half [list $west $east] {
+  foreach group [split_groups $half [group_count $half [trunk_setting arm_loads]]] {
+    set arm [add_driver clock_arm_[llength $arms] [trunk_setting arm_cell] $group]
+    lset arm 1 $mid_height
+    set inst [[lindex $arm 2] getInst]
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {round($mid_height * $dbu - [[$inst getMaster] getHeight] / 2)}]
+    lappend arms $arm
+  }
+}
+
+# Centre buffer in the middle of the strip
 set centre [add_driver clock_centre [trunk_setting centre_cell] $arms]
-set middle [expr {([lindex $arms 0 0] + [lindex $arms 1 0]) / 2.0}]
 set inst [[lindex $centre 2] getInst]
 lassign [$inst getLocation] x y
 $inst setLocation [expr {round($middle * $dbu - [[$inst getMaster] getWidth] / 2)}] $y
+puts "clock trunk: arms at [join [lmap arm $arms {format %.1f [lindex $arm 0]}] {, }] um, centre at [format %.1f $middle] um"
 
 # Root at the pin
 set pin [$block findBTerm clk]
@@ -254,22 +280,24 @@ $root_net setSigType CLOCK
 lappend tree_cells $root
 lappend tree_nets $root_net
 
-# Trunk wires at double width and spacing: the root, centre and arm nets on the upper clock layers, the taps' below
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk wires: the root, centre and arm nets wide on the upper clock layers, the taps' at double width below
+create_ndr -name clock_trunk -width [trunk_setting trunk_width] -spacing *2
+create_ndr -name clock_tap -width *2 -spacing *2
 proc output_net {item} {
   set inst [[lindex $item 2] getInst]
   [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet
 }
-foreach {nets layers} [list [concat [list $root_net] [lmap item [concat [list $centre] $arms] {output_net $item}]] \
-    [trunk_setting trunk_layers] [lmap item [concat $taps $lane_taps] {output_net $item}] [trunk_setting tap_layers]] {
+foreach {nets rule layers} [list [concat [list $root_net] [lmap item [concat [list $centre] $arms] {output_net $item}]] \
+    clock_trunk [trunk_setting trunk_layers] [lmap item $taps {output_net $item}] clock_tap \
+    [trunk_setting tap_layers]] {
   foreach net $nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    assign_ndr -ndr $rule -net [$net getName]
     set_net_routing -layers $layers [get_nets [$net getName]]
   }
 }
 
-puts "clock trunk: [llength $tree_cells] cells: root, centre, 2 arms and [llength $lane_gates] lane gates,\
-  [expr {[llength $taps] + [llength $lane_taps]}] taps, [llength $distribution] distribution buffers and inferred gates"
+puts "clock trunk: [llength $tree_cells] cells: root, centre, [llength $arms] arms, [llength $taps] taps and lane gates,\
+  [llength $distribution] distribution buffers and inferred gates"
 
 # Legal places for the new cells
 global_connect
@@ -365,12 +393,13 @@ foreach net $tree_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 
-# reg_clk by the tree builder
+# reg_clk by the tree builder, with the tree of clk left out
 set reg_clock_net [[$block findBTerm reg_clk] getNet]
 foreach iterm [$reg_clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
     fail "reg_clk reaches memory [[$iterm getInst] getName], which the designed tree does not serve"
   }
 }
-clock_tree_synthesis -clk_nets [list [$reg_clock_net getName]] -buf_list $clock_buffers -root_buf $clock_root \
+set_cts_config -skip_nets [concat [list [$clock_net getName]] [lmap net $tree_nets {$net getName}]]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   {*}[clock_tree_targets $clock_slew_target $clock_skew_target]

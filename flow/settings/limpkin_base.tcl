@@ -39,7 +39,9 @@ set clock_trunk {
   root_cell BUFx24_ASAP7_75t_L
   centre_cell BUFx24_ASAP7_75t_L
   arm_cell BUFx24_ASAP7_75t_L
+  arm_loads 10
   tap_cell BUFx24_ASAP7_75t_L
+  tap_columns 8
   tap_loads 12
   tap_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   distribution_cell BUFx12_ASAP7_75t_L
@@ -54,6 +56,7 @@ set clock_trunk {
   gated_leaf_loads 64
   memory_cell BUFx12_ASAP7_75t_L
   trunk_layers M6-M7
+  trunk_width *4
   tap_layers M5-M6
 }
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -33,6 +33,9 @@ set grid_straps {
 set placement_density 0.7
 
 # Clock tree
+# Built by the tree builder, or by structure (trunk) with the cells of clock_trunk
+set clock_structure builder
+set clock_trunk {}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root BUFx12_ASAP7_75t_L
 # Aims of the tree at the slow corner in ps, slew at the register clock pins and skew; none where empty
