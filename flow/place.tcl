@@ -52,6 +52,11 @@ unset_dont_touch [get_nets scan_en]
 # Scan chains by location
 source flow/scan_stitch.tcl
 
+# Spare cells, off the chains
+if {[llength $spare_cells]} {
+  source flow/spares.tcl
+}
+
 # Port buffers and electrical repair
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

@@ -32,6 +32,14 @@ set grid_straps {
 # Placement
 set placement_density 0.7
 
+# Spare cells, placed after the scan chains: master, count and tie level of each type in a group, the grid of groups
+# in columns and rows, the TIEHI and TIELO cells, and the distance in um from any free point of the core to the
+# nearest group; none where empty
+set spare_cells {}
+set spare_grid {}
+set spare_tie_cells {}
+set spare_reach {}
+
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root BUFx12_ASAP7_75t_L
