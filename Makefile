@@ -129,7 +129,7 @@ $(BUILD_DIR)/grid.odb: $(BUILD_DIR)/grid.key
 
 # Placement and scan chains
 $(BUILD_DIR)/placed.key: $(BUILD_DIR)/grid.odb FORCE
-	$(call content_key,$< $(FLOW_COMMON) flow/regions.tcl flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT_SETTINGS))
+	$(call content_key,$< $(FLOW_COMMON) flow/regions.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/placed.key
 	time $(LAYOUT) flow/place.tcl
@@ -190,7 +190,16 @@ FORCE:
 
 .PHONY: finish gds views picture signoff-checks ci-checks
 .PHONY: check-clock-slew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown
-.PHONY: check-abstract check-port-skew
+.PHONY: check-abstract check-port-skew check-spares
+
+# Spare cells, where the layout settings place them
+SPARE_SETTING := $(shell printf 'source {%s}\nputs [expr {[llength $$spare_cells] > 0}]\n' '$(FLOW_SETTINGS)' | tclsh 2>&1)
+ifeq ($(filter 0 1,$(SPARE_SETTING)),)
+ifneq ($(filter-out clean,$(MAKECMDGOALS)),)
+$(error the spare cell settings of $(FLOW_SETTINGS) cannot be read: $(SPARE_SETTING))
+endif
+endif
+SPARES = $(filter 1,$(SPARE_SETTING))
 
 # Open tools
 KLAYOUT ?= klayout
@@ -227,7 +236,7 @@ VIEW_CORNERS = ss ff
 VIEW_MODES = func shift
 VIEW_FILES = $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib $(VIEW_DIR)/$(DESIGN_TOP)_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc) $(if $(SPARES),$(VIEW_DIR)/spare_cells.tsv)
 views: $(VIEW_FILES)
 
 # Fill, taps kept, final database, DEF and netlist
@@ -286,13 +295,22 @@ $(VIEW_DIR)/$(DESIGN_TOP)_%.spef: $(VIEW_DIR)/$(DESIGN_TOP)_%.lib
 # Committed views
 # The abstract and the timing models are kept in views/ and held to the built ones by sign-off.
 # After a new final database, build the views, copy them over with this target and commit them.
-COMMITTED_VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib)
+COMMITTED_VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN_TOP)_$(corner).lib) \
+	$(if $(SPARES),$(VIEW_DIR)/spare_cells.tsv)
 COMMITTED_VIEW_DIR ?= views
 
 .PHONY: views-commit
 views-commit: $(COMMITTED_VIEWS)
 	@mkdir -p $(COMMITTED_VIEW_DIR)
 	cp $^ $(COMMITTED_VIEW_DIR)/
+
+# List of the spare cells for later metal-only changes: name, master, place, orientation and region
+.PHONY: spare-list
+spare-list: $(VIEW_DIR)/spare_cells.tsv
+
+$(VIEW_DIR)/spare_cells.tsv: $(BUILD_DIR)/final.odb scripts/spare_list.tcl flow/regions.tcl $(FLOW_SETTINGS)
+	@mkdir -p $(@D)
+	time SPARE_LIST=$@ $(LAYOUT) scripts/spare_list.tcl
 
 # Port timing of the models beside the flat block, a session for each side and corner
 PORT_DIR = $(VIEW_DIR)/ports
@@ -320,7 +338,7 @@ CHECK_MODES = func shift
 clock_slew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/clock_slew_$(corner)_$(mode).pass))
 port_skew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/port_skew_$(corner)_$(mode).pass))
 SIGNOFF_CHECKS = check-clock-slew check-port-skew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown \
-	$(if $(ABSTRACT_REFERENCE),check-abstract)
+	$(if $(ABSTRACT_REFERENCE),check-abstract) $(if $(SPARES),check-spares)
 
 # Abstract that the built one must equal, for a drop-in; none by default
 ABSTRACT_REFERENCE ?=
@@ -378,6 +396,9 @@ check-utilization:
 
 check-floorplan:
 	time CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/floorplan.tcl
+
+check-spares:
+	time CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/spare_check.tcl
 
 check-scan-shift:
 	@mkdir -p $(CHECK_DIR)

@@ -6,6 +6,7 @@
 set report_file $::env(CHECK_REPORT)
 set summary_file [file rootname $report_file].summary
 source scripts/clock_corner.tcl
+source $::env(FLOW_SETTINGS)
 puts "clock slew: $stage layout, corner $corner, mode $mode"
 
 # Limit from the constraints
@@ -87,7 +88,20 @@ if {[llength $strays]} {
 # Every register and gate on the tree, each pin with a clock
 # A register or gate that the walk misses, or a pin that the timer gives no clock, would otherwise drop out of
 # the slew figures unnoticed.
-set required [dict keys $register_clock_pins]
+# Spare flops, where the settings place them, have their clock pins tied until a change puts them to use, so
+# only those on the tree are required.
+set required {}
+set spares 0
+foreach name [dict keys $register_clock_pins] {
+  if {[llength $spare_cells] && [string match spare_* $name] && ![dict exists $pins $name]} {
+    incr spares
+    continue
+  }
+  lappend required $name
+}
+if {$spares} {
+  puts "clock slew: $spares clock pins of spare flops are tied and off the tree"
+}
 foreach gate $clock_gates {
   foreach name {CLK GCLK} {
     lappend required [get_full_name [get_pins -of_objects $gate -filter "lib_pin_name == $name"]]
@@ -108,7 +122,7 @@ if {[llength $off_tree]} {
 if {[llength $unclocked]} {
   fail "[llength $unclocked] register or gate clock pins carry no clock, such as [lrange $unclocked 0 4]"
 }
-puts "clock slew: all [dict size $register_clock_pins] register clock pins and the CLK and GCLK pins of all [llength $clock_gates] clock gates carry a clock"
+puts "clock slew: all [expr {[dict size $register_clock_pins] - $spares}] register clock pins and the CLK and GCLK pins of all [llength $clock_gates] clock gates carry a clock"
 if {$sinks < 1000} {
   fail "only $sinks clock pins of registers and memories were found"
 }

@@ -2,7 +2,8 @@
 # Seen to fail on the placed database against the starting utilization target, and on copies of it with a memory
 # turned to R0, an eq0_ port moved under lane 1, one flop taken off its chain, and a pin reference with two eq0_
 # ports exchanged. With exact pin places (release 2.0 layout), seen to fail on copies of its pin reference with
-# fe_valid moved one M7 track (64 nm) east and with fe_valid left out.
+# fe_valid moved one M7 track (64 nm) east and with fe_valid left out. With spare cells, seen to fail on a copy of
+# a placed layout of release 2.0's netlist with a spare flop put at the head of chain 0.
 
 set stage $::env(CHECK_STAGE)
 if {![file exists $::env(BUILD_DIR)/$stage.odb]} {
@@ -406,10 +407,20 @@ proc reached {net} {
   list $scan_inputs $ports
 }
 
+# Spare cells, where the settings place them, are no functional flops or gates and belong on no chain
+proc spare {inst} {
+  expr {[llength $::spare_cells] && [string match spare_* [$inst getName]]}
+}
+
 proc check_chains {} {
   set scan_flops {}
+  set spares 0
   foreach inst [$::block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
+      if {[spare $inst]} {
+        incr spares
+        continue
+      }
       dict set scan_flops [$inst getName] ""
     }
   }
@@ -444,6 +455,9 @@ proc check_chains {} {
         break
       }
       set flop [lindex $scan_inputs 0]
+      if {![dict exists $scan_flops $flop]} {
+        fail "chain $index passes the spare flop $flop"
+      }
       if {[dict get $scan_flops $flop] ne ""} {
         fail "flop $flop is on chain [dict get $scan_flops $flop] and again on chain $index"
       }
@@ -471,6 +485,9 @@ proc check_chains {} {
     fail "[llength $unchained] of [dict size $scan_flops] scan flops are on no chain"
   }
   puts "check: $chain_count chains hold all [dict size $scan_flops] scan flops once, lengths [join $lengths { }]"
+  if {[llength $::spare_cells]} {
+    puts "check: $spares spare flops on no chain"
+  }
 
   # Sixteen chains on clk, the last on reg_clk
   set index 0
@@ -540,7 +557,7 @@ proc check_scan_enable {} {
   set gates 0
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|ICG)} $master]} {
+    if {[regexp {^(SDF|ICG)} $master] && ![spare $inst]} {
       if {![dict exists $enabled [$inst getName]]} {
         incr missing
       }
