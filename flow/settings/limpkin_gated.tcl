@@ -32,6 +32,14 @@ set grid_straps {
 # Placement
 set placement_density 0.7
 
+# Spare cells, placed after the scan chains: master, count and tie level of each type in a group, the grid of groups
+# in columns and rows, the TIEHI and TIELO cells, and the distance in um from any free point of the core to the
+# nearest group; none where empty
+set spare_cells {}
+set spare_grid {}
+set spare_tie_cells {}
+set spare_reach {}
+
 # Clock tree
 # Built by the tree builder, or by structure (trunk) with the cells of clock_trunk
 set clock_structure builder
