@@ -55,6 +55,13 @@ dont_touch against every repair, and the tree builder runs with them in place. I
 spares-1 all 792 reached the final database with their masters and connections, 67 moved
 by at most 0.43 um, and routing ended with no violations. Before you reconnect a spare,
 clear dont_touch on it and on its tie net, because the layout refuses to disconnect them.
+The equivalence check of the placed netlist passes with the spares in it, since their open
+outputs give it nothing to compare. Sign-off's logic and timing checks (run spares-2) pass
+and name no spare. They count release 2.0's 21,996 clock pins and find no unclocked
+register, unconstrained endpoint or unlisted constant output, so only the own check below
+looks at the spares. The spares moved 2,346 cells by up to 1.6 um, and with the same
+settings the tree builder then made 1,070 leaf buffers where release 2.0 has 759. Judge
+2.1's tree and clock power on its own layout.
 
 A spare flop's clock pin is tied low with D, SI and SE, so it takes no clock power and is
 no sink of the tree. To use one, move its CLK to the nearest leaf net of its clock (the
