@@ -109,7 +109,9 @@ if {[llength $hold_cells]} {
   unset_dont_use [get_lib_cells $hold_cells]
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$clock_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 

@@ -46,21 +46,28 @@ proc centroid {items} {
 
 # Groups of items by place
 # Each cut halves the longer side of the group's bounding box, and the counts on both sides follow the number of
-# groups that each side gets, so that groups come out of even size and compact.
-proc split_groups {items groups} {
-  if {$groups <= 1 || [llength $items] <= 1} {
+# groups that each side gets, so that groups come out of even size and compact. Where a span is given, a group
+# whose bounding box is larger along x plus y is cut again.
+proc split_groups {items groups {span 0}} {
+  if {[llength $items] <= 1} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$groups <= 1} {
+    if {$span <= 0 || $width + $height <= $span} {
+      return [list $items]
+    }
+    set groups 2
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $items]
   set first [expr {$groups / 2}]
   set count [expr {round([llength $items] * double($first) / $groups)}]
-  concat [split_groups [lrange $sorted 0 $count-1] $first] \
-    [split_groups [lrange $sorted $count end] [expr {$groups - $first}]]
+  concat [split_groups [lrange $sorted 0 $count-1] $first $span] \
+    [split_groups [lrange $sorted $count end] [expr {$groups - $first}] $span]
 }
 
 proc group_count {items size} {
@@ -184,17 +191,20 @@ foreach iterm $memory_pins {
   incr index
 }
 
-# Distribution level, with each inferred gate beside it over one leaf buffer at the centre of its registers
+# Distribution level, with each inferred gate beside it over leaf buffers of its registers
+# A gate's registers get more than one leaf where they are too many or too spread for one, and such a gate the
+# larger cell of the settings.
 set distribution [add_level clock_distribution [trunk_setting distribution_cell] $leaves [trunk_setting distribution_loads]]
 foreach gate $inferred_gates {
   set pins [gated_pins $gate]
-  if {[llength $pins] > [trunk_setting gated_leaf_loads]} {
-    fail "[$gate getName] drives [llength $pins] registers, more than one leaf buffer takes"
+  set gate_leaves {}
+  foreach group [split_groups $pins [group_count $pins [trunk_setting gated_leaf_loads]] [trunk_setting gated_leaf_span]] {
+    set leaf [add_driver clock_gated_leaf_[llength $distribution]_[llength $gate_leaves] [leaf_cell [llength $group]] $group]
+    [lindex $leaf 2] connect [[$gate findITerm GCLK] getNet]
+    lappend gate_leaves $leaf
   }
-  set leaf [add_driver clock_gated_leaf_[llength $distribution] [leaf_cell [llength $pins]] $pins]
-  set net [[$gate findITerm GCLK] getNet]
-  [lindex $leaf 2] connect $net
-  lappend distribution [gate_item $gate [trunk_setting gate_cell] [list $leaf]]
+  set cells [trunk_setting gate_cells]
+  lappend distribution [gate_item $gate [lindex $cells [expr {min([llength $gate_leaves], [llength $cells]) - 1}]] $gate_leaves]
 }
 
 # Taps
@@ -215,21 +225,6 @@ for {set column 0} {$column < $columns} {incr column} {
   foreach group [split_groups $items [group_count $items [trunk_setting tap_loads]]] {
     lappend taps [add_driver clock_tap_[llength $taps] [trunk_setting tap_cell] $group]
   }
-}
-
-# Lane gates at the level of the taps, each over distribution buffers and leaves of its own
-set index 0
-foreach gate $lane_gates {
-  set pins [gated_pins $gate]
-  set lane_leaves [add_leaves clock_lane_leaf_$index $pins]
-  set lane_distribution [add_level clock_lane_distribution_$index [trunk_setting distribution_cell] $lane_leaves \
-    [trunk_setting distribution_loads]]
-  set net [[$gate findITerm GCLK] getNet]
-  foreach driver $lane_distribution {
-    [lindex $driver 2] connect $net
-  }
-  lappend taps [gate_item $gate [trunk_setting lane_gate_cell] $lane_distribution]
-  incr index
 }
 
 # Arms, in each half of the strip over at most arm_loads taps
@@ -256,12 +251,35 @@ foreach half [list $west $east] {
   }
 }
 
-# Centre buffer in the middle of the strip
-set centre [add_driver clock_centre [trunk_setting centre_cell] $arms]
-set inst [[lindex $centre 2] getInst]
-lassign [$inst getLocation] x y
-$inst setLocation [expr {round($middle * $dbu - [[$inst getMaster] getWidth] / 2)}] $y
-puts "clock trunk: arms at [join [lmap arm $arms {format %.1f [lindex $arm 0]}] {, }] um, centre at [format %.1f $middle] um"
+# Lane gates at the level of the arms
+# Each is fed by a buffer beside it and drives one tap of its own, so that its lane is clocked through as many
+# buffers as the rest, an arm, a tap, distribution buffers and leaves, with the gate between the first two. Fed
+# from the centre without the buffer, the lanes came 20 ps early; fed from an arm, one cell late.
+set lane_taps {}
+set index 0
+foreach gate $lane_gates {
+  set pins [gated_pins $gate]
+  set lane_leaves [add_leaves clock_lane_leaf_$index $pins]
+  set lane_distribution [add_level clock_lane_distribution_$index [trunk_setting distribution_cell] $lane_leaves \
+    [trunk_setting distribution_loads]]
+  set lane_tap [add_driver clock_lane_tap_$index [trunk_setting tap_cell] $lane_distribution]
+  lappend lane_taps $lane_tap
+  [lindex $lane_tap 2] connect [[$gate findITerm GCLK] getNet]
+  set gate_input [gate_item $gate [trunk_setting lane_gate_cell] [list $lane_tap]]
+  lappend arms [add_driver clock_lane_feed_$index [trunk_setting lane_feed_cell] [list $gate_input]]
+  incr index
+}
+
+# Centre buffer in the middle of the strip, where the settings name one; without it the root drives the arms
+set upper $arms
+if {[trunk_setting centre_cell] ne ""} {
+  set centre [add_driver clock_centre [trunk_setting centre_cell] $arms]
+  set inst [[lindex $centre 2] getInst]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {round($middle * $dbu - [[$inst getMaster] getWidth] / 2)}] $y
+  set upper [list $centre]
+}
+puts "clock trunk: arms at [join [lmap arm $arms {format %.1f [lindex $arm 0]}] {, }] um"
 
 # Root at the pin
 set pin [$block findBTerm clk]
@@ -276,7 +294,9 @@ $root setPlacementStatus PLACED
 set root_net [odb::dbNet_create $block clock_root_clock]
 $root_net setSigType CLOCK
 [$root findITerm Y] connect $root_net
-[lindex $centre 2] connect $root_net
+foreach item $upper {
+  [lindex $item 2] connect $root_net
+}
 lappend tree_cells $root
 lappend tree_nets $root_net
 
@@ -287,8 +307,8 @@ proc output_net {item} {
   set inst [[lindex $item 2] getInst]
   [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet
 }
-foreach {nets rule layers} [list [concat [list $root_net] [lmap item [concat [list $centre] $arms] {output_net $item}]] \
-    clock_trunk [trunk_setting trunk_layers] [lmap item $taps {output_net $item}] clock_tap \
+foreach {nets rule layers} [list [concat [list $root_net] [lmap item [lsort -unique [concat $upper $arms]] {output_net $item}]] \
+    clock_trunk [trunk_setting trunk_layers] [lmap item [concat $taps $lane_taps] {output_net $item}] clock_tap \
     [trunk_setting tap_layers]] {
   foreach net $nets {
     assign_ndr -ndr $rule -net [$net getName]
@@ -296,19 +316,25 @@ foreach {nets rule layers} [list [concat [list $root_net] [lmap item [concat [li
   }
 }
 
-puts "clock trunk: [llength $tree_cells] cells: root, centre, [llength $arms] arms, [llength $taps] taps and lane gates,\
-  [llength $distribution] distribution buffers and inferred gates"
+puts "clock trunk: [llength $tree_cells] cells: root, centre, [llength $arms] arms and lane gates,\
+  [expr {[llength $taps] + [llength $lane_taps]}] taps, [llength $distribution] distribution buffers and inferred gates"
 
 # Legal places for the new cells
 global_connect
 detailed_placement
 
 # Balance by measured arrival
-# Wire lengths and loads differ from branch to branch, so each distribution buffer and then each leaf buffer takes
-# the size of its level's list that brings the mean arrival at its registers nearest the mean of all, with the
-# slew at the registers kept under the aim.
+# Wire lengths and loads differ from branch to branch, so each tap, distribution buffer and leaf buffer takes the
+# smallest size of its level's list that brings the mean arrival at its registers within balance_tolerance of the
+# mean of all, or else the nearest, with the slew at the registers kept under the aim. The smallest size is taken
+# since a larger cell costs clock power at every edge.
+# The arrivals come from a global route, since the estimates of placement misjudge the long wires of the trunk and
+# the taps by up to 15 ps against extraction, differently by level.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $routing_adjustment
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
 
 proc sink_pins {inst} {
   set pins {}
@@ -329,11 +355,16 @@ proc sink_pins {inst} {
 proc arrival_of {pins} {
   set total 0.0
   set slew 0.0
+  set worst ""
   foreach pin $pins {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    set pin_slew [get_property $pin slew_max_rise]
+    if {$pin_slew > $slew} {
+      set slew $pin_slew
+      set worst [get_full_name $pin]
+    }
   }
-  list [expr {$total / [llength $pins]}] $slew
+  list [expr {$total / [llength $pins]}] $slew $worst
 }
 
 set all_sinks [sink_pins $root]
@@ -348,8 +379,12 @@ proc balance {drivers sizes} {
     foreach size $sizes {
       $inst swapMaster [master_of $size]
       lassign [arrival_of $pins] arrival slew
-      if {$slew > $::clock_slew_target} continue
+      if {$slew > $::clock_slew_target * [trunk_setting slew_share]} continue
       set error [expr {abs($arrival - $::target)}]
+      if {$error <= [trunk_setting balance_tolerance]} {
+        set best [list $size $error]
+        break
+      }
       if {$best eq "" || $error < [lindex $best 1]} {
         set best [list $size $error]
       }
@@ -379,9 +414,15 @@ foreach round {1 2} {
   balance $tap_buffers [trunk_setting tap_sizes]
   balance $distribution_buffers [trunk_setting distribution_sizes]
   balance $leaf_buffers [trunk_setting leaf_sizes]
-  lassign [arrival_of $all_sinks] mean slew
-  puts "clock trunk: round $round, mean arrival [format %.1f $mean] ps, slew at most [format %.1f $slew] ps"
+  lassign [arrival_of $all_sinks] mean slew worst
+  puts "clock trunk: round $round, mean arrival [format %.1f $mean] ps, slew at most [format %.1f $slew] ps at $worst"
 }
+set channel [open $build/logs/clock_balance.tsv w]
+puts $channel "# driver\tcell\tmean arrival at its clock pins, ps (global route estimate)"
+foreach inst [concat $tap_buffers $distribution_buffers $leaf_buffers] {
+  puts $channel "[$inst getName]\t[[$inst getMaster] getName]\t[format %.2f [lindex [arrival_of [sink_pins $inst]] 0]]"
+}
+close $channel
 unset_propagated_clock [all_clocks]
 detailed_placement
 

@@ -10,6 +10,7 @@
 set report_file $::env(CHECK_REPORT)
 set summary_file [file rootname $report_file].summary
 source scripts/clock_corner.tcl
+source $::env(FLOW_SETTINGS)
 set limited [expr {[info exists ::env(CLOCK_TREE_LIMITS)] && $::env(CLOCK_TREE_LIMITS) eq "yes"}]
 puts "clock tree: $stage layout, corner $corner, mode $mode, [expr {$limited ? {with limits} : {figures only}}]"
 
@@ -93,30 +94,28 @@ if {[llength $strays]} {
 }
 
 # Every register and memory clock pin on a tree, with a clock and a rising arrival
+# Spare flops, where the settings place them, have their clock pins tied until a change puts them to use, so only
+# those on a tree count.
 set off_tree {}
+set spares 0
 foreach name [concat [dict keys $register_pins] [dict keys $memory_pins]] {
   if {![dict exists $sinks $name]} {
+    if {[llength $spare_cells] && [string match spare_* $name]} {
+      incr spares
+      continue
+    }
     lappend off_tree $name
   }
+}
+if {$spares} {
+  puts "clock tree: $spares clock pins of spare flops are tied and off the trees"
 }
 if {[llength $off_tree]} {
   fail "[llength $off_tree] register or memory clock pins are on no clock's tree, such as [lrange $off_tree 0 4]"
 }
-# Arrivals without the constraints' on-chip variation derates, so that insertion and slew are the tree's own at the
-# corner; the skew report below takes the derates back
-set derates {}
-foreach file [glob constraints/*.sdc] {
-  set channel [open $file]
-  foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*set_timing_derate\s} $line]} {
-      lappend derates $line
-    }
-  }
-  close $channel
-}
-if {![llength $derates]} {
-  fail "the constraints set no timing derate to take out and back"
-}
+# Arrivals without the constraints' on-chip variation derates, so that insertion, skew and slew are the tree's own
+# at the corner. With the derates, two registers that share only the root differ by 10% of their latency even on
+# a tree without skew, as the uncertainty below is a margin of the constraints and no part of the tree.
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set missing {}
@@ -188,10 +187,7 @@ foreach kind {register memory gate} {
   puts [format "clock tree: worst slew at %s clock pins %.2f ps at %s" $kind [lindex $worst 1] [lindex $worst 0]]
 }
 
-# Skew by the timer's own report, with the constraints' derates
-foreach line $derates {
-  eval $line
-}
+# Skew by the timer's own report
 # The report pairs registers joined by a path and adds each clock's uncertainty to the latencies and CRPR. The
 # limit is held against the latencies and CRPR alone, since the uncertainty is a margin of the constraints and
 # no part of the tree. The report is read twice: as it stands, where a clock gate's enable check makes its CLK

@@ -109,7 +109,15 @@ for name, entry in tree.items():
         clocked.update(load for load, pin in netlist.loads.get(net, []))
 for root in ROOTS:
     clocked.update(load for load, pin in netlist.loads.get(root, []))
-off_tree = [name for name in netlist.cells if netlist.cell_kind(name) in ("flop", "memory") and name not in clocked]
+# Spare flops (spare_*) have their clock pins tied to a tie cell until a change puts them to use
+def tied_spare(name):
+    if not name.startswith("spare_"):
+        return False
+    clock_nets = netlist.cells[name][1].get("CLK", [])
+    return bool(clock_nets) and all(
+        net in netlist.driver and netlist.cells[netlist.driver[net][0]][0].startswith("TIE") for net in clock_nets)
+off_tree = [name for name in netlist.cells if netlist.cell_kind(name) in ("flop", "memory") and name not in clocked
+            and not tied_spare(name)]
 if off_tree:
     fail(f"{len(off_tree)} registers or memories are on no clock tree, such as {off_tree[:5]}")
 

@@ -53,6 +53,8 @@ set clock_skew_target {}
 set clock_leaf_loads {}
 
 # Repair
+# Hold repaired after the tree (1) or only after global route (0)
+set clock_hold_repair 1
 # Margins in ps. The HB delay cells, barred by the platform's list, are freed for hold repair.
 set setup_margin 25
 set hold_margin 10

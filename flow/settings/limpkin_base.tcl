@@ -32,6 +32,26 @@ set grid_straps {
 # Placement
 set placement_density 0.7
 
+# Spare cells, placed after the scan chains (plan, section Spare cells): master, count and tie level of each type in
+# a group, the grid of groups in columns and rows, the TIEHI and TIELO cells, and the distance in um from any free
+# point of the core to the nearest group
+set spare_cells {
+  SDFHx1_ASAP7_75t_R  2 0
+  INVx1_ASAP7_75t_R   4 0
+  NAND2x1_ASAP7_75t_R 2 0
+  NOR2x1_ASAP7_75t_R  2 1
+  AND2x2_ASAP7_75t_R  1 0
+  OR2x2_ASAP7_75t_R   1 1
+  AO22x1_ASAP7_75t_R  2 1
+  AO32x1_ASAP7_75t_R  2 1
+  AO221x1_ASAP7_75t_R 1 1
+  OA332x1_ASAP7_75t_R 1 1
+  BUFx2_ASAP7_75t_R   2 1
+}
+set spare_grid {12 3}
+set spare_tie_cells {TIEHIx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+set spare_reach 33
+
 # Clock tree
 # clk by structure (plan, section Clock tree of release 2.1); reg_clk by the tree builder with the aims below
 set clock_structure trunk
@@ -44,19 +64,23 @@ set clock_trunk {
   tap_columns 8
   tap_loads 12
   tap_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  distribution_cell BUFx12_ASAP7_75t_L
-  distribution_loads 10
+  distribution_cell BUFx24_ASAP7_75t_L
+  distribution_loads 8
   distribution_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  gate_cell ICGx1_ASAP7_75t_L
+  gate_cells {ICGx1_ASAP7_75t_L ICGx5_ASAP7_75t_L}
   lane_gate_bits 256
   lane_gate_cell ICGx5_ASAP7_75t_L
-  leaf_loads 36
-  leaf_cells {16 BUFx8_ASAP7_75t_L 40 BUFx12_ASAP7_75t_L 64 BUFx16f_ASAP7_75t_L}
+  lane_feed_cell BUFx24_ASAP7_75t_L
+  leaf_loads 45
+  leaf_cells {16 BUFx8_ASAP7_75t_L 48 BUFx12_ASAP7_75t_L 64 BUFx16f_ASAP7_75t_L}
   leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  gated_leaf_loads 64
+  gated_leaf_loads 48
+  gated_leaf_span 0
   memory_cell BUFx12_ASAP7_75t_L
   trunk_layers M6-M7
-  trunk_width *4
+  slew_share 0.75
+  balance_tolerance 3
+  trunk_width *2
   tap_layers M5-M6
 }
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -66,6 +90,8 @@ set clock_skew_target 20
 set clock_leaf_loads 45
 
 # Repair
+# Hold repaired only after global route, whose wires the designed tree is balanced on
+set clock_hold_repair 0
 # Margins in ps. Hold is padded only with cells of the layout's own list, and before routing on estimates that
 # follow the extraction rules.
 set setup_margin 25

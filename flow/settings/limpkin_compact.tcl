@@ -53,6 +53,8 @@ set clock_skew_target 20
 set clock_leaf_loads {}
 
 # Repair
+# Hold repaired after the tree (1) or only after global route (0)
+set clock_hold_repair 1
 # Margins in ps. Hold is padded only with cells of the layout's own list, and before routing on estimates that
 # follow the extraction rules.
 set setup_margin 25
