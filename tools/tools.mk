@@ -68,6 +68,12 @@ EQUIVALENCE = (cd $(EQUIVALENCE_DIR) && printf '%s\n' "$$EQUIVALENCE_JOB" > job.
 # Four-state simulation, every register starting unknown
 SIMULATE_X = $(POPPY) sim --seed $(SEED) --threads 1
 
+# Random two-state start of one part of a four-state run: the start with the seed in place of SEED, then the
+# option that names the part by module or by instance
+RANDOM_START = --two-state=random:SEED
+RANDOM_START_MODULE = --two-state-module
+RANDOM_START_SCOPE = --two-state-scope
+
 # Equivalence of a changed layout's netlist with the synthesized netlist of its patched RTL
 # Both are gate netlists whose registers carry the same names, so the job names no mode and the checker compares
 # them register by register. The scan outputs are taken off both copies and scan_en is held low, as above.
