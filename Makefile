@@ -396,6 +396,42 @@ else
 		WORK_DIR=$(CHECK_DIR)/reset_unknown scripts/reset_unknown.sh
 endif
 
+# Unknown registers of the reset_both case on the 1.1 RTL and the synthesized netlists of 1.2 and 2.0: a
+# four-state run from all unknown (the bench may fail it), the same with the register port alone started at
+# random, and random two-state starts of the whole block (runs/reset_trace.rst)
+RESET_TRACE_DIR = build/reset_trace
+RESET_TRACE_SEEDS = 1 2 3 4 5 6 7 8
+RESET_TRACE_PART = u_regs.u_port
+RESET_TRACE_PORTS = eq0_i eq0_q eq1_i eq1_q eq2_i eq2_q eq3_i eq3_q
+RESET_TRACE_RUNS = $(foreach design,rtl compact gated,$(design).unknown $(design).port1 \
+	$(foreach seed,$(RESET_TRACE_SEEDS),$(design).random$(seed)))
+
+trace_design = $(word 1,$(subst ., ,$*))
+trace_start = $(word 2,$(subst ., ,$*))
+trace_netlist = $(if $(filter compact,$(trace_design)),$(UNGATED_NETLIST),$(GATED_NETLIST))
+
+.PHONY: reset-trace
+reset-trace: eco1-cases
+	@failed=0; for run in $(RESET_TRACE_RUNS); do \
+		$(MAKE) --no-print-directory $(RESET_TRACE_DIR)/$$run/verdict || failed=$$((failed + 1)); done; \
+	for run in $(RESET_TRACE_RUNS); do printf '%-18s %s\n' $$run "$$(cat $(RESET_TRACE_DIR)/$$run/verdict 2>/dev/null || echo 'no verdict')"; done \
+		| tee $(RESET_TRACE_DIR)/verdicts.txt; \
+	echo "reset trace: $$failed of $(words $(RESET_TRACE_RUNS)) runs failed"; test $$failed -eq 0
+
+$(RESET_TRACE_DIR)/%/verdict: FORCE
+	@mkdir -p $(RESET_TRACE_DIR)
+	time WORK_DIR=$(RESET_TRACE_DIR)/$* RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" \
+		$(if $(filter rtl,$(trace_design)),SIMULATOR="$(SIMULATE_X)",SIMULATOR="$(SIMULATE_GATES)" \
+		CELL_MODELS=$(CELL_MODELS) NETLIST=$(trace_netlist)) \
+		RANDOM_START="$(RANDOM_START)" RANDOM_START_MODULE="$(RANDOM_START_MODULE)" \
+		RANDOM_START_SCOPE="$(RANDOM_START_SCOPE)" \
+		$(if $(filter unknown,$(trace_start)),START=unknown REQUIRE_PASS=no,START=random:$(subst port,,$(subst random,,$(trace_start)))) \
+		$(if $(filter port%,$(trace_start)),PART=$(RESET_TRACE_PART)) \
+		scripts/reset_trace.sh 2>&1 | tee $(RESET_TRACE_DIR)/$*.log
+	$(if $(filter-out rtl,$(trace_design)),$(if $(filter unknown,$(trace_start)),python3 scripts/reset_trace.py \
+		$(trace_netlist) $(RESET_TRACE_DIR)/$*/run.log --ports $(RESET_TRACE_PORTS) \
+		--table $(RESET_TRACE_DIR)/$*/cone.tsv | tee $(RESET_TRACE_DIR)/$*/cone.txt))
+
 # Built abstract against the reference: size, and every pin's direction, use, layers and shapes
 check-abstract: $(VIEW_DIR)/$(DESIGN_TOP).lef
 	@test -n "$(ABSTRACT_REFERENCE)" || { echo "check-abstract: ABSTRACT_REFERENCE names no abstract"; exit 1; }
