@@ -44,6 +44,12 @@ module reset_trace_probe;
     return result;
   endfunction
 
+  // register outputs before the first clock edge, which differ between random starts
+  initial begin
+    #0.2;
+    $display("PROBE start %h %h %h %h", limpkin_tb.reg_rdata, limpkin_tb.report_data, limpkin_tb.eq_i[0], limpkin_tb.eq_q[3]);
+  end
+
   // release of the last clk reset
   always @(posedge limpkin_tb.rst_n) begin
     if (was_low) begin
