@@ -556,3 +556,245 @@ since the analysis gives no estimate of them beyond the trial syntheses themselv
 The release layout reads 89.19 mW and 26.94 mW (signoff-9): the gates need buffers of
 their own to be clocked ahead of their registers, 0.78 mW that the estimate did not
 count. Both goals stay open in ``signoff/pending``.
+
+Clock tree of release 2.1
+-------------------------
+
+Release 2.1 is release 2.0's netlist (the 1.1 source with the same inferred gates) laid
+out again as a drop-in for 1.2 and 2.0, with the tree of ``clk`` built by structure
+rather than by the tree builder, and with spare cells (next section). Its layout is built
+from ``flow/settings/limpkin_base.tcl`` into ``build/base``, and ``clk``'s tree by
+``flow/clock_trunk.tcl``, which ``flow/clock.tcl`` runs where the settings set
+``clock_structure`` to ``trunk``. The runs are in ``runs/base.rst``.
+
+Registers along the strip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow runs west to east, filter, lanes 0 and 1, FFT and permutation, lanes 2 and
+3, controller, and the regions are sized for equal density, so ``clk``'s 21,850
+registers are spread about evenly along the strip's 353 um, 55 to 75 a micron of width.
+The controller holds 41% of them and 185 of the 204 inferred gates, and the lanes hold
+the four lane gates of the RTL, 1,735 registers each. The counts below are from release
+2.0's final layout (gated-7), by the region of each register's place.
+
+=========== ======== ============= ========== ========= ===============
+Region      Width    Free          Behind a   Inferred  Memory clock
+            (um)     registers     gate       gates     pins
+=========== ======== ============= ========== ========= ===============
+filter      28       2,052         37         2         0
+lane 0      36       429           1,555      2         2
+lane 1      36       588           1,537      2         2
+FFT         36       1,787         1,033      8         0
+lane 2      36       618           1,293      3         2
+lane 3      36       375           1,524      2         2
+controller  144      2,229         6,793      185       3
+=========== ======== ============= ========== ========= ===============
+
+``clk`` enters on M5 at the top edge, 120.6 um from the west edge (1.2's pin, which
+2.1 keeps), so the far end of the controller is 234 um away and the filter 119 um.
+``reg_clk`` enters at the east edge, mid-height, beside its 139 registers.
+
+Structure
+~~~~~~~~~
+
+A trunk runs along the strip's length, and every branch passes the same kinds of cells
+at the same depth:
+
+- A root buffer at the pin drives one net to a centre buffer in the middle of the strip
+  (177.7 um), so that both halves are reached over the same length of wire, whatever
+  the pin's place.
+- The centre drives one arm for each group of at most 10 taps in each half (three arms
+  in the layout, one west and two east, where the controller's gates need more taps)
+  and one feed buffer beside each lane gate.
+- The core is cut into 8 columns of 44.2 um. A column's loads at the next level down
+  are split into groups of at most 12, each with a tap at its centre, so that no tap
+  spans more than its column. The controller's columns get several taps, the filter's
+  one.
+- Below a tap, each load is a distribution buffer over at most 8 leaves, or an
+  inferred gate over the leaf of its own registers.
+- A leaf buffer drives up to 45 registers (1.2's mean), grouped by place. A gate of more
+  than 48 registers gets two leaves.
+- Each memory clock pin gets a leaf of its own, fed from a distribution buffer like the
+  registers around it, so that a memory is clocked with its neighbours.
+- A lane gate stands at the level of an arm: the centre drives a feed buffer beside it,
+  and it drives one tap of its own, which drives its lane's distribution buffers and
+  leaves. Fed from the centre without the feed, the lanes came out 20 ps early (run
+  base-4), and driving their distribution buffers straight from an arm, a lane gate
+  spread its lane's arrivals over 40 ps (base-3).
+
+Groups come from cutting the loads' bounding box across its longer side, with the counts
+on both sides following the number of groups each gets, so groups come out even and
+compact. Every driver stands at the centre of its loads, and detailed placement moves it
+to a legal site.
+
+=========== ====================== ======================================
+Level       Cell                   Loads
+=========== ====================== ======================================
+root        BUFx24 (LVT)           the centre
+centre      BUFx24                 3 arms, 4 lane feeds
+arm         BUFx24                 up to 10 taps
+lane feed   BUFx24                 one lane gate, which drives a tap
+tap         BUFx24                 up to 12 distribution buffers or gates
+distribution BUFx24, or ICGx1      8 leaves, or one leaf of the gate's
+            (ICGx5 over two leaves)
+leaf        BUFx12 (BUFx8 to 16,   45 registers, or a memory clock pin
+            BUFx16f above 48)
+=========== ====================== ======================================
+
+Every cell is LVT, as in the builder's trees of 1.2 and 2.0. The root, centre and arm
+nets carry a rule of double width and spacing on M6 and M7, where the resistance is
+12 ohm/um at single width against 19 on M5, and the tap nets the same rule on M5 and M6;
+below them the clock nets take the default rule on M4 to M7. A trunk at four times the
+width loaded the centre more than it gained (base-7 against base-9), so the rule stays
+at double.
+
+Balancing
+~~~~~~~~~
+
+Loads and wires differ from branch to branch: a gate's leaf has 2 to 64 registers, a
+controller tap has more loads than a filter tap, the lanes pass a gate. After the cells
+are placed, the script routes globally and times the tree at SS on those wires, then
+gives each tap, distribution buffer and leaf, level by level, the smallest size of its
+level's list that brings the mean arrival at its registers within 3 ps of the mean of
+all, with the slew at the registers under 75% of the aim of 55 ps. Two rounds are run.
+The placement estimates, which the flow uses elsewhere, misjudge the trunk and tap wires
+by up to 15 ps against extraction and differently at each level, so the balance reads
+the global route instead (a standard deviation of 4.5 ps against extraction per leaf in
+run base-5). The smallest size is taken because a larger cell costs clock power at every
+edge. Hold is then repaired after global route only, on the balanced tree, and not after
+the tree's placement estimates.
+
+From SS to FF the branches stay matched where they pass the same cells: every register
+passes a root, a centre, an arm or a feed, a tap, a distribution cell and a leaf. The
+cells that differ are the gates at the distribution level (ICG against BUFx24) and the
+lane gates beside an arm; an ICG's delay scales from SS to FF by 1.75 to 2.0 and a
+buffer's by 1.5 to 1.7, so a gated branch of 30 ps at SS comes out about 3 ps early at
+FF against a free one.
+
+Timing at SS
+~~~~~~~~~~~~
+
+By the Liberty tables at the planned loads, the levels take 30 ps (root), 45 (centre),
+50 (arm), 40 (tap), 38 (distribution) and 45 (leaf), 248 ps of cells, and the wires
+between them about 35 ps more: about 283 ps of insertion at SS, against 2.0's 326.7 ps by
+the same measure. The aim of 280 ps is therefore tight, and the plan holds it only if
+the trunk wires stay near that figure. Skew comes from what the balance leaves (its
+estimate against extraction, 4.5 ps a leaf) and from the sizes' steps of 3 to 8 ps. The
+slew at a register is the leaf's, 35 to 50 ps for 45 registers on a BUFx12 to BUFx16f.
+
+The tree check (``make check-clock-tree``) measures insertion, skew and slew with the
+constraints' on-chip variation derates taken out, as the tree's own delays: with the
+derates two registers that share only the root differ by 10% of their latency on a tree
+without any skew. The timer's early and late arrivals at a pin still differ by 2 to 4 ps
+a level (20 ps at the leaves), and its skew report keeps that difference for the part
+of the tree that two registers do not share, so a pair in different arms reads about
+15 ps of skew on a perfectly balanced tree.
+
+Gates, shift and reg_clk
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An inferred gate's clock arrives one leaf (about 40 ps) before its registers', and its
+enable comes from registers of the same tree, so its setup budget is the period less
+about 40 ps and the ICG's setup, 2.0's budget to within a few ps. A lane gate's clock
+arrives three levels (about 130 ps) before its lane's registers, 10 ps less than in
+2.0. ``make base-gate-timing`` times every gate's enable at SS and FF in both modes.
+
+In shift mode at 200 MHz every gate is open (its test enable is ``scan_en``), and the
+chains see the same tree at a 5 ns period, so setup is no concern and hold is that of
+functional mode with the same skew. ``reg_clk`` keeps the tree builder, which builds its
+139 registers and two gates from the east pin as in 2.0, with the aims of 55 ps of slew
+and 20 ps of skew; it meets ``clk`` only through the synchronized crossings.
+
+Power by part
+~~~~~~~~~~~~~
+
+Release 2.0's tree took 6.53 mW (signoff-9 by ``make tree-power``): 4.06 mW in the free
+leaves (0.50 uW a register), 0.80 mW in the leaves behind the lane gates, 0.78 mW in
+the buffers that feed the inferred gates, 0.61 mW in its trunk and 0.23 mW in the gates.
+With the structure above the feeds go, but the taps carry the 204 gates' clock pins
+(2.07 fF each) at every edge, about 0.5 mW with their wire. The free leaves keep 2.0's
+cost a register, since the free registers are as sparse between the gated ones as in
+2.0: 2.0's leaf nets take 1.38 um of wire a register, against 0.96 um in 1.2, whose
+registers were all free. The estimate is about 6.2 mW, 0.3 mW under 2.0, short of the
+0.85 mW that the power goals need, so the plan does not expect the goals to be met by
+the tree alone. This estimate was made with the first layout runs in hand, not before
+them.
+
+Spare cells
+-----------
+
+Release 2.1 is release 2.0's netlist laid out again with groups of spare cells, so that a
+later functional change can be made in the metal layers alone. The placement stage makes
+them after the timed global placement and the scan stitching (``flow/spares.tcl``) from the
+settings ``spare_cells`` (master, count and tie level of each type in a group),
+``spare_grid``, ``spare_tie_cells`` and ``spare_reach``, which releases 1.0 to 2.0 leave
+empty. The figures come from release 2.0's flow with the values below (run spares-1).
+
+The mix follows functional ECO 1. Against 1.0's final netlist, 1.1's adds 5,801 cells of
+patch logic (3,399 AND-OR and OR-AND gates, led by AO32, OA332 and AO221, then 1,188
+inverters, 997 AND and OR gates and 216 NAND, NOR, AOI and OAI gates), 188 SDFH registers,
+1,866 repair cells (1,183 of them buffers) and 39 clock buffers. That change restructured
+half of the design, at 31 gates a register. A change that spares can serve adds a few
+registers and some tens of gates mapped by hand, so a group holds two registers and 18
+gates of ECO 1's kinds, with more NAND and NOR gates and multiplexers than ECO 1 used.
+The block's registers are all SDFH (rising edge, mux scan, no reset), and the kit has no
+multiplexer cell, so an AO22 takes an inverter on its select. Spares are RVT, the flavour
+that leaks least, since a later swap would change the implant layers. Each type's inputs
+are tied to the level with the lower SS leakage (NAND2 0.36 nW at 0, 1.93 nW at 1), but
+the flops are tied low, so that their clock and scan enable rest idle.
+
+=============================  =====  ===  =======================================
+Cell, each group               Count  Tie  Use
+=============================  =====  ===  =======================================
+``SDFHx1_ASAP7_75t_R``             2  0    register
+``INVx1_ASAP7_75t_R``              4  0    inversion, multiplexer select
+``NAND2x1_ASAP7_75t_R``            2  0    any function
+``NOR2x1_ASAP7_75t_R``             2  1    any function
+``AND2x2_ASAP7_75t_R``             1  0    enable term
+``OR2x2_ASAP7_75t_R``              1  1    enable term
+``AO22x1_ASAP7_75t_R``             2  1    2:1 multiplexer
+``AO32x1_ASAP7_75t_R``             2  1    hold multiplexer with a qualified load
+``AO221x1_ASAP7_75t_R``            1  1    ECO 1's third most used gate
+``OA332x1_ASAP7_75t_R``            1  1    ECO 1's second most used gate
+``BUFx2_ASAP7_75t_R``              2  1    hold and load repair on the new nets
+``TIEHIx1``, ``TIELOx1`` RVT    1, 1  -    drive the inputs tied to 1 and to 0
+=============================  =====  ===  =======================================
+
+The groups stand on a grid of 12 columns by 3 rows, every 29.4 um along the strip and
+29.3 um across it: 36 groups and 792 cells, 1.0% of release 2.0's 80,896 synthesized
+cells. The filter and each lane hold 3 groups, the FFT region 6 and the controller 15. A
+point within 4 um of a memory moves to the nearest edge of that zone (5 points), and
+detailed placement legalizes each group around its point. Every free point of the core is
+then within 32.5 um of a group's centre along x plus y, and ``spare_reach`` is 33 um. The
+spares take 88.7 um2 (0.29% of the core) and, in their tied states by the RVT Liberty,
+leak 71 nW at TT and 0.85 uW at SS.
+
+Inputs go to the group's own TIEHI or TIELO cell, and outputs stay open. Names are
+``spare_CC_R_N`` for column ``CC`` and row ``R``, ties ``spare_CC_R_tie_high`` and
+``_tie_low`` on nets ``spare_CC_R_high`` and ``_low``. Checks tell spares by this prefix,
+and only where the settings place spares. Spares, flops included, and tie nets are
+dont_touch against every repair, and the trees are built with them in place. In run
+spares-1 all 792 reached the final database with their masters and connections, 67 moved
+by at most 0.43 um, and routing ended with no violations. Before you reconnect a spare,
+clear dont_touch on it and on its tie net, because the layout refuses to disconnect them.
+The equivalence check of the placed netlist passes with the spares in it, since their open
+outputs give it nothing to compare. Sign-off's logic and timing checks (run spares-2) pass
+and name no spare. They count release 2.0's 21,996 clock pins and find no unclocked
+register, unconstrained endpoint or unlisted constant output, so only the own check below
+looks at the spares. The spares moved 2,346 cells by up to 1.6 um, and with the same
+settings the tree builder then made 1,070 leaf buffers where release 2.0 has 759. Judge
+2.1's tree and clock power on its own layout.
+
+A spare flop's clock pin is tied low with D, SI and SE, so it takes no clock power and is
+no sink of the tree. To use one, move its CLK to the nearest leaf net of its clock (the
+output of the nearest leaf buffer that drives that clock's registers, or the GCLK net of
+the gate whose set it joins), route that net and the tie net again, and list the register
+under the frozen clock tree's exceptions. Spare flops are on no scan chain. They have no
+clock in the base, so a chain through one would not shift, and the chains are stitched
+before the spares exist, so every functional flop stays a scan flop on release 2.0's
+balanced chains (1,365 or 1,366 flops on each ``clk`` chain, 139 on ``reg_clk``). A spare
+flop put to use stays off the chains with SE and SI tied low. The floorplan check leaves
+spare flops out of its chain and scan enable counts, and the clock slew check requires
+only the spare clock pins that are on the tree. ``make check-spares`` holds the final
+database to this plan, and ``make spare-list`` writes every spare's name, master, place,
+orientation and region to ``spare_cells.tsv`` in the views.
