@@ -563,16 +563,18 @@ ci:
 	$(MAKE) compact-ci-checks
 	$(MAKE) compact-equivalence
 	$(SIGNOFF_COMPACT) --early $(COMPACT_DIR)/placed.def --out build/signoff-early-compact
-	$(SIGNOFF_GATED) --only lock,design,bench,mutants,coverage --out build/signoff-ci-gated
-	$(MAKE) gated-place
-	$(MAKE) gated-ci-checks
-	$(MAKE) gated-equivalence
-	$(SIGNOFF_GATED) --early $(GATED_DIR)/placed.def --out build/signoff-early-gated
+	$(SIGNOFF_BASE) --only lock,design,bench,mutants,coverage --out build/signoff-ci-base
+	$(MAKE) base-place
+	$(MAKE) base-ci-checks
+	$(MAKE) base-equivalence
+	$(SIGNOFF_BASE) --early $(BASE_DIR)/placed.def --out build/signoff-early-base
 
 # Everything from a clean checkout to GDS: release 1.0, the change of release 1.1 on its database, the compact
-# derivative of 1.1 (release 1.2) and its clock-gated drop-in (release 2.0), then the sign-off command and the own
-# checks on all four. Every part runs to its end, and the target fails if one failed.
-signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final compact-views gated-final gated-views
+# derivative of 1.1 (release 1.2), its clock-gated drop-in (release 2.0) and the same netlist with a designed clock
+# tree and spare cells (release 2.1), then the sign-off command and the own checks on all five. Every part runs to
+# its end, and the target fails if one failed.
+signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final compact-views gated-final gated-views \
+		base-final base-views
 	@failed=; \
 	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
 	$(MAKE) signoff-checks || failed="$$failed signoff-checks"; \
@@ -582,6 +584,8 @@ signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final 
 	$(MAKE) signoff-checks-compact || failed="$$failed signoff-checks-compact"; \
 	$(MAKE) signoff-run-gated || failed="$$failed signoff-run-gated"; \
 	$(MAKE) signoff-checks-gated || failed="$$failed signoff-checks-gated"; \
+	$(MAKE) signoff-run-base || failed="$$failed signoff-run-base"; \
+	$(MAKE) signoff-checks-base || failed="$$failed signoff-checks-base"; \
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
 

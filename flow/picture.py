@@ -157,6 +157,50 @@ for name, (master, x, y, orient) in cells.items():
         counts[unit_of[name]] += 1
     else:
         missing += 1
+# Draw the designed clock tree's upper levels and the spare cells, where the layout has them
+# Each driver of the root, centre, arm, feed and tap levels is joined by a line to the tree cells that it drives.
+tree_layer = layout.layer(25, 0)
+spare_layer = layout.layer(26, 0)
+tree_rank = [("clock_root", 0), ("clock_centre", 1), ("clock_arm_", 2), ("clock_lane_feed_", 2), ("clock_tap_", 4),
+             ("clock_lane_tap_", 4)]
+
+
+def rank_of(name):
+    for prefix, rank in tree_rank:
+        if name == prefix or (prefix.endswith("_") and name.startswith(prefix)):
+            return rank
+    if name in cells and cells[name][0].startswith("ICG") and ".u_gate." in name:
+        return 3
+    return None
+
+
+def centre_of(name):
+    master, x, y, orient = cells[name]
+    cell_width, cell_height = sizes[master]
+    return x + cell_width / 2, y + cell_height / 2
+
+
+tree_cells = [name for name in cells if rank_of(name) is not None] if "clock_root" in cells else []
+for members in nets if tree_cells else []:
+    ranked = [name for name in members if name in cells and rank_of(name) is not None]
+    if len(ranked) < 2:
+        continue
+    driver = min(ranked, key=rank_of)
+    for name in ranked:
+        if name != driver:
+            path = pya.DPath([pya.DPoint(*centre_of(driver)), pya.DPoint(*centre_of(name))], 0.6)
+            top.shapes(tree_layer).insert(path)
+for name in tree_cells:
+    x, y = centre_of(name)
+    half_size = 2.0 if rank_of(name) < 4 else 1.2
+    top.shapes(tree_layer).insert(pya.DBox(x - half_size, y - half_size, x + half_size, y + half_size))
+spares = [name for name in cells if name.startswith("spare_")]
+for name in spares:
+    x, y = centre_of(name)
+    top.shapes(spare_layer).insert(pya.DBox(x - 0.8, y - 0.8, x + 0.8, y + 0.8))
+if tree_cells or spares:
+    print(f"picture: {len(tree_cells)} cells of the clock tree's upper levels and {len(spares)} spare cells drawn")
+
 for unit, count in counts.items():
     print(f"picture: {unit:8s} {count:6d} cells")
 print(f"picture: {drawn_memories} memories, {missing} cells without a unit")
@@ -167,7 +211,8 @@ if min(counts.values()) == 0:
 # The label font has a fixed size in pixels, so the margins are given in pixels and turned into microns.
 left, bottom, right, top_edge = die
 pixel = (right - left) / (width - 148)
-area = pya.DBox(left - 64 * pixel, bottom - 56 * pixel, right + 84 * pixel, top_edge + 20 * pixel)
+area = pya.DBox(left - 64 * pixel, bottom - (72 if tree_cells or spares else 56) * pixel, right + 84 * pixel,
+               top_edge + 20 * pixel)
 height = round(width * area.height() / area.width())
 
 
@@ -216,16 +261,23 @@ for row, (_, group, _, _) in enumerate(sorted(east, reverse=True)):
 
 # Draw the legend below the die, the units in one row and the memories in the next
 rows = [list(unit_colors), ["memory", f"{halo:g} um halo"]]
+overlays = (["clock trunk"] if tree_cells else []) + (["spare cells"] if spares else [])
+if overlays:
+    rows.append(overlays)
 size = 8 * pixel
 for row, entries in enumerate(rows):
     y = bottom - (30 + 16 * row) * pixel
     for column, entry in enumerate(entries):
-        x = area.left + (6 + column * 80) * pixel
+        x = area.left + (6 + column * (80 if row < 2 else 110)) * pixel
         swatch = pya.DBox(x, y - size / 2, x + size, y + size / 2)
         if entry in unit_layers:
             top.shapes(unit_layers[entry]).insert(swatch)
         elif entry == "memory":
             top.shapes(memory_layer).insert(swatch)
+        elif entry == "clock trunk":
+            top.shapes(tree_layer).insert(swatch)
+        elif entry == "spare cells":
+            top.shapes(spare_layer).insert(swatch)
         else:
             inner = swatch.enlarged(-2 * pixel, -2 * pixel)
             top.shapes(halo_layer).insert(pya.Region(swatch.to_itype(layout.dbu)) - pya.Region(inner.to_itype(layout.dbu)))
@@ -258,6 +310,8 @@ for unit, color in unit_colors.items():
 show(halo_layer, 0x9A9A9A)
 show(memory_layer, 0x404040)
 show(pin_layer, 0xFFFFFF)
+show(spare_layer, 0xFF2020)
+show(tree_layer, 0xFFFFFF)
 show(die_layer, 0x000000, 0xB4B4B4, 1, 1)
 show(text_layer, 0xFFFFFF)
 
