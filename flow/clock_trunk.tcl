@@ -192,13 +192,21 @@ foreach iterm $memory_pins {
 }
 
 # Distribution level, with each inferred gate beside it over leaf buffers of its registers
-# A gate's registers get more than one leaf where they are too many or too spread for one, and such a gate the
-# larger cell of the settings.
+# A gate's registers get two leaves where they are too many or too spread for one (more than gated_leaf_loads, or
+# a span over gated_leaf_span along x plus y), and such a gate the larger cell of the settings. More leaves would
+# spread the gate's own net beyond the slew limit.
 set distribution [add_level clock_distribution [trunk_setting distribution_cell] $leaves [trunk_setting distribution_loads]]
 foreach gate $inferred_gates {
   set pins [gated_pins $gate]
   set gate_leaves {}
-  foreach group [split_groups $pins [group_count $pins [trunk_setting gated_leaf_loads]] [trunk_setting gated_leaf_span]] {
+  set groups [group_count $pins [trunk_setting gated_leaf_loads]]
+  set xs [lmap pin $pins {lindex $pin 0}]
+  set ys [lmap pin $pins {lindex $pin 1}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]
+      > [trunk_setting gated_leaf_span]} {
+    set groups [expr {max($groups, 2)}]
+  }
+  foreach group [split_groups $pins $groups] {
     set leaf [add_driver clock_gated_leaf_[llength $distribution]_[llength $gate_leaves] [leaf_cell [llength $group]] $group]
     [lindex $leaf 2] connect [[$gate findITerm GCLK] getNet]
     lappend gate_leaves $leaf
@@ -228,6 +236,8 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # Arms, in each half of the strip over at most arm_loads taps
+# An arm stands at the centre of its taps, but no further than arm_reach from the middle of the strip, so that the
+# centre's net stays short enough for its slew.
 set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set mid_height [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set west {}
@@ -243,18 +253,21 @@ set arms {}
 foreach half [list $west $east] {
   foreach group [split_groups $half [group_count $half [trunk_setting arm_loads]]] {
     set arm [add_driver clock_arm_[llength $arms] [trunk_setting arm_cell] $group]
+    set reach [trunk_setting arm_reach]
+    lset arm 0 [expr {min($middle + $reach, max($middle - $reach, [lindex $arm 0]))}]
     lset arm 1 $mid_height
     set inst [[lindex $arm 2] getInst]
-    lassign [$inst getLocation] x y
-    $inst setLocation $x [expr {round($mid_height * $dbu - [[$inst getMaster] getHeight] / 2)}]
+    $inst setLocation [expr {round([lindex $arm 0] * $dbu - [[$inst getMaster] getWidth] / 2)}] \
+      [expr {round($mid_height * $dbu - [[$inst getMaster] getHeight] / 2)}]
     lappend arms $arm
   }
 }
 
 # Lane gates at the level of the arms
-# Each is fed by a buffer beside it and drives one tap of its own, so that its lane is clocked through as many
-# buffers as the rest, an arm, a tap, distribution buffers and leaves, with the gate between the first two. Fed
-# from the centre without the buffer, the lanes came 20 ps early; fed from an arm, one cell late.
+# Each is fed by a buffer beside the centre and drives one tap of its own, so that its lane is clocked through as
+# many buffers as the rest, an arm, a tap, distribution buffers and leaves, with the gate between the first two.
+# Fed from the centre without the buffer, the lanes came 20 ps early; fed from an arm, one cell late. The feed
+# stands at the centre, where it keeps the centre's net short, and its own net reaches the gate.
 set lane_taps {}
 set index 0
 foreach gate $lane_gates {
@@ -266,7 +279,13 @@ foreach gate $lane_gates {
   lappend lane_taps $lane_tap
   [lindex $lane_tap 2] connect [[$gate findITerm GCLK] getNet]
   set gate_input [gate_item $gate [trunk_setting lane_gate_cell] [list $lane_tap]]
-  lappend arms [add_driver clock_lane_feed_$index [trunk_setting lane_feed_cell] [list $gate_input]]
+  set feed [add_driver clock_lane_feed_$index [trunk_setting lane_feed_cell] [list $gate_input]]
+  lset feed 0 $middle
+  lset feed 1 $mid_height
+  set inst [[lindex $feed 2] getInst]
+  $inst setLocation [expr {round($middle * $dbu - [[$inst getMaster] getWidth] / 2)}] \
+    [expr {round($mid_height * $dbu - [[$inst getMaster] getHeight] / 2)}]
+  lappend arms $feed
   incr index
 }
 
@@ -326,7 +345,8 @@ detailed_placement
 # Balance by measured arrival
 # Wire lengths and loads differ from branch to branch, so each tap, distribution buffer and leaf buffer takes the
 # smallest size of its level's list that brings the mean arrival at its registers within balance_tolerance of the
-# mean of all, or else the nearest, with the slew at the registers kept under the aim. The smallest size is taken
+# mean of all, or else the nearest, with the slew at the registers kept under the aim and at the driver's own
+# loads under pin_slew, below the constraints' limit for the clock path. The smallest size is taken
 # since a larger cell costs clock power at every edge.
 # The arrivals come from a global route, since the estimates of placement misjudge the long wires of the trunk and
 # the taps by up to 15 ps against extraction, differently by level.
@@ -371,15 +391,28 @@ set all_sinks [sink_pins $root]
 set target [lindex [arrival_of $all_sinks] 0]
 puts "clock trunk: mean arrival [format %.1f $target] ps over [llength $all_sinks] clock pins before balancing"
 
+proc load_pins {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set pins {}
+  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
 proc balance {drivers sizes} {
   set changed 0
   foreach inst $drivers {
     set pins [sink_pins $inst]
+    set loads [load_pins $inst]
     set best ""
     foreach size $sizes {
       $inst swapMaster [master_of $size]
       lassign [arrival_of $pins] arrival slew
       if {$slew > $::clock_slew_target * [trunk_setting slew_share]} continue
+      if {[lindex [arrival_of $loads] 1] > [trunk_setting pin_slew]} continue
       set error [expr {abs($arrival - $::target)}]
       if {$error <= [trunk_setting balance_tolerance]} {
         set best [list $size $error]
@@ -413,6 +446,7 @@ foreach inst $tree_cells {
 foreach round {1 2} {
   balance $tap_buffers [trunk_setting tap_sizes]
   balance $distribution_buffers [trunk_setting distribution_sizes]
+  balance $inferred_gates [trunk_setting gate_sizes]
   balance $leaf_buffers [trunk_setting leaf_sizes]
   lassign [arrival_of $all_sinks] mean slew worst
   puts "clock trunk: round $round, mean arrival [format %.1f $mean] ps, slew at most [format %.1f $slew] ps at $worst"

@@ -59,7 +59,8 @@ set clock_trunk {
   root_cell BUFx24_ASAP7_75t_L
   centre_cell BUFx24_ASAP7_75t_L
   arm_cell BUFx24_ASAP7_75t_L
-  arm_loads 10
+  arm_loads 6
+  arm_reach 88
   tap_cell BUFx24_ASAP7_75t_L
   tap_columns 8
   tap_loads 12
@@ -68,18 +69,20 @@ set clock_trunk {
   distribution_loads 8
   distribution_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   gate_cells {ICGx1_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
   lane_gate_bits 256
   lane_gate_cell ICGx5_ASAP7_75t_L
   lane_feed_cell BUFx24_ASAP7_75t_L
   leaf_loads 45
   leaf_cells {16 BUFx8_ASAP7_75t_L 48 BUFx12_ASAP7_75t_L 64 BUFx16f_ASAP7_75t_L}
-  leaf_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  leaf_sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   gated_leaf_loads 48
-  gated_leaf_span 0
+  gated_leaf_span 60
   memory_cell BUFx12_ASAP7_75t_L
   trunk_layers M6-M7
-  slew_share 0.75
+  slew_share 0.7
   balance_tolerance 3
+  pin_slew 52
   trunk_width *2
   tap_layers M5-M6
 }
