@@ -738,7 +738,7 @@ BASE_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(BASE_DIR) FLOW_SETTINGS=
 SIGNOFF_BASE = signoff run signoff/$(DESIGN_TOP)_base.toml -j $(THREADS)
 
 .PHONY: base-synth base-place base-cts base-route base-final base-views base-views-commit base-ci-checks
-.PHONY: base-equivalence base-gate-timing signoff-run-base signoff-checks-base
+.PHONY: base-equivalence base-gate-timing base-port-table base-tree-figures signoff-run-base signoff-checks-base
 base-synth: eco1-source
 	$(BASE_SUBMAKE) synth
 
@@ -763,6 +763,12 @@ base-views-commit: base-views
 
 base-gate-timing: base-final
 	$(BASE_SUBMAKE) gate-timing
+
+base-port-table: base-views
+	$(BASE_SUBMAKE) port-table
+
+base-tree-figures: base-final
+	$(BASE_SUBMAKE) report-clock-tree tree-power TREE_POWER_RUN=build/signoff/$(DESIGN_TOP)_base
 
 base-ci-checks: eco1-source
 	$(BASE_SUBMAKE) ci-checks

@@ -388,7 +388,7 @@ proc arrival_of {pins} {
 }
 
 set all_sinks [sink_pins $root]
-set target [lindex [arrival_of $all_sinks] 0]
+set target [expr {[lindex [arrival_of $all_sinks] 0] + [trunk_setting balance_offset]}]
 puts "clock trunk: mean arrival [format %.1f $target] ps over [llength $all_sinks] clock pins before balancing"
 
 proc load_pins {inst} {

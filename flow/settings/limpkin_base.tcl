@@ -82,6 +82,7 @@ set clock_trunk {
   trunk_layers M6-M7
   slew_share 0.7
   balance_tolerance 3
+  balance_offset 0
   pin_slew 52
   trunk_width *2
   tap_layers M5-M6
