@@ -14,7 +14,13 @@ clock gating (plan, section Clock gating), which worked resets through the gates
 power-up and in traffic, the first access after each reset, the change between the
 modes with gates closed, the shift through gated chains, the register port's clock,
 enable setup at SS and hold at FF, and a swap of all sixteen channels through the
-requirements, the plan and the gated netlist, in simulation and timing. Each row gives the
+requirements, the plan and the gated netlist, in simulation and timing. R-23 to R-30 come
+from an independent review of release 2.1's clock tree and spare cells (plan, sections
+Clock tree of release 2.1 and Spare cells), which worked a gate at the east end of the
+strip, hold at FF between gated and free branches, shift through the trunk, the memory
+clock drivers at both ends, ``reg_clk``'s tree, a spare flop joined to a leaf and a spare
+gate on a path of the controller corridor through the requirements, the plan and the
+layout of run base-14, in timing and on copies of the database. Each row gives the
 failing case, its severity, the fix that the design now carries and the test or run in
 this repository that shows it. Test names
 are runs of the top-level testbench (``tb/limpkin_tb.sv``, plusarg ``+test=``) unless
@@ -282,3 +288,77 @@ stated otherwise.
      - low
      - The plan quotes the planned netlist's synthesis.
      - release 2.0's synthesis log (gated-7)
+   * - R-23
+     - The centre drove its arms and lane feeds over up to 145 um of wire, and the arms'
+       and feeds' inputs saw 85 to 97 ps of slew at SS, over the clock path limit of
+       80 ps (the project's clock slew check failed on five pins).
+     - high
+     - Arms stand no further than 88 um from the middle and drive at most 6 taps, and the
+       lane feeds stand beside the centre; the balance refuses sizes that leave a
+       driver's own loads over 52 ps by its estimate. Worst tree pin 69.5 ps at SS.
+     - ``make check-clock-slew`` (base-27)
+   * - R-24
+     - The balance left the tree's skew at 53.7 ps against the aim of 20 (2.0: 40.1 by
+       the same check): a gate's set spread over up to 115 um on one leaf came 28 ps late
+       on the largest leaf cell, small sets behind ICGx1 came 17 to 18 ps early with no
+       smaller cell to take, and a driver that met no bound silently kept the largest
+       size.
+     - high
+     - A set of more than 48 registers or over 60 um gets a second leaf and the ICGx5, the
+       gates and BUFx2 leaves are in the balance's lists. The skew stays over the aim
+       (62.9 ps in base-27) and is listed as open, with its causes; the fallback to the
+       largest size stays and is stated in the plan.
+     - ``make check-clock-tree`` (base-27); ``signoff/pending``
+   * - R-25
+     - The plan said a gated branch comes about 3 ps early at FF against a free one. The
+       inferred gates' branches move by under 1 ps, but the lanes start 11 to 13 ps
+       early at SS and are 14 to 18 ps early at FF; the worst lane-to-free hold path sees
+       37 ps of clock skew and meets hold through two hold buffers.
+     - medium
+     - The plan gives the measured figures, and the record counts the hold buffers as a
+       cost of the structure.
+     - ``runs/base.rst``, hold buffers by stage (``make tree-power``)
+   * - R-26
+     - The plan's recipe for joining a spare flop fails as written: the leaf net is
+       dont_touch (ODB-0373), the gate's output drives leaf buffers and is 40 ps early,
+       the nearest leaf can be a lane's, and a spare gate's tie-high net is dont_touch
+       too.
+     - medium
+     - The plan's recipe names the leaf to join (a free leaf, or a gated set's leaf
+       buffer output), and every dont_touch to clear first.
+     - a trial on a copy of the database (placement estimates); no scripted trial in the
+       repository
+   * - R-27
+     - A spare RVT gate inserted on a corridor path with its 19 um detour cost 42 to 51 ps
+       at SS, and took the corridor's worst path from +47.8 to -2.7 ps.
+     - medium
+     - The plan states that a change on a path under about 60 ps of slack needs cells
+       resized along it, which is no metal-only change. The spares stay RVT for their
+       leakage.
+     - a trial on a copy of the database
+   * - R-28
+     - The plan estimated 2.1's tree 0.3 mW under 2.0's; measured at full activity its
+       always-switching part is 0.55 mW over, since the taps and distribution buffers that
+       carry the gates' clock pins cost more than 2.0's gate feeds.
+     - medium
+     - The plan states the estimate's error and that the power goals are not expected to
+       be met by this tree; the goals stay and are listed open.
+     - signoff-11 and signoff-12, ``power``; ``make tree-power``
+   * - R-29
+     - The plan's figures: insertion estimated at 283 ps against an aim of 280 with wires
+       of 35 ps (measured 64), gates clocked one leaf (40 ps) ahead (measured 60 to 93),
+       lane gates 10 ps less early than in 2.0 (measured more), 55 to 75 registers a
+       micron (53 to 78), 2.0's tree parts adding to 6.48 mW, hold repaired after global
+       route only (the tree stage's setup repair inserts some), and run names without a
+       record.
+     - low
+     - The plan gives the measured figures; ``runs/base.rst`` records the runs.
+     - ``runs/base.rst``
+   * - R-30
+     - No fault: the shift mode through the trunk (chain hold +10.25 ps at FF), the memory
+       clock drivers at both ends (within 4 ps of their registers, hold at least
+       +11.25 ps), ``reg_clk``'s tree (6.5 ps of skew, 48.7 ps of slew) and the plan's
+       register, gate, memory and spare counts.
+     - none
+     - none needed
+     - base-14, timing by the reviewer on copies of the database

@@ -572,7 +572,7 @@ Registers along the strip
 
 The data flow runs west to east, filter, lanes 0 and 1, FFT and permutation, lanes 2 and
 3, controller, and the regions are sized for equal density, so ``clk``'s 21,850
-registers are spread about evenly along the strip's 353 um, 55 to 75 a micron of width.
+registers are spread about evenly along the strip's 353 um, 53 to 78 a micron of width.
 The controller holds 41% of them and 185 of the 204 inferred gates, and the lanes hold
 the four lane gates of the RTL, 1,735 registers each. The counts below are from release
 2.0's final layout (gated-7), by the region of each register's place.
@@ -603,50 +603,55 @@ at the same depth:
 - A root buffer at the pin drives one net to a centre buffer in the middle of the strip
   (177.7 um), so that both halves are reached over the same length of wire, whatever
   the pin's place.
-- The centre drives one arm for each group of at most 10 taps in each half (three arms
-  in the layout, one west and two east, where the controller's gates need more taps)
-  and one feed buffer beside each lane gate.
+- The centre drives one arm for each group of at most 6 taps in each half, and one feed
+  buffer for each lane gate. An arm stands at the centre of its taps but no further than
+  88 um from the middle, and the feeds stand beside the centre, so that the centre's
+  net spans at most 88 um each way. Arms at their taps' centres, up to 145 um away, saw
+  85 to 97 ps of slew at their inputs against the clock path limit of 80 ps (base-14),
+  and arms of 10 taps at 88 um saw 89 ps at their far taps (base-20).
 - The core is cut into 8 columns of 44.2 um. A column's loads at the next level down
   are split into groups of at most 12, each with a tap at its centre, so that no tap
   spans more than its column. The controller's columns get several taps, the filter's
   one.
 - Below a tap, each load is a distribution buffer over at most 8 leaves, or an
   inferred gate over the leaf of its own registers.
-- A leaf buffer drives up to 45 registers (1.2's mean), grouped by place. A gate of more
-  than 48 registers gets two leaves.
+- A leaf buffer drives up to 45 registers (1.2's mean), grouped by place. A gate gets a
+  second leaf where its set has more than 48 registers or spans more than 60 um along x
+  plus y, and then the ICGx5; more leaves spread the gate's own net beyond the slew
+  limit (base-23).
 - Each memory clock pin gets a leaf of its own, fed from a distribution buffer like the
   registers around it, so that a memory is clocked with its neighbours.
-- A lane gate stands at the level of an arm: the centre drives a feed buffer beside it,
-  and it drives one tap of its own, which drives its lane's distribution buffers and
-  leaves. Fed from the centre without the feed, the lanes came out 20 ps early (run
-  base-4), and driving their distribution buffers straight from an arm, a lane gate
-  spread its lane's arrivals over 40 ps (base-3).
+- A lane gate stands at the level of an arm: the centre drives its feed, and the gate
+  drives one tap of its own, which drives its lane's distribution buffers and leaves.
+  Fed from the centre without the feed, the lanes came out 20 ps early (run base-6), and
+  driving their distribution buffers straight from an arm, a lane gate spread its lane's
+  arrivals over 40 ps (base-5).
 
 Groups come from cutting the loads' bounding box across its longer side, with the counts
 on both sides following the number of groups each gets, so groups come out even and
 compact. Every driver stands at the centre of its loads, and detailed placement moves it
 to a legal site.
 
-=========== ====================== ======================================
-Level       Cell                   Loads
-=========== ====================== ======================================
-root        BUFx24 (LVT)           the centre
-centre      BUFx24                 3 arms, 4 lane feeds
-arm         BUFx24                 up to 10 taps
-lane feed   BUFx24                 one lane gate, which drives a tap
-tap         BUFx24                 up to 12 distribution buffers or gates
-distribution BUFx24, or ICGx1      8 leaves, or one leaf of the gate's
-            (ICGx5 over two leaves)
-leaf        BUFx12 (BUFx8 to 16,   45 registers, or a memory clock pin
-            BUFx16f above 48)
-=========== ====================== ======================================
+=============== ======================= ======================================
+Level           Cell                    Loads
+=============== ======================= ======================================
+root            BUFx24 (LVT)            the centre
+centre          BUFx24                  5 arms, 4 lane feeds
+arm             BUFx24                  up to 6 taps
+lane feed       BUFx24                  one lane gate, which drives a tap
+tap             BUFx24 (BUFx12 to 24)   up to 12 distribution buffers or gates
+distribution    BUFx24 (BUFx8 to 24),   8 leaves, or the gate's one or two
+                or ICGx1 to ICGx5       leaves
+leaf            BUFx12 (BUFx2 to 24;    45 registers, or a memory clock pin
+                BUFx16f above 48)
+=============== ======================= ======================================
 
-Every cell is LVT, as in the builder's trees of 1.2 and 2.0. The root, centre and arm
-nets carry a rule of double width and spacing on M6 and M7, where the resistance is
-12 ohm/um at single width against 19 on M5, and the tap nets the same rule on M5 and M6;
-below them the clock nets take the default rule on M4 to M7. A trunk at four times the
-width loaded the centre more than it gained (base-7 against base-9), so the rule stays
-at double.
+The sizes in parentheses are those that the balance below may choose. Every cell is LVT,
+as in the builder's trees of 1.2 and 2.0. The root, centre and arm nets (the feeds'
+too) carry a rule of double width and spacing on M6 and M7, where the resistance is
+12 ohm/um at single width against 19 on M5, and the tap nets the same rule on M5 and
+M6; below them the clock nets take the default rule on M4 to M7. A trunk at four times
+the width loaded the centre more than it gained (base-12 against base-14).
 
 Balancing
 ~~~~~~~~~
@@ -654,33 +659,40 @@ Balancing
 Loads and wires differ from branch to branch: a gate's leaf has 2 to 64 registers, a
 controller tap has more loads than a filter tap, the lanes pass a gate. After the cells
 are placed, the script routes globally and times the tree at SS on those wires, then
-gives each tap, distribution buffer and leaf, level by level, the smallest size of its
-level's list that brings the mean arrival at its registers within 3 ps of the mean of
-all, with the slew at the registers under 75% of the aim of 55 ps. Two rounds are run.
-The placement estimates, which the flow uses elsewhere, misjudge the trunk and tap wires
-by up to 15 ps against extraction and differently at each level, so the balance reads
-the global route instead (a standard deviation of 4.5 ps against extraction per leaf in
-run base-5). The smallest size is taken because a larger cell costs clock power at every
-edge. Hold is then repaired after global route only, on the balanced tree, and not after
-the tree's placement estimates.
+gives each tap, distribution buffer, inferred gate and leaf, level by level, the
+smallest size of its level's list that brings the mean arrival at its registers within
+3 ps of the mean of all. A size is refused if it leaves more than 70% of the 55 ps aim
+at a register or 52 ps at its own loads (the estimates read 20 to 25% under extraction).
+Two rounds are run. The placement estimates, which the flow uses elsewhere, misjudge the
+trunk and tap wires by up to 15 ps against extraction and differently at each level, so
+the balance reads the global route instead (a standard deviation of 4.5 ps against
+extraction per leaf in run base-7). The smallest size is taken because a larger cell
+costs clock power at every edge. Where no size meets the bounds, the largest is kept.
+
+The tree stage then repairs setup on the placement estimates; the layout tool's setup
+repair also pads the few hold ends that it finds (82 buffers in base-27), and the rest
+of hold is repaired after global route, on the balanced tree.
 
 From SS to FF the branches stay matched where they pass the same cells: every register
 passes a root, a centre, an arm or a feed, a tap, a distribution cell and a leaf. The
 cells that differ are the gates at the distribution level (ICG against BUFx24) and the
-lane gates beside an arm; an ICG's delay scales from SS to FF by 1.75 to 2.0 and a
-buffer's by 1.5 to 1.7, so a gated branch of 30 ps at SS comes out about 3 ps early at
-FF against a free one.
+lane gates beside the arms. An inferred gate's branch moves by under 1 ps from SS to FF
+against a free one. The lane branches move by 3 to 5 ps, and since they already came
+11 to 13 ps early at SS, they are 14 to 18 ps early at FF, which the hold repair pays
+for (runs/base.rst).
 
 Timing at SS
 ~~~~~~~~~~~~
 
 By the Liberty tables at the planned loads, the levels take 30 ps (root), 45 (centre),
-50 (arm), 40 (tap), 38 (distribution) and 45 (leaf), 248 ps of cells, and the wires
-between them about 35 ps more: about 283 ps of insertion at SS, against 2.0's 326.7 ps by
-the same measure. The aim of 280 ps is therefore tight, and the plan holds it only if
-the trunk wires stay near that figure. Skew comes from what the balance leaves (its
-estimate against extraction, 4.5 ps a leaf) and from the sizes' steps of 3 to 8 ps. The
-slew at a register is the leaf's, 35 to 50 ps for 45 registers on a BUFx12 to BUFx16f.
+50 (arm), 40 (tap), 38 (distribution) and 45 (leaf), 248 ps of cells. The wires between
+them were estimated at 35 ps and measured at about 64 ps in the first layouts, so the
+first trunks read 282 to 287 ps against the aim of 280 ps (2.0: 326.7 ps by the same
+measure). Shorter centre and arm nets brought it to 271.7 ps (base-27). Skew comes from
+what the balance leaves (its estimate against extraction, 4.5 ps a leaf), the sizes'
+steps of 3 to 8 ps, and the branches that no size can bring in: small gate sets that
+come early even on the smallest cells, and the lanes. The slew at a register is the
+leaf's, 35 to 50 ps.
 
 The tree check (``make check-clock-tree``) measures insertion, skew and slew with the
 constraints' on-chip variation derates taken out, as the tree's own delays: with the
@@ -688,37 +700,43 @@ derates two registers that share only the root differ by 10% of their latency on
 without any skew. The timer's early and late arrivals at a pin still differ by 2 to 4 ps
 a level (20 ps at the leaves), and its skew report keeps that difference for the part
 of the tree that two registers do not share, so a pair in different arms reads about
-15 ps of skew on a perfectly balanced tree.
+15 ps of skew on a perfectly balanced tree. Release 2.0 reads 40.1 ps by this check, and
+the aim of 20 ps is not met by 2.1's tree (runs/base.rst).
 
 Gates, shift and reg_clk
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-An inferred gate's clock arrives one leaf (about 40 ps) before its registers', and its
-enable comes from registers of the same tree, so its setup budget is the period less
-about 40 ps and the ICG's setup, 2.0's budget to within a few ps. A lane gate's clock
-arrives three levels (about 130 ps) before its lane's registers, 10 ps less than in
-2.0. ``make base-gate-timing`` times every gate's enable at SS and FF in both modes.
+An inferred gate's clock arrives one leaf and its own delay before its registers', 60
+to 93 ps in base-14, and its enable comes from registers of the same tree, sometimes on
+another tap, so its setup budget is the period less about 165 ps at worst (723 ps for
+``clockgate$_149`` at the east end, with +148.6 ps of slack in base-14). A lane gate's
+clock arrives 139 to 151 ps before its lane's registers, against 136 to 143 ps in 2.0.
+``make base-gate-timing`` times every gate's enable at SS and FF in both modes.
 
 In shift mode at 200 MHz every gate is open (its test enable is ``scan_en``), and the
 chains see the same tree at a 5 ns period, so setup is no concern and hold is that of
-functional mode with the same skew. ``reg_clk`` keeps the tree builder, which builds its
-139 registers and two gates from the east pin as in 2.0, with the aims of 55 ps of slew
-and 20 ps of skew; it meets ``clk`` only through the synchronized crossings.
+functional mode with the same skew (+10.25 ps at FF on the chains in base-14).
+``reg_clk`` keeps the tree builder, which builds its 139 registers and two gates from
+the east pin as in 2.0, with the aims of 55 ps of slew and 20 ps of skew; it meets
+``clk`` only through the synchronized crossings.
 
 Power by part
 ~~~~~~~~~~~~~
 
 Release 2.0's tree took 6.53 mW (signoff-9 by ``make tree-power``): 4.06 mW in the free
-leaves (0.50 uW a register), 0.80 mW in the leaves behind the lane gates, 0.78 mW in
-the buffers that feed the inferred gates, 0.61 mW in its trunk and 0.23 mW in the gates.
-With the structure above the feeds go, but the taps carry the 204 gates' clock pins
-(2.07 fF each) at every edge, about 0.5 mW with their wire. The free leaves keep 2.0's
-cost a register, since the free registers are as sparse between the gated ones as in
-2.0: 2.0's leaf nets take 1.38 um of wire a register, against 0.96 um in 1.2, whose
-registers were all free. The estimate is about 6.2 mW, 0.3 mW under 2.0, short of the
-0.85 mW that the power goals need, so the plan does not expect the goals to be met by
-the tree alone. This estimate was made with the first layout runs in hand, not before
-them.
+leaves (0.50 uW a register), 0.80 mW in the leaves behind the lane gates, 0.07 mW in the
+buffers between the lane gates and those leaves, 0.78 mW in the buffers that feed the
+inferred gates, 0.61 mW in its trunk and 0.23 mW in the gates. With the structure above
+the feeds go, but the taps carry the 204 gates' clock pins (2.07 fF each) at every edge,
+about 0.5 mW with their wire. The free leaves keep 2.0's cost a register, since the
+free registers are as sparse between the gated ones as in 2.0: 2.0's leaf nets take
+1.38 um of wire a register, against 0.96 um in 1.2, whose registers were all free. The
+estimate was about 6.2 mW, 0.3 mW under 2.0 and short of the 0.85 mW that the power goals
+need, and it was made with the first layout runs in hand, not before them. It was
+wrong in sign: the layouts read 0.5 to 0.9 mW over 2.0 (runs/base.rst), because the taps
+and distribution buffers that carry the gates' clock pins cost more than 2.0's feeds,
+and the balance's larger leaves cost more than the builder's. The power goals are not
+expected to be met by this tree.
 
 Spare cells
 -----------
@@ -786,10 +804,27 @@ settings the tree builder then made 1,070 leaf buffers where release 2.0 has 759
 2.1's tree and clock power on its own layout.
 
 A spare flop's clock pin is tied low with D, SI and SE, so it takes no clock power and is
-no sink of the tree. To use one, move its CLK to the nearest leaf net of its clock (the
-output of the nearest leaf buffer that drives that clock's registers, or the GCLK net of
-the gate whose set it joins), route that net and the tie net again, and list the register
-under the frozen clock tree's exceptions. Spare flops are on no scan chain. They have no
+no sink of the tree. To use one:
+
+- Join its CLK to the nearest free leaf of its clock (``clock_leaf_*``, whose registers
+  have no gate), or, for a register of a gated set, to the output of that gate's leaf
+  buffer (``clock_gated_leaf_*``), never to the gate's own output, which drives leaf
+  buffers and is 40 ps early, and never to a lane's leaf (``clock_lane_leaf_*``), which
+  would gate the new register with the lane.
+- Clear dont_touch on the spare, on its tie nets (low and high) and on that leaf net
+  first: the tree marks every net of its own dont_touch, and the layout refuses to
+  reconnect them (ODB-0373).
+- Route that net and the tie nets again, and list the register under the frozen clock
+  tree's exceptions.
+
+The extra pin moves a leaf by under 0.3 ps, and the joined flop sits within about 9 ps
+of the registers around it (a trial on placement estimates). The spare gates are RVT,
+the flavour that leaks least: on a path of the controller corridor one spare AND2 with
+its 19 um detour cost 42 to 51 ps at SS, so a change on a path with less than about
+60 ps of slack needs more than spares: cells resized along it, which is no longer a
+metal-only change.
+
+Spare flops are on no scan chain. They have no
 clock in the base, so a chain through one would not shift, and the chains are stitched
 before the spares exist, so every functional flop stays a scan flop on release 2.0's
 balanced chains (1,365 or 1,366 flops on each ``clk`` chain, 139 on ``reg_clk``). A spare
