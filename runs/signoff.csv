@@ -18,6 +18,26 @@ limpkin,setup_slack_ns,0.043071
 limpkin,synth_cells,86034
 limpkin,timed_endpoints,88686
 limpkin,wire_length_um,615661
+limpkin_base,bench_frame_cycles,4
+limpkin_base,bench_latency_max_cycles,320
+limpkin_base,bench_latency_min_cycles,320
+limpkin_base,bench_swap_channels,16
+limpkin_base,bench_traffic_from_ns,5704
+limpkin_base,bench_traffic_to_ns,7062
+limpkin_base,cell_area_um2,15508.9
+limpkin_base,core_area_um2,30994.5
+limpkin_base,die_area_um2,31951.7
+limpkin_base,excepted_endpoints,1204
+limpkin_base,exceptions,14
+limpkin_base,hold_slack_ns,0.005814
+limpkin_base,logic_power_mw,28.091
+limpkin_base,max_delays_ns,7.8889
+limpkin_base,period_ns,0.8889
+limpkin_base,power_mw,90.3399
+limpkin_base,setup_slack_ns,0.04128
+limpkin_base,synth_cells,80896
+limpkin_base,timed_endpoints,89850
+limpkin_base,wire_length_um,556416
 limpkin_compact,bench_frame_cycles,4
 limpkin_compact,bench_latency_max_cycles,320
 limpkin_compact,bench_latency_min_cycles,320
