@@ -518,6 +518,94 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 91,640
      - 59.1%
 
+   * - spares-1
+     - 52cf0c3
+     - release 2.0's flow with 792 spare cells (trial): all kept to the final database, routed with their ties
+     - –
+     - –
+     - –
+     - –
+     - 0 router
+     - –
+     - 59.6%
+
+   * - spares-2
+     - 52cf0c3
+     - sign-off's logic, equivalence, timing and clock checks on spares-1: PARTIAL, 13 checks passed, no spare named
+     - +44.4
+     - –
+     - +8.9 (FF)
+     - –
+     - –
+     - –
+     - –
+
+   * - base-5
+     - (work tree)
+     - release 2.1, first tree with taps by column and arms by half, spares; insertion 285.1 ps, 5,598 hold buffers
+     - –
+     - –
+     - –
+     - –
+     - 0 router
+     - –
+     - –
+
+   * - signoff-10
+     - (work tree)
+     - 2.1 (base-5), full sign-off: FAIL on the power goals alone (89.74 mW, 27.49 mW of logic), 28 passed
+     - –
+     - –
+     - –
+     - –
+     - 0
+     - –
+     - –
+
+   * - base-14
+     - (work tree)
+     - 2.1, balance on global route, lane feeds, leaves of 45, trunk at double width; insertion 282.3 ps, skew 53.7 ps, trunk slew 96.7 ps
+     - –
+     - –
+     - –
+     - –
+     - 0 router
+     - –
+     - –
+
+   * - signoff-11
+     - (work tree)
+     - 2.1 (base-14), --record: FAIL on the power goals alone (90.04 mW, 27.79 mW of logic), 28 passed
+     - +51.4
+     - 0
+     - +6.0 (FF)
+     - –
+     - 0
+     - –
+     - –
+
+   * - base-27
+     - f12969c
+     - release 2.1's layout: arms within 88 um, second leaves, gates in the balance; insertion 271.7 ps, skew 62.9 ps, slew 46.9 ps, 5,356 hold buffers
+     - –
+     - –
+     - –
+     - –
+     - 0 router
+     - 92,533
+     - 57.2% placed
+
+   * - signoff-12
+     - f12969c
+     - 2.1 (base-27), --record: FAIL on the power goals alone (90.34 mW, 28.09 mW of logic), 28 passed; own checks 9 of 10 (tree skew)
+     - +41.3
+     - 0
+     - +5.8 (FF, both modes)
+     - –
+     - 0
+     - 92,533
+     - 59.7%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
@@ -525,4 +613,4 @@ The signoff rows are sign-off's timing on its own parasitics; the slack rows are
 sign-off runs. The views-1 row is the layout tool's timing on its own extraction, one corner a session, in
 the sessions that write the timing models.
 
-Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`, :doc:`compact`, :doc:`gating_analysis`, :doc:`gated`, :doc:`reset_trace`.
+Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`, :doc:`compact`, :doc:`gating_analysis`, :doc:`gated`, :doc:`reset_trace`, :doc:`base`.
