@@ -18,13 +18,16 @@ runs.
 Releases
 --------
 
-Four releases exist. Release 1.1 changes how the block hands an ONU's record from one
+Five releases exist. Release 1.1 changes how the block hands an ONU's record from one
 burst to the next when the ONU moves between channels, and is built as a functional
 ECO on the routed database of release 1.0. Release 1.2 adds a derivative of 1.1 in a
 narrower outline (section Compact derivative). Release 2.0 is a clock-gated drop-in for
-the derivative (section Clock-gated netlist). Use release 1.1, or its derivative where
-the narrower outline is wanted, and release 2.0 in the derivative's place for its lower
-power once its open power goals are settled.
+the derivative (section Clock-gated netlist). Release 2.1 is 2.0's netlist with a
+designed clock tree and spare cells, the base for later metal-only changes (section
+Designed clock tree and spare cells). Use release 1.1, or its derivative where the
+narrower outline is wanted, and release 2.0 in the derivative's place for its lower
+power once its open power goals are settled; release 2.1 draws more power than 2.0 and
+is not signed off on its power goals.
 
 .. list-table::
    :header-rows: 1
@@ -450,6 +453,310 @@ Scan is as in 1.2: 17 chains, 1,365 or 1,366 flops on ``clk`` and 139 on ``reg_c
 with every gate's test enable on ``scan_en``, so that shifting clocks every flop. The
 block's internal hold margin at FF is 9.6 ps, against 1.2's 7.5 ps, so leave the
 margin of section Clocks for flat timing at the chip.
+
+Designed clock tree and spare cells (release 2.1)
+-------------------------------------------------
+
+Release 2.1 is release 2.0's netlist laid out again with a clock tree of ``clk`` built
+by structure and 792 spare cells for later metal-only changes (plan, sections Clock tree
+of release 2.1 and Spare cells; ``runs/base.rst``). It goes into the place of 1.2 or 2.0
+without a change to the chip's floorplan, grid or routing at the block's edge: its
+outline, signal pins and supply pins are 1.2's, and ``make check-abstract`` holds its
+abstract to ``views/compact/limpkin.lef`` to the nanometre. Its timing is its own, so time
+the chip again with its models (``views/base/``). Its figures come from sign-off run
+signoff-12 and the views and port table written on the same database (base-27); 2.0's
+from signoff-9 and views-6. It is not signed off on its power goals, and it draws more
+power than 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Abstract and timing models
+     - ``views/gated/limpkin.lef``, ``limpkin_ss.lib``, ``limpkin_ff.lib``
+     - ``views/base/limpkin.lef`` (equal to 1.2's), ``limpkin_ss.lib``, ``limpkin_ff.lib``
+   * - Outline, signal pins, supply pins
+     - 355.374 x 89.91 um; 439 pins; 25 M9 straps per net (1.2's)
+     - the same, every shape equal
+   * - ``clk`` pin load, SS and FF
+     - 4.10 and 4.33 fF
+     - 2.48 and 2.94 fF (one BUFx24 at the pin)
+   * - ``reg_clk`` pin load, SS and FF
+     - 1.66 and 1.89 fF
+     - 9.31 and 9.54 fF (the tree builder's first level on the pin)
+   * - ``clk`` insertion, mean arrival at the registers, SS, TT, FF
+     - 325.5, 240.0, 190.8 ps
+     - 263.7, 205.4, 172.1 ps
+   * - ``reg_clk`` insertion, SS, TT, FF
+     - 192.4, 143.3, 115.2 ps
+     - 175.7, 126.7, 98.4 ps
+   * - Register skew on ``clk``, port registers from the mean arrival
+     - 26.3 ps, 13.3 ps
+     - 53.2 ps, 25.0 ps
+   * - Setup at SS, hold at FF (both modes)
+     - +47.2 ps, +9.6 ps
+     - +41.3 ps, +5.8 ps
+   * - Static IR drop inside the block, worst rail
+     - 2.16%
+     - 2.16%
+   * - Power on the workload, of which the SRAMs (estimate)
+     - 89.19 mW, 62.25 mW
+     - 90.34 mW, 62.25 mW
+   * - Spare cells
+     - none
+     - 792 in 36 groups, listed by name, cell and place in ``views/base/spare_cells.tsv``
+
+The ports' timing moves against 2.0, since the tree is new and shorter: at SS the outputs
+come out 11 to 80 ps earlier and the inputs' setup and hold requirements fall by 16 to
+75 ps; at FF they move by up to 21 ps either way. The port registers now stand up to 25 ps from the mean
+arrival (sign-off), within the 30 ps that the chip's budgets allow for, but closer to it
+than 2.0's 13.3 ps, and the block's internal hold margin at FF is 5.8 ps, against 9.6 ps
+in 2.0, so keep the margin of section Clocks for flat timing at the chip. The table
+gives the timing models' arcs for the same ports as 2.0's table, at the block's clock
+pin with its 5% derates, from ``make base-port-table`` (in ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 22 11 11 11 11
+
+   * - Interface
+     - Port
+     - Arc
+     - 2.0 SS
+     - 2.1 SS
+     - 2.0 FF
+     - 2.1 FF
+   * - Front end
+     - ``fe_valid``
+     - setup
+     - -116.3
+     - -95.4
+     - -85.8
+     - -85.2
+   * - Front end
+     - ``fe_valid``
+     - hold
+     - 204.2
+     - 187.8
+     - 138.5
+     - 138.9
+   * - Front end
+     - ``fe_i0[0]``
+     - setup
+     - -112.5
+     - -68.1
+     - -85.9
+     - -75.8
+   * - Front end
+     - ``fe_i0[0]``
+     - hold
+     - 201.9
+     - 156.9
+     - 139.3
+     - 130.0
+   * - Front end
+     - ``fe_q1[7]``
+     - setup
+     - -111.5
+     - -80.9
+     - -85.2
+     - -80.9
+   * - Front end
+     - ``fe_q1[7]``
+     - hold
+     - 200.9
+     - 166.8
+     - 138.6
+     - 134.9
+   * - Equalizer
+     - ``eq0_valid``
+     - clock to output, max
+     - 496.7
+     - 463.2
+     - 269.7
+     - 270.9
+   * - Equalizer
+     - ``eq0_valid``
+     - clock to output, min
+     - 426.2
+     - 391.7
+     - 235.5
+     - 232.7
+   * - Equalizer
+     - ``eq1_i[11]``
+     - clock to output, max
+     - 497.1
+     - 441.5
+     - 270.5
+     - 258.1
+   * - Equalizer
+     - ``eq1_i[11]``
+     - clock to output, min
+     - 427.9
+     - 373.1
+     - 236.2
+     - 221.8
+   * - Equalizer
+     - ``eq3_onu[0]``
+     - clock to output, max
+     - 529.1
+     - 449.0
+     - 283.5
+     - 264.7
+   * - Equalizer
+     - ``eq3_onu[0]``
+     - clock to output, min
+     - 455.0
+     - 378.4
+     - 248.1
+     - 226.9
+   * - Grant link
+     - ``grant_valid``
+     - setup
+     - -108.8
+     - -74.8
+     - -83.1
+     - -81.9
+   * - Grant link
+     - ``grant_valid``
+     - hold
+     - 212.4
+     - 177.3
+     - 137.1
+     - 134.5
+   * - Grant link
+     - ``grant_data[0]``
+     - setup
+     - -126.7
+     - -51.3
+     - -89.9
+     - -70.2
+   * - Grant link
+     - ``grant_data[0]``
+     - hold
+     - 232.1
+     - 158.1
+     - 145.3
+     - 129.6
+   * - Grant link
+     - ``grant_ready``
+     - clock to output, max
+     - 563.6
+     - 492.1
+     - 307.2
+     - 292.2
+   * - Grant link
+     - ``grant_ready``
+     - clock to output, min
+     - 478.9
+     - 410.8
+     - 266.5
+     - 249.6
+   * - Report link
+     - ``report_ready``
+     - setup
+     - -97.0
+     - -53.8
+     - -78.2
+     - -80.1
+   * - Report link
+     - ``report_ready``
+     - hold
+     - 193.9
+     - 151.1
+     - 133.0
+     - 141.5
+   * - Report link
+     - ``report_valid``
+     - clock to output, max
+     - 523.4
+     - 477.6
+     - 284.7
+     - 291.8
+   * - Report link
+     - ``report_valid``
+     - clock to output, min
+     - 444.2
+     - 396.0
+     - 245.7
+     - 247.2
+   * - Report link
+     - ``report_data[0]``
+     - clock to output, max
+     - 515.3
+     - 462.1
+     - 280.2
+     - 267.8
+   * - Report link
+     - ``report_data[0]``
+     - clock to output, min
+     - 440.1
+     - 387.5
+     - 241.7
+     - 227.6
+   * - Register port
+     - ``reg_req``
+     - setup
+     - -53.8
+     - -32.6
+     - -44.6
+     - -30.1
+   * - Register port
+     - ``reg_req``
+     - hold
+     - 130.7
+     - 104.7
+     - 85.1
+     - 68.6
+   * - Register port
+     - ``reg_wdata[0]``
+     - setup
+     - -25.5
+     - -5.9
+     - -32.7
+     - -14.2
+   * - Register port
+     - ``reg_wdata[0]``
+     - hold
+     - 122.7
+     - 102.9
+     - 76.9
+     - 56.4
+   * - Register port
+     - ``reg_ack``
+     - clock to output, max
+     - 431.6
+     - 417.3
+     - 223.7
+     - 212.6
+   * - Register port
+     - ``reg_ack``
+     - clock to output, min
+     - 366.7
+     - 355.6
+     - 193.2
+     - 184.0
+   * - Register port
+     - ``reg_rdata[0]``
+     - clock to output, max
+     - 416.3
+     - 399.4
+     - 219.4
+     - 202.8
+   * - Register port
+     - ``reg_rdata[0]``
+     - clock to output, min
+     - 355.4
+     - 340.1
+     - 190.6
+     - 175.5
+
+Scan is as in 1.2 and 2.0: 17 chains, 1,365 or 1,366 flops on ``clk`` and 139 on
+``reg_clk``. The spare flops are on no chain and take no clock until a change joins one
+to a leaf of the tree (plan, section Spare cells).
 
 Views
 -----
