@@ -353,7 +353,8 @@ What failed or went unchecked
   ``reset_both`` case from an all-unknown start ends in unknown equalizer data and the
   watchdog on the gated synthesized netlist, and in the same way on 1.2's ungated one,
   so it does not come from the gates. Sign-off's gate-level simulation, from random and
-  all-one starts, passes every case on both netlists.
+  all-one starts, passes every case on both netlists. (The probe was traced after this
+  release, in ``runs/reset_trace.rst``.)
 - The reset check on the gated netlist watches the control outputs only, and passed
   with one inferred gate's enable tied low, which left registers behind it unknown
   without reaching an output in its window.
