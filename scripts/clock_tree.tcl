@@ -1,7 +1,7 @@
 # Clock tree insertion, skew and leaf slew
-# Seen to fail on release 2.0's final database at SS: its mean clk insertion of 343.0 ps with the constraints' derates
-# (326.7 ps without them, as now measured) is over the limit of 280 ps,
-# and its skew over 20 ps, 60.2 ps (setup) and 54.7 ps (hold) on clk, 21.2 and 21.4 ps on reg_clk.
+# Seen to fail on release 2.0's final database at SS: its mean clk insertion, 329.0 ps as measured here without the
+# constraints' derates (343.0 ps with them), is over the limit of 280 ps, and its skew on clk over 20 ps, 40.1 ps
+# (setup) and 34.3 ps (hold); reg_clk's 8.7 and 8.9 ps pass.
 # Seen to fail on a copy of that database with the leaf buffer clkbuf_leaf_100_clk (BUFx8, 43 registers) swapped for
 # HB1xp67. With the insertion and skew limits raised to 400 and 200 ps, under which the unchanged database passes,
 # the slew at its registers' clock pins read 557.7 ps and the skew of clk 257.7 ps. A copy with the clock pin of one
