@@ -687,7 +687,7 @@ Timing at SS
 By the Liberty tables at the planned loads, the levels take 30 ps (root), 45 (centre),
 50 (arm), 40 (tap), 38 (distribution) and 45 (leaf), 248 ps of cells. The wires between
 them were estimated at 35 ps and measured at about 64 ps in the first layouts, so the
-first trunks read 282 to 287 ps against the aim of 280 ps (2.0: 326.7 ps by the same
+first trunks read 282 to 287 ps against the aim of 280 ps (2.0: 329.0 ps by the same
 measure). Shorter centre and arm nets brought it to 271.7 ps (base-27). Skew comes from
 what the balance leaves (its estimate against extraction, 4.5 ps a leaf), the sizes'
 steps of 3 to 8 ps, and the branches that no size can bring in: small gate sets that

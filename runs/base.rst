@@ -310,7 +310,7 @@ the derates, from a session of the layout tool on the final database.
      - Release 2.1 (base-27)
    * - ``clk`` insertion at SS, tree check (sign-off's figure)
      - 283 ps planned, at most 280
-     - 326.7 ps (325.5)
+     - 329.0 ps (325.5)
      - 271.7 ps (263.7)
    * - ``clk`` insertion at FF, tree check
      - –
