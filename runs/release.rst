@@ -181,3 +181,69 @@ The power and every other figure are those of signoff-9 (``record`` 22 of 22).
 Release 2.0 is therefore not signed off: its two power goals are open (``signoff/pending``),
 and the release bars allow nothing open. Neither run renewed ``runs/signoff.csv``. What
 stays open is listed in the README.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit a9c587e. It adds release 2.0's netlist laid out again with a
+designed clock tree and spare cells, and changes nothing in 1.0, 1.1, 1.2 or 2.0. In a
+fresh clone of that commit with an empty ``build/``, ``make signoff THREADS=8`` (run
+release-9) rebuilt release 1.0 from synthesis to GDS, applied functional ECO 1 to its
+routed database, built the derivative, release 2.0 and release 2.1 from new syntheses of
+the 1.1 source, wrote the views and pictures of 1.1, the derivative, 2.0 and 2.1, and ran
+sign-off and the own checks on the five databases in turn. The builds took 16 min 40 s
+(CI's run of ``.ci/run`` ran beside them and passed in 19 min 40 s), and the whole target
+took 160 min 12 s and ended with exit status 2:
+
+.. code-block:: text
+
+   SIGNOFF PASS limpkin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff checks failed: none
+   7 passed, 0 failed
+   SIGNOFF PASS limpkin_eco1: 31 passed; not applicable: antenna, levels, faults
+   signoff checks failed: none
+   7 passed, 0 failed
+   SIGNOFF PASS limpkin_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff checks failed: none
+   7 passed, 0 failed
+   SIGNOFF OPEN limpkin_gated (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, faults
+   signoff checks failed: none
+   8 passed, 0 failed
+   SIGNOFF OPEN limpkin_base (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, faults
+   clock tree: SS func clk insertion mean 271.74 min 242.15 max 298.87 ps over 21850 registers and 11 memory pins,
+     skew setup 62.87 hold 61.72 ps (clk) setup 6.61 hold 6.39 ps (reg_clk), slew 46.93 ps registers ...:
+     FAIL on clk setup skew, clk hold skew
+   signoff checks failed: check-clock-tree
+   9 passed, 1 failed
+   make signoff failed: signoff-checks-base
+
+The final DEFs are byte for byte those of the earlier builds: 1.0 sha256 363549ae, 1.1
+f8c17dd9, the derivative 416ec10a, 2.0 ea385fb8 and 2.1 38bc1cb3 as in signoff-12, and
+the committed views of the derivative, 2.0 and 2.1 (2.1's spare list included) equal the
+built ones.
+
+The open items of 2.0 and 2.1 are their power goals in ``signoff/pending``, at the figures
+of signoff-9 and signoff-12 (``record`` 22 of 22 on each). The one failing own check is
+2.1's tree check, on the skew alone, which ``signoff/pending`` lists as
+``clock_tree_skew``; its other nine own checks passed, among them the abstract against
+1.2's, the spare check, the clock slew at every corner and mode, and the reset check on
+the netlist. Because ``make`` stopped 2.1's own checks at that failure, its placed-stage
+floorplan, pin and scan check (``ci-checks``) did not run in this build; it passed in
+CI's run at the same commit.
+
+From the same build, ``signoff run signoff/limpkin_base.toml -j 4 --release`` applied the
+release bars to 2.1 (run release-10). It ran beside ``make signoff``'s runs, with the
+out-of-memory killer pointed at it first:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2436 s
+   FAIL  goals        7 of 9 items passed, 0 s
+           fail power_mw: 90.34 (at most 88.34) [open: ...]
+           fail logic_power_mw: 28.091 (at most 26.09) [open: ...]
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL limpkin_base (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
+Release 2.1 is therefore not signed off: its two power goals are open and its own tree
+check fails on skew (``signoff/pending``), and the release bars allow nothing open.
+Neither run renewed ``runs/signoff.csv``. What stays open is listed in the README.

@@ -606,6 +606,28 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 92,533
      - 59.7%
 
+   * - release-9
+     - a9c587e
+     - clean checkout, make signoff (160 min): PASS for limpkin, limpkin_eco1 and limpkin_compact, OPEN for limpkin_gated and limpkin_base (power goals only); own checks 7, 7, 7, 8 of 8 and 9 of 10 (2.1's tree skew)
+     - +41.3
+     - 0
+     - +5.8 (FF, 2.1)
+     - –
+     - 0
+     - 92,533 (2.1)
+     - 59.7% (2.1)
+
+   * - release-10
+     - a9c587e
+     - 2.1, --release on the build of release-9: FAIL on the two power goals alone, 29 passed
+     - +41.3
+     - 0
+     - +5.8 (FF, both modes)
+     - –
+     - 0
+     - 92,533
+     - 59.7%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
