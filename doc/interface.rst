@@ -443,8 +443,8 @@ before it:
   deadline edge), it holds the record until that takeover and writes nothing back.
 - A reload is served before the deadline only while no other burst of its ONU is
   pending or holds the record, no write-back of the ONU remains to be issued, and no
-  command has claimed the ONU. Such a burst starts fresh, and this never changes an
-  outcome that the deadline rule gives.
+  record command for the ONU is waiting, claimed or not. Such a burst starts fresh, and
+  this never changes an outcome that the deadline rule gives.
 
 For two bursts A and B of one ONU on two channels, with B's first sample g frames after
 A's last (g = S − L, A not stale), the status of B follows from g alone:
@@ -475,21 +475,51 @@ If the slot has not issued that write-back when the new burst is due to start, t
 burst is reported missed instead, and which of the two happens for such a grant is not
 defined.
 
-A record command claims its ONU in the first cycle after it is accepted in which no
-burst of that ONU is pending or holds the record. A burst detected at the claim's edge
-counts as detected after it. It is then served once the ONU's last
-write-back has been issued. A burst detected before the claim is served before the
-command, so a read returns, and a write replaces, the state that the burst releases. A
-burst detected after the claim waits for the command and starts from its result. With
-a command waiting through bursts A and B as in the table, a read therefore returns B's
-state if g is at least 16 and B's detection edge is no later than A's release
-(4F + k + 88 no later than 4L + 337), and A's state otherwise.
+A record command is accepted at the ``clk`` edge from which REC_STATUS reads it busy. It
+claims its ONU at the first edge after its acceptance at which no burst of that ONU is
+pending or holds the record, and at the latest at its bound edge: the first edge more
+than 512 cycles after the acceptance edge at which TIMEBASE steps to a multiple of 128.
+Those steps come at edges 512n + 4, so the bound edge lies 513 to 1,024 cycles after the
+acceptance edge, and it depends on the acceptance edge alone. At the bound edge the
+command claims its ONU whatever the ONU's bursts are doing. A burst detected at the
+claim's edge counts as detected after it, and a burst whose deadline edge is the claim's
+edge is decided before it.
 
-A command waits for as long as its ONU stays busy. If each burst of an ONU is detected
-before the previous one releases its state, the ONU is busy from the first detection to
-the last release, and a command accepted meanwhile is served only after that. When you
-need an ONU's record promptly, leave a gap in its grants so that one burst is detected
-after the release of the one before (4F + k + 88 later than 4L + 337).
+From its claim on, a command is served once the ONU's last write-back has been issued,
+and every burst of the ONU falls under one of these rules:
+
+- A burst that holds the record at the claim, or has released its state and not yet been
+  written back, goes first. The command is issued after its write-back, so a read
+  returns, and a write replaces, the state that the burst releases.
+- A burst that is pending at the claim, or is detected after it, goes after the command.
+  If its deadline edge comes while the command has not been issued, it reports 1 and
+  starts from the record as it stood at its deadline edge. Otherwise it is decided at its
+  deadline edge as usual and starts from the record as the command left it, which a write
+  has replaced.
+
+A claim before the bound edge finds no burst of the ONU pending or holding the record, so
+the command behaves as in release 1.1.
+With a command waiting through bursts A and B as in the table, and claiming before its
+bound edge, a read therefore returns B's state if g is at least 16 and B's detection edge
+is no later than A's release (4F + k + 88 no later than 4L + 337), and A's state
+otherwise.
+
+A command completes at most 32 cycles after the later of its claim and the last
+write-back of a burst that holds the ONU's record, or has released its state, at the
+claim. Such a burst, with its last sample in frame L, releases its state at edge 4L + 337,
+and its write-back follows as the table of record events says. A command accepted at edge
+a whose ONU has no such burst at the bound edge therefore completes by edge a + 1,056, and
+a read then returns the record as the last burst decided fresh before the claim wrote it
+back. Where each burst of an ONU is detected before the previous one releases its state,
+the bound edge ends the wait: the command is served after the write-back of the burst that
+holds the record at the bound edge, a read returns that burst's state, and the bursts
+detected after that burst go after the command.
+
+Releases 1.1 to 2.1 have no bound edge. There a command waits for as long as its ONU
+stays busy, from the first detection to the last release of such a chain.
+
+A ``rst_n`` reset drops a command that has not been issued: REC_STATUS reads 0 after it,
+and the record keeps its contents.
 
 If a channel's tracking stage has not issued its write-back when the next burst on that
 channel is due to start, the new burst is reported missed (status 2) and is not tracked.
@@ -586,7 +616,8 @@ time, because no access waits for a burst. No read has a side effect.
      - record bits [31:0] to [127:96]: data for a write, result of a read
 
 Unlisted addresses read 0 and ignore writes. A record command is acknowledged at once.
-It then claims its ONU and waits for the ONU's bursts as section `ONU records`_ describes,
+It then claims its ONU, at most 1,024 cycles after its acceptance, and waits for the
+ONU's bursts as section `ONU records`_ describes,
 and REC_STATUS shows it busy, so poll REC_STATUS before you read REC_DATA or start the
 next command. A write command takes its data from REC_DATA0 to 3 when REC_CMD is written.
 While a command is busy, writes to REC_CMD and REC_DATA0 to 3 are ignored. Once it has
