@@ -782,3 +782,24 @@ signoff-run-base: base-final base-views eco1-cases
 
 signoff-checks-base: base-final
 	$(BASE_SUBMAKE) signoff-checks ci-checks
+
+# ------------------------------------------------------------------------------------------------------------------
+# Release 2.2: record commands bounded, made on release 2.1's routed database with its spare cells and metal alone
+# ------------------------------------------------------------------------------------------------------------------
+
+# The 2.2 source synthesized with the settings of 2.0 and 2.1 into build/eco2 (files.synth of sign-off), and the
+# metal-only change on 2.1's final database by the stages of eco/eco2.mk.
+ECO2_RTL_FILES = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
+ECO2_RTL_INCLUDES = $(patsubst rtl%,$(ECO2_SRC)/rtl%,$(RTL_INCLUDES))
+ECO2_BASE = $(BASE_DIR)
+ECO2_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) FLOW_SETTINGS=$(BASE_SETTINGS) \
+	RTL_FILES="$(ECO2_RTL_FILES)" RTL_INCLUDES="$(ECO2_RTL_INCLUDES)" DONT_USE="$(GATED_DONT_USE)" \
+	DONT_USE_LAYOUT="$(GATED_DONT_USE_LAYOUT)" \
+	CLOCK_GATING="$(GATED_CLOCK_GATING)" PLACED_UTILIZATION=$(GATED_PLACED_UTILIZATION) PLACED_UTILIZATION_TOLERANCE=1 \
+	COMMITTED_VIEW_DIR=views/eco2 ABSTRACT_REFERENCE=views/compact/limpkin.lef RESET_ON_NETLIST=yes \
+	EXTRA_SIGNOFF_CHECKS=check-clock-tree
+SIGNOFF_ECO2 = signoff run signoff/$(DESIGN_TOP)_eco2.toml -j $(THREADS)
+
+.PHONY: eco2-synth
+eco2-synth: eco2-source
+	$(ECO2_SUBMAKE) synth
