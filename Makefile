@@ -803,3 +803,20 @@ SIGNOFF_ECO2 = signoff run signoff/$(DESIGN_TOP)_eco2.toml -j $(THREADS)
 .PHONY: eco2-synth
 eco2-synth: eco2-source
 	$(ECO2_SUBMAKE) synth
+
+# Scope of the change: 2.2's synthesis against 2.1's register by register, and the hand mapping onto 2.1's spares
+# checked net by net and register by register on random patterns (runs/eco2.rst, section Scope)
+.PHONY: eco2-scope
+eco2-scope: $(ECO2_DIR)/scope.txt
+
+$(ECO2_DIR)/scope.key: $(ECO2_DIR)/synth.v $(ECO2_BASE)/synth.v $(ECO2_BASE)/final.v FORCE
+	$(call content_key,$(ECO2_DIR)/synth.v $(ECO2_BASE)/synth.v $(ECO2_BASE)/final.v $(ECO2_BASE)/final.def \
+		eco/eco2/mapping.tsv scripts/eco2_scope.py scripts/eco_patch.py,$(SLOW_LIBS) $(MACRO_LIBS))
+
+$(ECO2_DIR)/scope.txt: $(ECO2_DIR)/scope.key
+	time python3 scripts/eco2_scope.py --base-synth $(ECO2_BASE)/synth.v --synth $(ECO2_DIR)/synth.v \
+		--base-final $(ECO2_BASE)/final.v --base-def $(ECO2_BASE)/final.def \
+		--timing build/signoff/$(DESIGN_TOP)_base/timing/func/SS/sta.tsv --mapping eco/eco2/mapping.tsv \
+		--lib $(SLOW_LIBS) --macro-lib $(MACRO_LIBS) > $@.new
+	mv $@.new $@
+	@cat $@

@@ -1,25 +1,25 @@
-# Metal-only change of release 2.2, mapped by hand onto spare group spare_09_1 (plan, section Metal-only change of
+# Metal-only change of release 2.2, mapped by hand onto spare group spare_10_0 (plan, section Metal-only change of
 # release 2.2). Each row joins one pin to one net, which takes the pin off its tie or its old net. Nets named eco2_*
 # are new. Every other net is release 2.1's, with the function that scripts/eco2_scope.py checks it for, in terms
 # of release 2.1's registers (their names without the "$_DFF*" suffix).
 instance	pin	net	function
-spare_09_1_10	A	_034587_	u_ctrl.u_timebase.phase[0] & u_ctrl.u_timebase.phase[1]
-spare_09_1_10	B	_078033_	&u_ctrl.u_timebase.u_frame.frame[6:0]
-spare_09_1_10	Y	eco2_timebase_mark	new
-spare_09_1_0	CLK	clock_leaf_168_clock	clock leaf
-spare_09_1_0	D	eco2_armed_next	new
-spare_09_1_0	QN	eco2_armed_n	new
-spare_09_1_2	A	eco2_armed_n	new
-spare_09_1_2	Y	eco2_armed	new
-spare_09_1_12	A1	_040885_	u_ctrl.u_record_engine.command_pending
-spare_09_1_12	A2	eco2_timebase_mark	new
-spare_09_1_12	B1	_040885_	u_ctrl.u_record_engine.command_pending
-spare_09_1_12	B2	eco2_armed	new
-spare_09_1_12	Y	eco2_armed_next	new
-spare_09_1_14	A1	eco2_armed	new
-spare_09_1_14	A2	eco2_timebase_mark	new
-spare_09_1_14	A3	net2833	~u_clk_reset.rst_out
-spare_09_1_14	B1	_086551_	next state of u_ctrl.u_record_engine.command_claimed in release 2.1
-spare_09_1_14	Y	eco2_claim_next	new
+spare_10_0_10	A	_034587_	u_ctrl.u_timebase.phase[0] & u_ctrl.u_timebase.phase[1]
+spare_10_0_10	B	_078033_	&u_ctrl.u_timebase.u_frame.frame[6:0]
+spare_10_0_10	Y	eco2_timebase_mark	new
+spare_10_0_0	CLK	clock_leaf_162_clock	clock leaf
+spare_10_0_0	D	eco2_armed_next	register u_ctrl.u_record_engine.command_armed
+spare_10_0_0	QN	eco2_armed_n	new
+spare_10_0_2	A	eco2_armed_n	new
+spare_10_0_2	Y	eco2_armed	new
+spare_10_0_12	A1	_040885_	u_ctrl.u_record_engine.command_pending
+spare_10_0_12	A2	eco2_timebase_mark	new
+spare_10_0_12	B1	_040885_	u_ctrl.u_record_engine.command_pending
+spare_10_0_12	B2	eco2_armed	new
+spare_10_0_12	Y	eco2_armed_next	new
+spare_10_0_14	A1	eco2_armed	new
+spare_10_0_14	A2	eco2_timebase_mark	new
+spare_10_0_14	A3	net4918	~u_clk_reset.rst_out
+spare_10_0_14	B1	_086551_	next state of u_ctrl.u_record_engine.command_claimed in release 2.1
+spare_10_0_14	Y	eco2_claim_next	new
 u_ctrl.u_record_engine.command_claimed$_DFFE_PP_	D	eco2_claim_next	new
 _120458_	D	_021213_	~u_ctrl.u_record_engine.command_pending
