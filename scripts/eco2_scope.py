@@ -250,6 +250,16 @@ def main():
     if problems:
         fail(f"{problems} mapping nets do not carry their stated function")
 
+    # Nets whose pins the mapping changes: those it joins, and those that its pins leave
+    left = set()
+    for instance, pin, net, _function in rows:
+        old = final.instances[instance].pins.get(pin) if instance in final.instances else None
+        if old is not None and old != net:
+            left.add(old)
+    touched = {row[2] for row in rows} | left
+    print(f"scope: the mapping changes the pins of {len(touched)} nets ({len({row[2] for row in rows})} joined, "
+          f"{len(left - {row[2] for row in rows})} only left): {' '.join(sorted(touched))}")
+
     # Mapped netlist against 2.2's synthesis, register by register
     # A spare flop stands for the added register that its D row names ("register NAME").
     apply_mapping(final, rows)

@@ -10,12 +10,12 @@ def = "build/eco2/final.def"
 gds = "build/eco2/final.gds"
 
 # Base layers, pins and outline of release 2.1's final database, as make signoff rebuilds it. The change may use
-# the metal and via layers from M1 to M5 alone, which leaves the clock trunk's M6 and M7 and the supply layers M8
-# and M9 as they are (plan, section Metal-only change of release 2.2).
+# the metal layers M1 to M5 and the vias V1 to V4 alone, which leaves the clock trunk's M6 and M7 and the supply
+# layers M8 and M9 as they are (plan, section Metal-only change of release 2.2).
 [frozen]
 start = "build/base/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change: every cell, fill and tap stays in place, and the clock trunk and supply layers stay unchanged"
 
 # Outline of the compact derivative, which releases 2.0 to 2.2 replace (plan, section Compact derivative)
@@ -45,10 +45,10 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 28.19
 
-# Rerouted nets: twice the nets that the mapping changes (runs/eco2.rst, section Scope)
+# Rerouted nets: twice the 15 nets whose pins the mapping changes (make eco2-scope, runs/eco2.rst, section Scope)
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 30
 
 [[mode]]
 name = "func"
