@@ -833,3 +833,72 @@ spare flops out of its chain and scan enable counts, and the clock slew check re
 only the spare clock pins that are on the tree. ``make check-spares`` holds the final
 database to this plan, and ``make spare-list`` writes every spare's name, master, place,
 orientation and region to ``spare_cells.tsv`` in the views.
+
+Metal-only change of release 2.2
+--------------------------------
+
+Release 2.2 bounds the wait of a record command (interface specification, section ONU
+records) and is made on release 2.1's routed database with its spare cells and new wires
+alone. Every cell of 2.1 keeps its master and place, fill and taps stay, and the change
+uses the metal layers M1 to M5 and the vias V1 to V4. The clock trunk's M6 and M7, the
+vias V5 to V8 and the supply layers M8 and M9 are the masks of 2.1. Sign-off's frozen
+check holds the base layers, pins, pin order, outline and those layers to 2.1's final
+database.
+
+The RTL change (``eco/eco2/rtl.patch``) adds one register and two terms to the record
+engine:
+
+- ``command_armed`` is set at the first timebase mark after a command's acceptance and
+  stays set while the command is pending (``command_armed <= command_pending &
+  (timebase_mark | command_armed)``). The mark is the last cycle before TIMEBASE steps to
+  a multiple of 128 (phase 3 and frame bits 6 to 0 all 1).
+- ``command_claimed`` is also set, outside reset, when the armed command meets the next
+  mark. A mark in the cycle of the command's issue leaves ``command_claimed`` set with no
+  command pending, which nothing reads (every reader takes it with
+  ``command_pending``), and the next acceptance clears it.
+- The check stage now refuses an early reload of the ONU of any pending command, claimed
+  or not, so that a forced claim never meets a reload issued early.
+
+Against 2.1's synthesis, 2.2's (same settings) holds one register more and differs in the
+next state of two: ``command_claimed`` and ``candidate_conflict`` (``make eco2-scope``,
+4,096 random patterns on every register). The hand mapping in ``eco/eco2/mapping.tsv``
+carries them on six spares of group ``spare_10_0`` and one rewired pin:
+
+==================  ========================  ===========================================
+Spare or cell       Function                  Inputs (nets of 2.1 by function)
+==================  ========================  ===========================================
+``spare_10_0_10``   AND2, timebase mark       phase = 3, frame bits 6 to 0 all 1
+``spare_10_0_0``    SDFH, ``command_armed``   D from the AO22, CLK on ``clock_leaf_162``
+``spare_10_0_2``    INV                       the flop's QN
+``spare_10_0_12``   AO22, armed next state    ``command_pending``, mark, armed
+``spare_10_0_14``   AO32, claimed next state  armed, mark, reset released; 2.1's next
+                                              state of ``command_claimed``
+``_120458_``        OR5 of 2.1, pin D         ``~command_pending`` in place of
+                                              ``~(command_pending & command_claimed)``
+==================  ========================  ===========================================
+
+The rewired OR5 is the one whose output (through a NOR2) gives the term of the check
+stage that compares the pending command's ONU with the pick stage's. No cell of 2.1 is
+added, removed or resized. The AO32 cuts into one net of 2.1, the D pin of
+``command_claimed``, whose old driver now feeds the AO32's B1 input, with B2 left on the
+group's TIEHI. Every other input is a new branch of a net of 2.1 (``make eco2-scope``
+checks each net for its function on 2.1's final netlist, and the mapped netlist's next
+state of the three registers against 2.2's synthesis).
+
+Group ``spare_10_0`` sits 19 um from ``command_claimed`` and its old driver, where 2.1
+has 93.5 ps of setup slack at SS (run signoff-12), and it is the group with the least
+wire on that path. ``spare_09_0`` and ``spare_09_1`` would need 27 um less wire in all,
+but put 14 and 39 um more on the ``command_claimed`` path, and the rest of the change
+runs from registers with hundreds of picoseconds to spare. The check stage's path keeps
+its cells and gains 18 um of wire at ``_120458_``, where 2.1 has 82.0 ps.
+
+The armed flop joins ``clock_leaf_162``, the free leaf of ``command_claimed``, as the
+recipe of section `Spare cells`_ says. It stays off the scan chains with SE and SI tied
+low, so scan can neither load nor read it. Stuck-at faults on its D input, its output,
+the INV and the armed input of the AO32 are therefore not covered by scan patterns, and
+the testbench's record command runs are what exercise them. The chains keep release 2.1's
+lengths (1,365 or 1,366 flops on ``clk``, 139 on ``reg_clk``).
+
+The change joins or leaves the pins of 15 nets: five new ones, the seven nets of 2.1
+that the spares read or drive, the old D net of ``command_claimed``, the group's two tie
+nets and the OR5's old input. Sign-off's goal for rerouted nets is twice that, 30.
