@@ -862,7 +862,7 @@ engine:
 Against 2.1's synthesis, 2.2's (same settings) holds one register more and differs in the
 next state of two: ``command_claimed`` and ``candidate_conflict`` (``make eco2-scope``,
 4,096 random patterns on every register). The hand mapping in ``eco/eco2/mapping.tsv``
-carries them on six spares of group ``spare_10_0`` and one rewired pin:
+carries them on five spares of group ``spare_10_0`` and one rewired pin:
 
 ==================  ========================  ===========================================
 Spare or cell       Function                  Inputs (nets of 2.1 by function)
@@ -899,6 +899,7 @@ the INV and the armed input of the AO32 are therefore not covered by scan patter
 the testbench's record command runs are what exercise them. The chains keep release 2.1's
 lengths (1,365 or 1,366 flops on ``clk``, 139 on ``reg_clk``).
 
-The change joins or leaves the pins of 15 nets: five new ones, the seven nets of 2.1
-that the spares read or drive, the old D net of ``command_claimed``, the group's two tie
-nets and the OR5's old input. Sign-off's goal for rerouted nets is twice that, 30.
+The change joins or leaves the pins of 15 nets: five new ones, seven nets of 2.1 that
+gain a pin (six that the spares join, among them the old D net of ``command_claimed``,
+and the OR5's new input), and three that only lose one (the group's two tie nets and the
+OR5's old input). Sign-off's goal for rerouted nets is twice that, 30.
