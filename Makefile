@@ -427,8 +427,11 @@ check-utilization:
 check-floorplan:
 	time CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/floorplan.tcl
 
+# Spares put to use by a metal-only change, where one is mapped; none by default
+SPARE_MAPPING ?=
+
 check-spares:
-	time CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/spare_check.tcl
+	time CHECK_STAGE=$(CHECK_STAGE) SPARE_MAPPING=$(SPARE_MAPPING) $(LAYOUT) scripts/spare_check.tcl
 
 check-scan-shift:
 	@mkdir -p $(CHECK_DIR)
@@ -797,7 +800,7 @@ ECO2_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) FLOW_SETTINGS=
 	DONT_USE_LAYOUT="$(GATED_DONT_USE_LAYOUT)" \
 	CLOCK_GATING="$(GATED_CLOCK_GATING)" PLACED_UTILIZATION=$(GATED_PLACED_UTILIZATION) PLACED_UTILIZATION_TOLERANCE=1 \
 	COMMITTED_VIEW_DIR=views/eco2 ABSTRACT_REFERENCE=views/compact/limpkin.lef RESET_ON_NETLIST=yes \
-	EXTRA_SIGNOFF_CHECKS=check-clock-tree
+	EXTRA_SIGNOFF_CHECKS=check-clock-tree SPARE_MAPPING=eco/eco2/mapping.tsv
 SIGNOFF_ECO2 = signoff run signoff/$(DESIGN_TOP)_eco2.toml -j $(THREADS)
 
 .PHONY: eco2-synth
@@ -820,3 +823,14 @@ $(ECO2_DIR)/scope.txt: $(ECO2_DIR)/scope.key
 		--lib $(SLOW_LIBS) --macro-lib $(MACRO_LIBS) > $@.new
 	mv $@.new $@
 	@cat $@
+
+# Sign-off and the own checks of 2.2; the chains are 2.1's
+$(ECO2_DIR)/scan_chains.txt: $(ECO2_BASE)/scan_chains.txt
+	cp $< $@
+
+.PHONY: signoff-run-eco2 signoff-checks-eco2
+signoff-run-eco2: eco2-final eco2-views eco2-cases
+	$(SIGNOFF_ECO2) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_eco2
+
+signoff-checks-eco2: eco2-final eco2-source $(ECO2_DIR)/scan_chains.txt
+	$(ECO2_SUBMAKE) signoff-checks

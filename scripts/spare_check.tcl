@@ -35,6 +35,27 @@ proc miss {message} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spans [region_spans]
+
+# Connections of a metal-only change, where one is mapped: each row joins one pin to one net
+set mapped {}
+set mapping_file [expr {[info exists ::env(SPARE_MAPPING)] ? $::env(SPARE_MAPPING) : ""}]
+if {$mapping_file ne ""} {
+  if {![file exists $mapping_file]} {
+    fail "the mapping $mapping_file is missing"
+  }
+  set channel [open $mapping_file]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match "#*" $line] || [string match "instance\t*" $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 4} {
+      fail "$mapping_file: a row without four fields: $line"
+    }
+    lassign $fields inst_name pin net_name
+    dict set mapped $inst_name $pin $net_name
+  }
+  close $channel
+  puts "spare check: [dict size $mapped] cells in the mapping $mapping_file"
+}
 proc region_of {x} {
   foreach region {filter lane0 lane1 fft lane2 lane3 control} {
     lassign [dict get $::spans $region] x0 x1
@@ -130,11 +151,17 @@ foreach {master count level} $spare_cells {
 }
 set tied 0
 set open 0
+set joined 0
+set used {}
 foreach inst $spares {
   set name [$inst getName]
   regexp {^(spare_\d+_\d+)_} $name -> group
   set master [[$inst getMaster] getName]
-  if {![$inst isDoNotTouch]} {
+  set box [$inst getBBox]
+  set region [region_of [expr {[$box xCenter] / double($dbu)}]]
+  if {[dict exists $mapped $name]} {
+    dict set used $region $master [expr {[lookup $used [list $region $master] 0] + 1}]
+  } elseif {![$inst isDoNotTouch]} {
     miss "$name is not dont_touch"
   }
   foreach iterm [$inst getITerms] {
@@ -142,6 +169,17 @@ foreach inst $spares {
     if {[$mterm getSigType] in {POWER GROUND}} continue
     set pin "$name/[$mterm getName]"
     set net [$iterm getNet]
+    if {[dict exists $mapped $name [$mterm getName]]} {
+      set want [dict get $mapped $name [$mterm getName]]
+      if {$net eq "NULL"} {
+        miss "mapped pin $pin is unconnected, not on $want"
+      } elseif {[$net getName] ne $want} {
+        miss "mapped pin $pin is on net [$net getName], not $want"
+      } else {
+        incr joined
+      }
+      continue
+    }
     if {[$mterm getIoType] eq "OUTPUT"} {
       if {$master in [list $tie_high $tie_low]} continue
       if {$net ne "NULL"} {
@@ -196,6 +234,41 @@ foreach group [dict keys $points] {
   }
 }
 puts "spare check: [llength $spares] spares, $tied inputs tied in their groups, $open outputs open"
+
+# Mapped pins of the change: every spare row on its net, and every other cell's row too
+if {$mapping_file ne ""} {
+  dict for {inst_name pins} $mapped {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      miss "the mapping's cell $inst_name is not in the layout"
+      continue
+    }
+    if {[string match spare_* $inst_name]} continue
+    dict for {pin_name net_name} $pins {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net_name} {
+        miss "mapped pin $inst_name/$pin_name is not on net $net_name"
+      } else {
+        incr joined
+      }
+    }
+  }
+  set mapped_pins 0
+  dict for {inst_name pins} $mapped {
+    incr mapped_pins [dict size $pins]
+  }
+  if {$joined != $mapped_pins} {
+    miss "$joined of the mapping's $mapped_pins pins are on their nets"
+  }
+  foreach region {filter lane0 lane1 fft lane2 lane3 control} {
+    foreach master [lsort [dict keys [lookup $found [list $region] {}]]] {
+      set total [lookup $found [list $region $master] 0]
+      set taken [lookup $used [list $region $master] 0]
+      puts [format "spare check: %-8s %-22s %4d used %4d left" $region $master $taken [expr {$total - $taken}]]
+    }
+  }
+  puts "spare check: $joined mapped pins on their nets"
+}
 
 # Reach: from every free micron of the core to the nearest group's centre, along x and y
 set core [$block getCoreArea]
