@@ -853,16 +853,19 @@ engine:
   (timebase_mark | command_armed)``). The mark is the last cycle before TIMEBASE steps to
   a multiple of 128 (phase 3 and frame bits 6 to 0 all 1).
 - ``command_claimed`` is also set, outside reset, when the armed command meets the next
-  mark. A mark in the cycle of the command's issue leaves ``command_claimed`` set with no
-  command pending, which nothing reads (every reader takes it with
-  ``command_pending``), and the next acceptance clears it.
+  mark while it is still pending. The pending term matters in one case: an armed state
+  left by the last command, in the cycle after its issue, would otherwise claim for a
+  command accepted at a mark at its acceptance edge. A mark in the cycle of the
+  command's issue leaves ``command_claimed`` set with no command pending, which nothing
+  reads (every reader takes it with ``command_pending``), and the next acceptance clears
+  it.
 - The check stage now refuses an early reload of the ONU of any pending command, claimed
   or not, so that a forced claim never meets a reload issued early.
 
 Against 2.1's synthesis, 2.2's (same settings) holds one register more and differs in the
 next state of two: ``command_claimed`` and ``candidate_conflict`` (``make eco2-scope``,
 4,096 random patterns on every register). The hand mapping in ``eco/eco2/mapping.tsv``
-carries them on five spares of group ``spare_10_0`` and one rewired pin:
+carries them on six spares of group ``spare_10_0`` and one rewired pin:
 
 ==================  ========================  ===========================================
 Spare or cell       Function                  Inputs (nets of 2.1 by function)
@@ -871,7 +874,8 @@ Spare or cell       Function                  Inputs (nets of 2.1 by function)
 ``spare_10_0_0``    SDFH, ``command_armed``   D from the AO22, CLK on ``clock_leaf_162``
 ``spare_10_0_2``    INV                       the flop's QN
 ``spare_10_0_12``   AO22, armed next state    ``command_pending``, mark, armed
-``spare_10_0_14``   AO32, claimed next state  armed, mark, reset released; 2.1's next
+``spare_10_0_8``    NOR2, claim allowed       reset, ``~command_pending``
+``spare_10_0_14``   AO32, claimed next state  armed, mark, claim allowed; 2.1's next
                                               state of ``command_claimed``
 ``_120458_``        OR5 of 2.1, pin D         ``~command_pending`` in place of
                                               ``~(command_pending & command_claimed)``
@@ -887,10 +891,11 @@ state of the three registers against 2.2's synthesis).
 
 Group ``spare_10_0`` sits 19 um from ``command_claimed`` and its old driver, where 2.1
 has 93.5 ps of setup slack at SS (run signoff-12), and it is the group with the least
-wire on that path. ``spare_09_0`` and ``spare_09_1`` would need 27 um less wire in all,
-but put 14 and 39 um more on the ``command_claimed`` path, and the rest of the change
-runs from registers with hundreds of picoseconds to spare. The check stage's path keeps
-its cells and gains 18 um of wire at ``_120458_``, where 2.1 has 82.0 ps.
+wire on that path. ``spare_09_0`` and ``spare_09_1`` would need 37 and 29 um less wire
+in all, but put 14 and 39 um more on the ``command_claimed`` path. The other new paths
+start at the timebase and command registers and end at the armed flop or the AO32, and
+runs/eco2.rst gives their slack. The check stage's path keeps its cells and gains 18 um
+of wire at ``_120458_``, where 2.1 has 82.0 ps.
 
 The armed flop joins ``clock_leaf_162``, the free leaf of ``command_claimed``, as the
 recipe of section `Spare cells`_ says. It stays off the scan chains with SE and SI tied
@@ -899,7 +904,7 @@ the INV and the armed input of the AO32 are therefore not covered by scan patter
 the testbench's record command runs are what exercise them. The chains keep release 2.1's
 lengths (1,365 or 1,366 flops on ``clk``, 139 on ``reg_clk``).
 
-The change joins or leaves the pins of 15 nets: five new ones, seven nets of 2.1 that
-gain a pin (six that the spares join, among them the old D net of ``command_claimed``,
-and the OR5's new input), and three that only lose one (the group's two tie nets and the
-OR5's old input). Sign-off's goal for rerouted nets is twice that, 30.
+The change joins or leaves the pins of 16 nets: six new ones, seven nets of 2.1 that
+gain a pin (among them the old D net of ``command_claimed`` and the OR5's new input),
+and three that only lose one (the group's two tie nets and the OR5's old input).
+Sign-off's goal for rerouted nets is twice that, 32.

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Scope and mapping of release 2.2's change on release 2.1"""
 
+# Seen to fail on the first mapping, which left the pending term out of the forced claim that the RTL gained later:
+# the mapped next state of command_claimed differed from 2.2's synthesis.
+
 import argparse
 import random
 import re

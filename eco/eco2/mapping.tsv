@@ -16,9 +16,12 @@ spare_10_0_12	A2	eco2_timebase_mark	new
 spare_10_0_12	B1	_040885_	u_ctrl.u_record_engine.command_pending
 spare_10_0_12	B2	eco2_armed	new
 spare_10_0_12	Y	eco2_armed_next	new
+spare_10_0_8	A	net2841	u_clk_reset.rst_out
+spare_10_0_8	B	_021213_	~u_ctrl.u_record_engine.command_pending
+spare_10_0_8	Y	eco2_claim_allowed	new
 spare_10_0_14	A1	eco2_armed	new
 spare_10_0_14	A2	eco2_timebase_mark	new
-spare_10_0_14	A3	net4918	~u_clk_reset.rst_out
+spare_10_0_14	A3	eco2_claim_allowed	new
 spare_10_0_14	B1	_086551_	next state of u_ctrl.u_record_engine.command_claimed in release 2.1
 spare_10_0_14	Y	eco2_claim_next	new
 u_ctrl.u_record_engine.command_claimed$_DFFE_PP_	D	eco2_claim_next	new

@@ -17,8 +17,8 @@ diff -ruN a/rtl/ctrl.sv b/rtl/ctrl.sv
      .writeback_onu     (lane_writeback_onu),
      .writeback_phase   (lane_writeback_phase),
 diff -ruN a/rtl/record_engine.sv b/rtl/record_engine.sv
---- a/rtl/record_engine.sv	2026-12-26 16:54:36.802856647 +0000
-+++ b/rtl/record_engine.sv	2026-12-26 16:54:49.777730110 +0000
+--- a/rtl/record_engine.sv
++++ b/rtl/record_engine.sv
 @@ -3,6 +3,9 @@
    input  logic         clk,
    input  logic         rst,
@@ -40,7 +40,7 @@ diff -ruN a/rtl/record_engine.sv b/rtl/record_engine.sv
        conflict = 1'b1;
      end
    end
-@@ -503,6 +508,17 @@
+@@ -503,6 +508,18 @@
      end
    end
  
@@ -53,12 +53,13 @@ diff -ruN a/rtl/record_engine.sv b/rtl/record_engine.sv
 +    command_armed <= command_pending & (timebase_mark | command_armed);
 +  end
 +
-+  assign command_forced = command_armed & timebase_mark;
++  // The pending term keeps an armed state left by the last command from claiming for a command accepted at a mark.
++  assign command_forced = command_pending & command_armed & timebase_mark;
 +
    // register command state
    // A waiting command claims its ONU in the first cycle in which no burst of that ONU is busy, and bursts
    // detected after that wait for it.
-@@ -531,6 +547,12 @@
+@@ -531,6 +548,12 @@
          command_reading <= 1'b0;
          command_done <= 1'b1;
        end
