@@ -820,9 +820,21 @@ $(ECO2_DIR)/scope.txt: $(ECO2_DIR)/scope.key
 	time python3 scripts/eco2_scope.py --base-synth $(ECO2_BASE)/synth.v --synth $(ECO2_DIR)/synth.v \
 		--base-final $(ECO2_BASE)/final.v --base-def $(ECO2_BASE)/final.def \
 		--timing build/signoff/$(DESIGN_TOP)_base/timing/func/SS/sta.tsv --mapping eco/eco2/mapping.tsv \
-		--lib $(SLOW_LIBS) --macro-lib $(MACRO_LIBS) > $@.new
+		--lib $(SLOW_LIBS) --macro-lib $(MACRO_LIBS) --write-mapped $(ECO2_DIR)/mapped.v > $@.new
 	mv $@.new $@
 	@cat $@
+
+# Equivalence of 2.1's final netlist with the mapping applied and 2.2's synthesis, before any layout
+.PHONY: eco2-scope-equivalence
+eco2-scope-equivalence: $(ECO2_DIR)/scope_equivalence.pass
+
+$(ECO2_DIR)/scope_equivalence.pass: $(ECO2_DIR)/scope.txt
+	@rm -f $@
+	rm -rf $(ECO2_DIR)/scope_equivalence && mkdir -p $(ECO2_DIR)/scope_equivalence/inputs
+	python3 scripts/drop_ports.py $(ECO2_DIR)/synth.v $(ECO2_DIR)/scope_equivalence/inputs/golden.v scan_out
+	python3 scripts/drop_ports.py $(ECO2_DIR)/mapped.v $(ECO2_DIR)/scope_equivalence/inputs/final.v scan_out
+	time $(call eco_equivalence,"$$(realpath $(ECO2_DIR))/scope_equivalence") 2>&1 | tee $(ECO2_DIR)/logs/scope_equivalence.log
+	touch $@
 
 # Sign-off and the own checks of 2.2; the chains are 2.1's
 $(ECO2_DIR)/scan_chains.txt: $(ECO2_BASE)/scan_chains.txt

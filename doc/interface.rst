@@ -435,8 +435,8 @@ before it:
   issued to the record banks. A release at the deadline edge itself counts as done.
   It then starts from the record as it stood at its deadline edge, is tracked and
   reported, never holds the record and is never written back. Write-backs of other slots
-  wait until its read has been issued, so a state released after the deadline edge is
-  never seen.
+  and record commands wait until its read has been issued, so a state released or
+  written after the deadline edge is never seen.
 - Otherwise it reports status 0 and starts from the ONU's state: the record, or the
   frozen state of the ONU's last burst if that has been released but not yet written
   back. If such a burst is then reported missed at its takeover (41 cycles after its
@@ -475,8 +475,8 @@ If the slot has not issued that write-back when the new burst is due to start, t
 burst is reported missed instead, and which of the two happens for such a grant is not
 defined.
 
-A record command is accepted at the ``clk`` edge from which REC_STATUS reads it busy. It
-claims its ONU at the first edge after its acceptance at which no burst of that ONU is
+A record command is accepted at the ``clk`` edge after the one from which REC_STATUS reads
+it busy. It claims its ONU at the first edge after its acceptance at which no burst of that ONU is
 pending or holds the record, and at the latest at its bound edge: the first edge more
 than 512 cycles after the acceptance edge at which TIMEBASE steps to a multiple of 128.
 Those steps come at edges 512n + 4, so the bound edge lies 513 to 1,024 cycles after the
@@ -495,7 +495,8 @@ and every burst of the ONU falls under one of these rules:
   If its deadline edge comes while the command has not been issued, it reports 1 and
   starts from the record as it stood at its deadline edge. Otherwise it is decided at its
   deadline edge as usual and starts from the record as the command left it, which a write
-  has replaced.
+  has replaced. A command is issued at the edge at which it reaches the record banks, and
+  a deadline at that edge finds it issued.
 
 A claim before the bound edge finds no burst of the ONU pending or holding the record, so
 the command behaves as in release 1.1.
@@ -616,8 +617,8 @@ time, because no access waits for a burst. No read has a side effect.
      - record bits [31:0] to [127:96]: data for a write, result of a read
 
 Unlisted addresses read 0 and ignore writes. A record command is acknowledged at once.
-It then claims its ONU, at most 1,024 cycles after its acceptance, and waits for the
-ONU's bursts as section `ONU records`_ describes,
+It then claims its ONU, at most 1,025 cycles after REC_STATUS first reads it busy, and
+waits for the ONU's bursts as section `ONU records`_ describes,
 and REC_STATUS shows it busy, so poll REC_STATUS before you read REC_DATA or start the
 next command. A write command takes its data from REC_DATA0 to 3 when REC_CMD is written.
 While a command is busy, writes to REC_CMD and REC_DATA0 to 3 are ignored. Once it has

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Scope and mapping of release 2.2's change on release 2.1"""
 
-# Seen to fail on the first mapping, which left the pending term out of the forced claim that the RTL gained later:
-# the mapped next state of command_claimed differed from 2.2's synthesis.
+# Seen to fail on earlier mappings against the RTL that followed them: the first left the pending term out of the
+# forced claim (command_claimed differed), the second the wait of a command for deadline reads (seven registers
+# differed, and the equivalence of its mapped netlist failed).
 
 import argparse
 import random
@@ -36,9 +37,10 @@ def registers_of(netlist):
 # Timebase bits are mostly 1 and the command's ONU mostly equals the pick stage's, so that the and-reductions and
 # comparisons that the change reads are exercised.
 class Stimulus(Simulator):
-    def __init__(self, netlist, width, seed, registers):
+    def __init__(self, netlist, width, seed, registers, slot_share=0):
         super().__init__(netlist, width, seed)
         self.registers = registers
+        self.slot_share = slot_share
 
     def register_value(self, name):
         value = random.Random(f"{self.seed}:{name}").getrandbits(self.width)
@@ -49,6 +51,14 @@ class Stimulus(Simulator):
         if match:
             same = random.Random(f"{self.seed}:same_onu").getrandbits(self.width)
             other = self.register_value(f"u_ctrl.u_record_engine.pending_onu[{match.group(1)}]")
+            value = (same & other) | (~same & self.mask & value)
+        # a slot's ONU equals the command's on one pattern in 2 ** slot_share
+        match = re.match(r"u_ctrl\.g_slot\[(\d+)\]\.u_slot\.(held_onu|track_onu)\[(\d+)\]$", name)
+        if match and self.slot_share:
+            same = self.mask
+            for index in range(self.slot_share):
+                same &= random.Random(f"{self.seed}:same_onu:{match.group(1)}:{match.group(2)}:{index}").getrandbits(self.width)
+            other = self.register_value(f"u_ctrl.u_record_engine.pending_onu[{match.group(3)}]")
             value = (same & other) | (~same & self.mask & value)
         return value
 
@@ -100,28 +110,32 @@ def read_mapping(path):
     return rows
 
 
-# Value of a function column over the registers of release 2.1
+# Value of a function column over the registers of release 2.1: a reduction (&name[7:0], |name[15:0]), or an AND or
+# an OR of register names, each possibly inverted
 def expected_value(text, stimulus):
     mask = stimulus.mask
 
     def register(name):
         return stimulus.register_value(name)
 
-    expression = text
-    reduction = re.fullmatch(r"&([\w.\[\]]+)\[(\d+):(\d+)\]", expression)
+    reduction = re.fullmatch(r"([&|])([\w.\[\]]+)\[(\d+):(\d+)\]", text)
     if reduction:
-        value = mask
-        for index in range(int(reduction.group(3)), int(reduction.group(2)) + 1):
-            value &= register(f"{reduction.group(1)}[{index}]")
+        value = mask if reduction.group(1) == "&" else 0
+        for index in range(int(reduction.group(4)), int(reduction.group(3)) + 1):
+            bit = register(f"{reduction.group(2)}[{index}]")
+            value = (value & bit) if reduction.group(1) == "&" else (value | bit)
         return value
-    terms = [term.strip() for term in expression.split("&")]
-    value = mask
-    for term in terms:
+    if "&" in text and "|" in text:
+        return None
+    operator = "|" if "|" in text else "&"
+    value = mask if operator == "&" else 0
+    for term in (term.strip() for term in text.split(operator)):
         inverted = term.startswith("~")
         name = term.lstrip("~")
         if not re.fullmatch(r"[\w.\[\]]+", name):
             return None
-        value &= (mask ^ register(name)) if inverted else register(name)
+        bit = (mask ^ register(name)) if inverted else register(name)
+        value = (value & bit) if operator == "&" else (value | bit)
     return value
 
 
@@ -150,6 +164,41 @@ def apply_mapping(netlist, rows):
             netlist.loads[net].append((instance, pin))
 
 
+# 2.1's final netlist with the mapping applied, each spare flop under the name of the register that it stands for,
+# for a proof of equivalence with 2.2's synthesis
+def write_mapped(source, path, rows, aliases, new_registers):
+    text = open(source).read()
+    statements = {}
+    for match in re.finditer(r"^ (\S+) (\\?\S+) +\((.*?)\);$", text, re.M | re.S):
+        statements[match.group(2).lstrip("\\")] = match
+    edits = []
+    for instance in sorted({row[0] for row in rows}):
+        match = statements.get(instance)
+        if match is None:
+            fail(f"{source}: no statement for {instance}")
+        body = match.group(3)
+        for row_instance, pin, net, _function in rows:
+            if row_instance != instance:
+                continue
+            connection = re.search(r"\." + pin + r"\(([^()]*)\)", body)
+            if connection:
+                body = body[:connection.start(1)] + net + body[connection.end(1):]
+            else:
+                body = body + f",\n    .{pin}({net})"
+        name = match.group(2)
+        if instance in aliases:
+            name = "\\" + new_registers[aliases[instance]] + " "
+        edits.append((match.start(), match.end(), f" {match.group(1)} {name} ({body});"))
+    for start, end, replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    wires = sorted({row[2] for row in rows if row[2].startswith("eco2_")})
+    header_end = text.index(";", text.index("module ")) + 1
+    text = text[:header_end] + "".join(f"\n wire {wire};" for wire in wires) + text[header_end:]
+    with open(path, "w") as handle:
+        handle.write(text)
+    print(f"scope: wrote the mapped netlist {path}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base-synth", required=True, help="synthesized netlist of release 2.1")
@@ -162,6 +211,7 @@ def main():
     parser.add_argument("--macro-lib", nargs="*", default=[])
     parser.add_argument("--width", type=int, default=4096, help="random patterns")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--write-mapped", help="write 2.1's final netlist with the mapping applied here")
     arguments = parser.parse_args()
 
     sys.setrecursionlimit(10000)
@@ -185,13 +235,19 @@ def main():
     for name in removed:
         print(f"scope:   removed {name}")
 
-    old_stimulus = Stimulus(before, arguments.width, arguments.seed, old_registers)
-    new_stimulus = Stimulus(after, arguments.width, arguments.seed, new_registers)
-    changed = []
-    for name in sorted(set(old_registers) & set(new_registers)):
-        if next_state(old_stimulus, before, old_registers[name]) != next_state(new_stimulus, after, new_registers[name]):
-            changed.append(name)
-    print(f"scope: {len(changed)} registers of 2.1 whose next state differs on {arguments.width} random patterns:")
+    # Three stimuli: slots' ONUs unrelated to the command's, equal to it on one pattern in 16, and on one in 2
+    variants = (0, 4, 1)
+    changed = set()
+    for share in variants:
+        old_stimulus = Stimulus(before, arguments.width, arguments.seed + share, old_registers, share)
+        new_stimulus = Stimulus(after, arguments.width, arguments.seed + share, new_registers, share)
+        for name in sorted(set(old_registers) & set(new_registers)):
+            if (next_state(old_stimulus, before, old_registers[name])
+                    != next_state(new_stimulus, after, new_registers[name])):
+                changed.add(name)
+    changed = sorted(changed)
+    print(f"scope: {len(changed)} registers of 2.1 whose next state differs on {arguments.width} random patterns "
+          f"of any of {len(variants)} stimuli:")
     for name in changed:
         print(f"scope:   {name}")
 
@@ -228,6 +284,9 @@ def main():
     problems = 0
     for instance, pin, net, function in rows:
         if net.startswith("eco2_") or function in ("new", "clock leaf") or function.startswith("register "):
+            continue
+        if function.startswith("command issue"):
+            print(f"scope: net {net} is not checked alone; the comparison of the mapped registers below covers it")
             continue
         if function.startswith("next state of "):
             register = function.split("next state of ")[1].split(" in ")[0]
@@ -277,15 +336,19 @@ def main():
             mapped_registers[name] = instance
     if sorted(aliases.values()) != added:
         fail(f"the mapping's spare flops stand for {sorted(aliases.values())}, the added registers are {added}")
-    mapped_stimulus = Stimulus(final, arguments.width, arguments.seed, mapped_registers)
-    plain = mapped_stimulus.register_value
-    mapped_stimulus.register_value = lambda name: plain(aliases.get(name, name))
     mismatches = 0
-    for name in changed + added:
-        equal = (next_state(mapped_stimulus, final, mapped_registers[name])
-                 == next_state(new_stimulus, after, new_registers[name]))
-        print(f"scope: {name}: mapped next state {'equals' if equal else 'DIFFERS FROM'} 2.2's synthesis")
-        mismatches += not equal
+    for share in variants:
+        mapped_stimulus = Stimulus(final, arguments.width, arguments.seed + share, mapped_registers, share)
+        plain = mapped_stimulus.register_value
+        mapped_stimulus.register_value = lambda name, plain=plain: plain(aliases.get(name, name))
+        new_stimulus = Stimulus(after, arguments.width, arguments.seed + share, new_registers, share)
+        for name in changed + added:
+            equal = (next_state(mapped_stimulus, final, mapped_registers[name])
+                     == next_state(new_stimulus, after, new_registers[name]))
+            if not equal or share == variants[-1]:
+                print(f"scope: {name}: mapped next state {'equals' if equal else 'DIFFERS FROM'} 2.2's synthesis"
+                      f"{'' if equal else f' (stimulus {share})'}")
+            mismatches += not equal
 
     # Distances from each spare used to the pins that it joins: to the nearest pin of a net of 2.1, which the new
     # wire reaches, and to the farthest pin of a new net
@@ -341,6 +404,11 @@ def main():
         if key not in slack:
             fail(f"no setup slack for {key} in {arguments.timing}")
         print(f"scope: 2.1's setup slack at SS into {key}: {slack[key] * 1000:.1f} ps")
+    if arguments.write_mapped:
+        write_mapped(arguments.base_final, arguments.write_mapped, rows,
+                     {instance: name for instance, name in
+                      ((row[0], row[3].split(" ", 1)[1]) for row in rows if row[3].startswith("register "))},
+                     new_registers)
     if mismatches:
         fail(f"{mismatches} registers of the mapped netlist differ from 2.2's synthesis")
     print("scope: PASS")

@@ -16,13 +16,21 @@ spare_10_0_12	A2	eco2_timebase_mark	new
 spare_10_0_12	B1	_040885_	u_ctrl.u_record_engine.command_pending
 spare_10_0_12	B2	eco2_armed	new
 spare_10_0_12	Y	eco2_armed_next	new
-spare_10_0_8	A	net2841	u_clk_reset.rst_out
-spare_10_0_8	B	_021213_	~u_ctrl.u_record_engine.command_pending
-spare_10_0_8	Y	eco2_claim_allowed	new
 spare_10_0_14	A1	eco2_armed	new
 spare_10_0_14	A2	eco2_timebase_mark	new
-spare_10_0_14	A3	eco2_claim_allowed	new
-spare_10_0_14	B1	_086551_	next state of u_ctrl.u_record_engine.command_claimed in release 2.1
-spare_10_0_14	Y	eco2_claim_next	new
-u_ctrl.u_record_engine.command_claimed$_DFFE_PP_	D	eco2_claim_next	new
+spare_10_0_14	A3	_040885_	u_ctrl.u_record_engine.command_pending
+spare_10_0_14	B1	_040887_	u_ctrl.u_record_engine.command_claimed
+spare_10_0_14	Y	eco2_claim_hold	new
+_145237_	B2	eco2_claim_hold	new
+spare_10_0_8	A	_021213_	~u_ctrl.u_record_engine.command_pending
+spare_10_0_8	B	_039192_	|u_ctrl.u_record_engine.late_seen[15:0]
+spare_10_0_8	Y	eco2_command_ready	new
+_130803_	B2	eco2_command_ready	new
+spare_10_0_11	A	_040899_	~u_ctrl.u_record_engine.command_pending | ~u_ctrl.u_record_engine.command_claimed
+spare_10_0_11	B	_086538_	command issue (release 2.1's candidate_go & candidate_command, 2.2's once rewired)
+spare_10_0_11	Y	eco2_command_unclaimed	new
+_136439_	C	eco2_command_unclaimed	new
+_137177_	E	eco2_command_unclaimed	new
+_137255_	C	eco2_command_unclaimed	new
+_137335_	C	eco2_command_unclaimed	new
 _120458_	D	_021213_	~u_ctrl.u_record_engine.command_pending

@@ -29,7 +29,25 @@ diff -ruN a/rtl/record_engine.sv b/rtl/record_engine.sv
    // write-back of each lane's selected slot
    input  logic [3:0]   lane_writeback,
    input  logic [31:0]  writeback_onu,
-@@ -260,7 +263,9 @@
+@@ -73,6 +76,7 @@
+   logic [7:0] pending_onu;
+   logic       pending_write;
+   logic       command_reading;
++  logic       command_issue;
+ 
+   // An ONU is busy from the detection of its burst until that burst's state is released, or until its deadline
+   // if that decided it stale.
+@@ -102,7 +106,8 @@
+     end
+ 
+     for (int l = 0; l < 4; l++) begin
+-      deadline_stale[l] = command_pending & command_claimed & (pending_onu == deadline_onu[l]);
++      // a command issued in the deadline cycle itself reaches the banks first
++      deadline_stale[l] = command_pending & command_claimed & ~command_issue & (pending_onu == deadline_onu[l]);
+       for (int j = 0; j < 16; j++) begin
+         // the deciding slot counts only the burst in its own tracking stage
+         if ((reload_deadline[j] & (j / 4 == l) ? track_owner[j] & ~released[j] : unreleased[j])
+@@ -260,7 +265,9 @@
          conflict = 1'b1;
        end
      end
@@ -40,7 +58,23 @@ diff -ruN a/rtl/record_engine.sv b/rtl/record_engine.sv
        conflict = 1'b1;
      end
    end
-@@ -503,6 +508,18 @@
+@@ -332,10 +339,14 @@
+     end
+   end
+ 
++  // A command also waits while a deadline read is on its way, so that a read decided stale finds the record as it
++  // stood at its deadline.
+   assign candidate_go = candidate_valid & ~candidate_late & ~writeback_go & ~taken
+-                      & (candidate_command ? (command_pending & ~command_reading)
++                      & (candidate_command ? (command_pending & ~command_reading & ~pick_late)
+                                            : (candidate_waiting & ~reading[candidate_slot]));
+ 
++  assign command_issue = candidate_go & candidate_command;
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       owner_issued <= 1'b0;
+@@ -503,6 +514,17 @@
      end
    end
  
@@ -53,22 +87,18 @@ diff -ruN a/rtl/record_engine.sv b/rtl/record_engine.sv
 +    command_armed <= command_pending & (timebase_mark | command_armed);
 +  end
 +
-+  // The pending term keeps an armed state left by the last command from claiming for a command accepted at a mark.
 +  assign command_forced = command_pending & command_armed & timebase_mark;
 +
    // register command state
    // A waiting command claims its ONU in the first cycle in which no burst of that ONU is busy, and bursts
    // detected after that wait for it.
-@@ -531,6 +548,12 @@
-         command_reading <= 1'b0;
-         command_done <= 1'b1;
+@@ -516,6 +538,9 @@
+       if (command_pending & ~command_claimed & ~busy(pending_onu, unreleased, waiting_busy)) begin
+         command_claimed <= 1'b1;
        end
-+
-+      // A claim forced in the cycle of the command's issue leaves command_claimed set with no command pending.
-+      // Nothing reads it then, and the next acceptance clears it.
 +      if (command_forced) begin
 +        command_claimed <= 1'b1;
 +      end
-     end
-   end
- 
+       if (command_valid & ~command_busy) begin
+         command_pending <= 1'b1;
+         command_claimed <= 1'b0;
