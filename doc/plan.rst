@@ -845,66 +845,81 @@ vias V5 to V8 and the supply layers M8 and M9 are the masks of 2.1. Sign-off's f
 check holds the base layers, pins, pin order, outline and those layers to 2.1's final
 database.
 
-The RTL change (``eco/eco2/rtl.patch``) adds one register and two terms to the record
+The RTL change (``eco/eco2/rtl.patch``) adds one register and four terms to the record
 engine:
 
 - ``command_armed`` is set at the first timebase mark after a command's acceptance and
   stays set while the command is pending (``command_armed <= command_pending &
   (timebase_mark | command_armed)``). The mark is the last cycle before TIMEBASE steps to
   a multiple of 128 (phase 3 and frame bits 6 to 0 all 1).
-- ``command_claimed`` is also set, outside reset, when the armed command meets the next
-  mark while it is still pending. The pending term matters in one case: an armed state
-  left by the last command, in the cycle after its issue, would otherwise claim for a
-  command accepted at a mark at its acceptance edge. A mark in the cycle of the
-  command's issue leaves ``command_claimed`` set with no command pending, which nothing
-  reads (every reader takes it with ``command_pending``), and the next acceptance clears
-  it.
-- The check stage now refuses an early reload of the ONU of any pending command, claimed
-  or not, so that a forced claim never meets a reload issued early.
+- ``command_claimed`` is also set when the armed command meets the next mark while it is
+  still pending. The term sits beside the hold term of the register, before the clears of
+  acceptance, issue and reset. The pending term keeps an armed state left by the last
+  command from claiming for the next one.
+- The check stage refuses an early reload of the ONU of any pending command, claimed or
+  not, so that a forced claim never meets a reload issued early.
+- A command is not issued while a deadline read is on its way (``pick_late``), and a
+  deadline decided in the cycle of a command's issue does not count the command. A read
+  decided stale then always reaches the banks before a command that could change the
+  record, as it already did before the write-backs of other slots.
 
-Against 2.1's synthesis, 2.2's (same settings) holds one register more and differs in the
-next state of two: ``command_claimed`` and ``candidate_conflict`` (``make eco2-scope``,
-4,096 random patterns on every register). The hand mapping in ``eco/eco2/mapping.tsv``
-carries them on six spares of group ``spare_10_0`` and one rewired pin:
+Against 2.1's synthesis, 2.2's (same settings) holds one register more. Random patterns
+find eight registers whose next state differs (``make eco2-scope``): ``command_claimed``,
+``candidate_conflict`` and the six that the command's issue loads
+(``access_enable``, ``access_write``, ``command_pending``, ``command_reading``,
+``command_done``, ``return_valid[0]``). The late-stale registers change too, in states
+too rare for the patterns. The hand mapping in ``eco/eco2/mapping.tsv`` carries the
+change on seven spares of group ``spare_09_0`` and seven rewired pins of 2.1's cells,
+and ``make eco2-scope-equivalence`` proves 2.1's final netlist with the mapping applied
+equal to 2.2's synthesis, register by register, before any layout.
 
-==================  ========================  ===========================================
-Spare or cell       Function                  Inputs (nets of 2.1 by function)
-==================  ========================  ===========================================
-``spare_10_0_10``   AND2, timebase mark       phase = 3, frame bits 6 to 0 all 1
-``spare_10_0_0``    SDFH, ``command_armed``   D from the AO22, CLK on ``clock_leaf_162``
-``spare_10_0_2``    INV                       the flop's QN
-``spare_10_0_12``   AO22, armed next state    ``command_pending``, mark, armed
-``spare_10_0_8``    NOR2, claim allowed       reset, ``~command_pending``
-``spare_10_0_14``   AO32, claimed next state  armed, mark, claim allowed; 2.1's next
-                                              state of ``command_claimed``
-``_120458_``        OR5 of 2.1, pin D         ``~command_pending`` in place of
-                                              ``~(command_pending & command_claimed)``
-==================  ========================  ===========================================
+==================  ==========================  =========================================
+Spare or cell       Function                    Inputs (nets of 2.1 by function)
+==================  ==========================  =========================================
+``spare_09_0_10``   AND2, timebase mark         phase = 3, frame bits 6 to 0 all 1
+``spare_09_0_0``    SDFH, ``command_armed``     D from the AO22, CLK on ``clock_leaf_157``
+``spare_09_0_2``    INV                         the flop's QN
+``spare_09_0_12``   AO22, armed next state      ``command_pending``, mark, armed
+``spare_09_0_14``   AO32, claimed or forced     armed, mark, ``command_pending``;
+                                                ``command_claimed``
+``spare_09_0_8``    NOR2, command ready         ``~command_pending``, ``pick_late``
+``spare_09_0_11``   OR2, command unclaimed      ``~(command_pending & command_claimed)``,
+                                                the command's issue
+``_145237_`` B2     AO32 of 2.1                 the spare AO32 in place of
+                                                ``command_claimed``
+``_130803_`` B2     AO33 of 2.1                 the spare NOR2 in place of
+                                                ``command_pending``
+``_120458_`` D      OR5 of 2.1                  ``~command_pending`` in place of
+                                                ``~(command_pending & command_claimed)``
+four pins           deadline logic of 2.1       the spare OR2 in place of
+                                                ``~(command_pending & command_claimed)``
+==================  ==========================  =========================================
 
-The rewired OR5 is the one whose output (through a NOR2) gives the term of the check
-stage that compares the pending command's ONU with the pick stage's. No cell of 2.1 is
-added, removed or resized. The AO32 cuts into one net of 2.1, the D pin of
-``command_claimed``, whose old driver now feeds the AO32's B1 input, with B2 left on the
-group's TIEHI. Every other input is a new branch of a net of 2.1 (``make eco2-scope``
-checks each net for its function on 2.1's final netlist, and the mapped netlist's next
-state of the three registers against 2.2's synthesis).
+``_145237_`` is the last gate before ``command_claimed``'s D pin. Its B term is the
+register's hold term, so the forced claim joins the early input and leaves the late path
+through the busy logic as it was: 2.1 has 93.5 ps of setup slack at SS there (run
+signoff-12), and a spare gate in series on it would cost about 100 ps (design review,
+R-31). ``_130803_`` is the gate whose B term selects the command's branch of the issue
+condition. ``_120458_`` feeds, through a NOR2, the check stage's term that compares the
+pending command's ONU with the pick stage's. The four deadline pins are the inputs through
+which the command's term reaches the stale decision of each lane. No cell of 2.1 is added,
+removed or resized, and no net of 2.1 is cut except at the rewired pins (``make
+eco2-scope`` checks each net of 2.1 for its function on 2.1's final netlist).
 
-Group ``spare_10_0`` sits 19 um from ``command_claimed`` and its old driver, where 2.1
-has 93.5 ps of setup slack at SS (run signoff-12), and it is the group with the least
-wire on that path. ``spare_09_0`` and ``spare_09_1`` would need 37 and 29 um less wire
-in all, but put 14 and 39 um more on the ``command_claimed`` path. The other new paths
-start at the timebase and command registers and end at the armed flop or the AO32, and
-runs/eco2.rst gives their slack. The check stage's path keeps its cells and gains 18 um
-of wire at ``_120458_``, where 2.1 has 82.0 ps.
+Group ``spare_09_0`` is the group with the least wire in all (261 um, x plus y, to the
+nearest pin of each net of 2.1 and across each new net) and the least on the nets into
+the changed registers' logic (74 um); ``spare_10_0``, the next, would need 75 and 8 um
+more (``make eco2-scope`` compares every group). The new path with the least setup slack
+at SS is expected through the spare OR2 into the stale decisions, where 2.1 has 57.7 ps
+at ``late_stale[13]``, and runs/eco2.rst gives the slack of every new path after routing.
 
-The armed flop joins ``clock_leaf_162``, the free leaf of ``command_claimed``, as the
-recipe of section `Spare cells`_ says. It stays off the scan chains with SE and SI tied
+The armed flop joins ``clock_leaf_157``, a free leaf of the record engine 1.8 um away
+(``owner_issued`` is on it), as the recipe of section `Spare cells`_ says. It stays off the scan chains with SE and SI tied
 low, so scan can neither load nor read it. Stuck-at faults on its D input, its output,
-the INV and the armed input of the AO32 are therefore not covered by scan patterns, and
-the testbench's record command runs are what exercise them. The chains keep release 2.1's
-lengths (1,365 or 1,366 flops on ``clk``, 139 on ``reg_clk``).
+the INV and the armed inputs of the AO22 and the AO32 are therefore not covered by scan
+patterns, and the testbench's record command runs are what exercise them. The chains keep
+release 2.1's lengths (1,365 or 1,366 flops on ``clk``, 139 on ``reg_clk``).
 
-The change joins or leaves the pins of 16 nets: six new ones, seven nets of 2.1 that
-gain a pin (among them the old D net of ``command_claimed`` and the OR5's new input),
-and three that only lose one (the group's two tie nets and the OR5's old input).
-Sign-off's goal for rerouted nets is twice that, 32.
+The change joins or leaves the pins of 18 nets: seven new ones, nine nets of 2.1 that
+gain or lose a pin, and the group's two tie nets. Sign-off's goal for rerouted nets is
+twice that, 36.

@@ -1,34 +1,34 @@
-# Metal-only change of release 2.2, mapped by hand onto spare group spare_10_0 (plan, section Metal-only change of
+# Metal-only change of release 2.2, mapped by hand onto spare group spare_09_0 (plan, section Metal-only change of
 # release 2.2). Each row joins one pin to one net, which takes the pin off its tie or its old net. Nets named eco2_*
 # are new. Every other net is release 2.1's, with the function that scripts/eco2_scope.py checks it for, in terms
 # of release 2.1's registers (their names without the "$_DFF*" suffix).
 instance	pin	net	function
-spare_10_0_10	A	_034587_	u_ctrl.u_timebase.phase[0] & u_ctrl.u_timebase.phase[1]
-spare_10_0_10	B	_078033_	&u_ctrl.u_timebase.u_frame.frame[6:0]
-spare_10_0_10	Y	eco2_timebase_mark	new
-spare_10_0_0	CLK	clock_leaf_162_clock	clock leaf
-spare_10_0_0	D	eco2_armed_next	register u_ctrl.u_record_engine.command_armed
-spare_10_0_0	QN	eco2_armed_n	new
-spare_10_0_2	A	eco2_armed_n	new
-spare_10_0_2	Y	eco2_armed	new
-spare_10_0_12	A1	_040885_	u_ctrl.u_record_engine.command_pending
-spare_10_0_12	A2	eco2_timebase_mark	new
-spare_10_0_12	B1	_040885_	u_ctrl.u_record_engine.command_pending
-spare_10_0_12	B2	eco2_armed	new
-spare_10_0_12	Y	eco2_armed_next	new
-spare_10_0_14	A1	eco2_armed	new
-spare_10_0_14	A2	eco2_timebase_mark	new
-spare_10_0_14	A3	_040885_	u_ctrl.u_record_engine.command_pending
-spare_10_0_14	B1	_040887_	u_ctrl.u_record_engine.command_claimed
-spare_10_0_14	Y	eco2_claim_hold	new
+spare_09_0_10	A	_034587_	u_ctrl.u_timebase.phase[0] & u_ctrl.u_timebase.phase[1]
+spare_09_0_10	B	_078033_	&u_ctrl.u_timebase.u_frame.frame[6:0]
+spare_09_0_10	Y	eco2_timebase_mark	new
+spare_09_0_0	CLK	clock_leaf_157_clock	clock leaf
+spare_09_0_0	D	eco2_armed_next	register u_ctrl.u_record_engine.command_armed
+spare_09_0_0	QN	eco2_armed_n	new
+spare_09_0_2	A	eco2_armed_n	new
+spare_09_0_2	Y	eco2_armed	new
+spare_09_0_12	A1	_040885_	u_ctrl.u_record_engine.command_pending
+spare_09_0_12	A2	eco2_timebase_mark	new
+spare_09_0_12	B1	_040885_	u_ctrl.u_record_engine.command_pending
+spare_09_0_12	B2	eco2_armed	new
+spare_09_0_12	Y	eco2_armed_next	new
+spare_09_0_14	A1	eco2_armed	new
+spare_09_0_14	A2	eco2_timebase_mark	new
+spare_09_0_14	A3	_040885_	u_ctrl.u_record_engine.command_pending
+spare_09_0_14	B1	_040887_	u_ctrl.u_record_engine.command_claimed
+spare_09_0_14	Y	eco2_claim_hold	new
 _145237_	B2	eco2_claim_hold	new
-spare_10_0_8	A	_021213_	~u_ctrl.u_record_engine.command_pending
-spare_10_0_8	B	_039192_	|u_ctrl.u_record_engine.late_seen[15:0]
-spare_10_0_8	Y	eco2_command_ready	new
+spare_09_0_8	A	_021213_	~u_ctrl.u_record_engine.command_pending
+spare_09_0_8	B	_039192_	|u_ctrl.u_record_engine.late_seen[15:0]
+spare_09_0_8	Y	eco2_command_ready	new
 _130803_	B2	eco2_command_ready	new
-spare_10_0_11	A	_040899_	~u_ctrl.u_record_engine.command_pending | ~u_ctrl.u_record_engine.command_claimed
-spare_10_0_11	B	_086538_	command issue (release 2.1's candidate_go & candidate_command, 2.2's once rewired)
-spare_10_0_11	Y	eco2_command_unclaimed	new
+spare_09_0_11	A	_040899_	~u_ctrl.u_record_engine.command_pending | ~u_ctrl.u_record_engine.command_claimed
+spare_09_0_11	B	_086538_	command issue (release 2.1's candidate_go & candidate_command, 2.2's once rewired)
+spare_09_0_11	Y	eco2_command_unclaimed	new
 _136439_	C	eco2_command_unclaimed	new
 _137177_	E	eco2_command_unclaimed	new
 _137255_	C	eco2_command_unclaimed	new
