@@ -482,8 +482,8 @@ than 512 cycles after the acceptance edge at which TIMEBASE steps to a multiple 
 Those steps come at edges 512n + 4, so the bound edge lies 513 to 1,024 cycles after the
 acceptance edge, and it depends on the acceptance edge alone. At the bound edge the
 command claims its ONU whatever the ONU's bursts are doing. A burst detected at the
-claim's edge counts as detected after it, and a burst whose deadline edge is the claim's
-edge is decided before it.
+claim's edge counts as detected after it, and a claim at a burst's deadline edge counts
+for that burst's outcome, as a release at that edge does.
 
 From its claim on, a command is served once the ONU's last write-back has been issued,
 and every burst of the ONU falls under one of these rules:
@@ -495,8 +495,8 @@ and every burst of the ONU falls under one of these rules:
   If its deadline edge comes while the command has not been issued, it reports 1 and
   starts from the record as it stood at its deadline edge. Otherwise it is decided at its
   deadline edge as usual and starts from the record as the command left it, which a write
-  has replaced. A command is issued at the edge at which it reaches the record banks, and
-  a deadline at that edge finds it issued.
+  has replaced. A command issued no later than the edge after a burst's deadline edge
+  counts as issued for that burst.
 
 A claim before the bound edge finds no burst of the ONU pending or holding the record, so
 the command behaves as in release 1.1.
