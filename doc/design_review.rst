@@ -20,7 +20,15 @@ Clock tree of release 2.1 and Spare cells), which worked a gate at the east end 
 strip, hold at FF between gated and free branches, shift through the trunk, the memory
 clock drivers at both ends, ``reg_clk``'s tree, a spare flop joined to a leaf and a spare
 gate on a path of the controller corridor through the requirements, the plan and the
-layout of run base-14, in timing and on copies of the database. Each row gives the
+layout of run base-14, in timing and on copies of the database. R-31 to R-37 come from an
+independent review of release 2.2's change (interface specification, sections ONU records
+and Register port; plan, section Metal-only change of release 2.2), which worked a chain
+of bursts longer than the bound, the forced claim on the edges of a detection, a deadline,
+a release and a write-back, commands on idle ONUs, the clock leaf of the spare flop and the
+new paths' timing through the requirements, the specification, the RTL patch and the first
+mapping, in a directed simulation of its own and in timing on 2.1's extracted layout with
+estimated wires for the changed nets, except R-35, which was found by reasoning on the RTL,
+and R-36, which the 2.2 testbench found. Each row gives the
 failing case, its severity, the fix that the design now carries and the test or run in
 this repository that shows it. Test names
 are runs of the top-level testbench (``tb/limpkin_tb.sv``, plusarg ``+test=``) unless
@@ -362,3 +370,66 @@ stated otherwise.
      - none
      - none needed
      - base-14, timing by the reviewer on copies of the database
+   * - R-31
+     - The first mapping put a spare AO32 in series on ``command_claimed``'s D pin, behind
+       the busy logic, with 19 um of wire each way: the path went from +93.2 to -12.6 ps
+       at SS on 2.1's extracted layout with estimated wires for the changed nets (the
+       spare's RVT AO32 alone took 74 ps).
+     - high
+     - The forced claim joins the hold term of the register instead: the spare AO32 takes
+       the place of ``command_claimed`` at the B2 pin of the last gate, whose late inputs
+       keep their wires. The RTL sets the forced claim beside the hold term, before the
+       clears.
+     - ``make eco2-scope-equivalence``; the timing of the change (runs/eco2.rst)
+   * - R-32
+     - A write command claimed at the bound edge with no holder left was issued three edges
+       later, and a burst of its ONU whose deadline fell between the claim and the issue was
+       decided stale but read the record after the write, not as it stood at its deadline
+       edge.
+     - high
+     - A command is not issued while a deadline read is on its way, and a deadline decided
+       in the cycle of a command's issue does not count the command. The specification says
+       that record commands, like write-backs, wait for a read decided stale.
+     - ``dr1_claim_bound`` (the round with a deadline on the bound edge); ``make
+       eco2-scope-equivalence``
+   * - R-33
+     - REC_STATUS reads a command busy one edge before the record engine takes it, so the
+       bound edge lay 514 to 1,025 cycles after the edge that the specification called the
+       acceptance, and a burst detected on the first edge after it held the command.
+     - medium
+     - The specification's acceptance edge is the edge after REC_STATUS first reads busy,
+       and the Register port section bounds the claim at 1,025 cycles after that.
+     - the review's directed simulation; ``dr1_claim_bound``
+   * - R-34
+     - The model and testbench patches were still empty at the review, so nothing checked
+       a forced claim's outcome.
+     - low
+     - ``eco/eco2/model.patch`` adds the 2.2 rule to the model, and ``eco/eco2/bench.patch``
+       the run ``dr1_claim_bound``.
+     - ``dr1_claim_bound``
+   * - R-35
+     - With the forced claim taken from the armed state and the mark alone, an armed state
+       left by a command in the cycle after its issue claimed for the next command if that
+       command was accepted at a mark, at its acceptance edge.
+     - medium
+     - The forced claim needs the command pending.
+     - ``make eco2-scope`` (the earlier mapping fails against the fixed RTL)
+   * - R-36
+     - The specification said that a burst whose deadline edge is the claim's edge is
+       decided before the claim; the RTL counts the claim there, as it counts a release at
+       the deadline edge.
+     - medium
+     - The specification says that a claim at a burst's deadline edge counts for that
+       burst's outcome, and the model follows it.
+     - ``dr1_claim_bound``
+   * - R-37
+     - No fault: a chain of bursts past the bound with a read accepted early (claim at the
+       bound edge, the holder's write-back first, its state returned, the next burst after
+       the command), detections, releases and write-backs on and next to the bound edge, an
+       ONU falling idle on it, the timebase's steps at 512n + 4, the mapping's functions and
+       tie levels, the rewired OR5's single load, and ``clock_leaf_162``, which is free
+       (the join moves ``command_claimed``'s clock by 0.2 ps). The plan's 9 ps between a
+       joined flop and its neighbours was 23 ps against ``command_pending``'s leaf.
+     - none
+     - none needed; the final mapping joins ``clock_leaf_157`` instead
+     - the review's directed simulation and timing

@@ -285,7 +285,7 @@ def main():
     for instance, pin, net, function in rows:
         if net.startswith("eco2_") or function in ("new", "clock leaf") or function.startswith("register "):
             continue
-        if function.startswith("command issue"):
+        if function.startswith("command issue") or function.startswith("part of "):
             print(f"scope: net {net} is not checked alone; the comparison of the mapped registers below covers it")
             continue
         if function.startswith("next state of "):

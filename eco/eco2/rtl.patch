@@ -47,6 +47,15 @@ diff -ruN a/rtl/record_engine.sv b/rtl/record_engine.sv
        for (int j = 0; j < 16; j++) begin
          // the deciding slot counts only the burst in its own tracking stage
          if ((reload_deadline[j] & (j / 4 == l) ? track_owner[j] & ~released[j] : unreleased[j])
+@@ -199,7 +204,7 @@
+   assign pick_late = late_request != 16'd0;
+   assign pick_valid = candidate_request != 16'd0;
+   assign pick_grant = pick_late ? late_grant : round_grant;
+-  assign pick_command = ~pick_late & command_pending & command_claimed & ~command_reading
++  assign pick_command = ~pick_late & command_pending & command_claimed & ~command_issue & ~command_reading
+                       & (~pick_valid | ~candidate_was_command);
+ 
+   always_comb begin
 @@ -260,7 +265,9 @@
          conflict = 1'b1;
        end
