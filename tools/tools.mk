@@ -15,6 +15,10 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 
+# Options of the layout tool for metal-only changes, apart from the hooks above so that no earlier stage's key
+# changes with them
+ECO_HOOKS = tools/eco_hooks.tcl
+
 # Clock gating of release 2.0: one gate per enable and clock, with its test enable tied low until the floorplan
 # joins it to scan_en; sets of fewer than GATE_MIN_BITS bits keep their hold multiplexers, larger sets than
 # GATE_MAX_BITS are split, and no gate goes behind the lane gates of the RTL (plan, section Clock gating)
