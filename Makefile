@@ -308,9 +308,12 @@ views-commit: $(COMMITTED_VIEWS)
 .PHONY: spare-list
 spare-list: $(VIEW_DIR)/spare_cells.tsv
 
+# SPARE_USAGE = yes adds each spare's use, area and leakage, for a release that has put spares to use
+SPARE_USAGE ?=
+
 $(VIEW_DIR)/spare_cells.tsv: $(BUILD_DIR)/final.odb scripts/spare_list.tcl flow/regions.tcl $(FLOW_SETTINGS)
 	@mkdir -p $(@D)
-	time SPARE_LIST=$@ $(LAYOUT) scripts/spare_list.tcl
+	time SPARE_LIST=$@ SPARE_USAGE=$(SPARE_USAGE) $(LAYOUT) scripts/spare_list.tcl
 
 # Port timing of the models beside the flat block, a session for each side and corner
 PORT_DIR = $(VIEW_DIR)/ports
@@ -846,3 +849,5 @@ signoff-run-eco2: eco2-final eco2-views eco2-cases
 
 signoff-checks-eco2: eco2-final eco2-source $(ECO2_DIR)/scan_chains.txt
 	$(ECO2_SUBMAKE) signoff-checks
+
+include eco/eco2.mk

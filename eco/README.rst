@@ -193,3 +193,78 @@ Sign-off
 The frozen check of sign-off counts every removed cell as a change of placement. After
 ``eco1-timing``, ``build/eco1/removed_cells.txt`` lists them for the ``except`` list of the
 frozen check.
+
+Metal-only change of release 2.2
+--------------------------------
+
+Release 2.2 changes release 2.1's final database with its spare cells and metal alone.
+No cell is added, removed, moved or resized, fill and taps stay, and only the layers up to
+M5 may change, so the clock trunk on M6 and M7 and the supply straps on M8 and M9 stay as
+they are. The change is described by ``eco/eco2.mk``, which the ``Makefile`` includes after
+the release 2.2 settings. Release 2.1's build folder (``ECO2_BASE``, ``build/base``) is only
+read, and everything is written to ``build/eco2``.
+
+The change is given by hand in ``eco/eco2/mapping.tsv``. Each row joins one pin of a spare
+or of a release 2.1 cell to one net, which takes the pin off its tie or its old net. Nets
+named ``eco2_*`` are created, and every other net must exist. The stages read the file, so
+a new mapping needs no change to the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Script
+   * - ``eco2-synth``
+     - ``synth.v`` of the 2.2 source with the settings of 2.0 and 2.1
+     - ``tools/synth.tcl``
+   * - ``eco2-edit``
+     - ``edited.odb`` with the global routes of the changed nets, ``changed_nets.txt``,
+       ``joins.tsv`` and ``start_wires.tsv``
+     - ``flow/eco2_metal.tcl``, ``flow/eco2_wires.tcl``
+   * - ``eco2-route``
+     - ``routed.odb`` and ``rerouted_nets.txt``
+     - ``flow/eco2_route.tcl``
+   * - ``eco2-final``
+     - ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
+     - ``flow/finish.tcl``, ``flow/stream_gds.py``
+   * - ``eco2-timing``
+     - ``timing.rpt``: worst slack before and after in each mode and corner, the slack of
+       the paths through every joined pin (setup at SS, hold at FF), and the change figures
+     - ``flow/eco_timing.tcl``, ``flow/eco2_paths.tcl``, ``scripts/eco_figures.py``
+   * - ``eco2-equivalence``
+     - ``equivalence.pass``: ``final.v`` proved equal to ``synth.v``
+     - ``eco_equivalence`` in ``tools/tools.mk``
+   * - ``eco2-views``
+     - the views, picture and spare list of ``build/eco2``, by the release 2.1 targets
+       with ``SPARE_USAGE=yes``
+     - ``flow/picture.py``, ``scripts/spare_list.tcl``
+   * - ``eco2-views-commit``
+     - ``views/eco2/`` and ``doc/layout_eco2.png``
+     -
+
+The edit checks every row before it changes anything. It stops on an instance, pin or net
+that is missing, on a new net that already exists, on a spare whose master differs from
+the settings' mix, whose tie cell or tie net is wrong or whose pin is not on its tie net,
+on an output joined to a net that has a driver, and on a clock pin that does not join a
+free or gated clock leaf (``clock_leaf_*``, ``clock_gated_leaf_*``). A spare put to use must
+drive a net, and a spare flop keeps SE and SI tied low. Dont-touch is cleared on the
+spares used, their tie nets and the clock leaf nets before the pins are moved, and set
+again after routing. After the change each changed net must have one driver and a load.
+
+A changed net is every net that gains or loses a pin, tie nets included. The layout tool
+takes the wires off every such net, so a changed net that has wires above M5 would lose
+them. The edit stops on such a net. The changed nets are routed by incremental global
+routing on M2 to M5, and the route stage runs detailed routing over the whole block with
+release 2.1's layer range, because the router routes anew every net that has wire above its
+top layer. The route stage then compares every net's wire with release 2.1's. It fails on a
+violation, on a changed net without a wire, or on any change above M5, and it lists every
+net whose wire differs in ``rerouted_nets.txt``, the changed ones and any that the router
+moved to make way.
+
+``ECO2_UPPER_WIRES=reroute`` lets the edit route such nets anew on M2 to M5 for a trial,
+which breaks sign-off's frozen layers. The route stage then requires that they keep no
+shape above M5, and that no other net changed there.
+
+If a new path misses hold, only spare ``BUFx2`` cells and wiring may repair it, as a further
+stage. None is built yet.

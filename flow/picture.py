@@ -201,6 +201,20 @@ for name in spares:
 if tree_cells or spares:
     print(f"picture: {len(tree_cells)} cells of the clock tree's upper levels and {len(spares)} spare cells drawn")
 
+# Find the spares put to use: those on a net that none of their group's tie cells drives
+spare_name = re.compile(r"^(spare_\d+_\d+)_\d+$")
+used = set()
+for members in nets:
+    for name in members:
+        match = spare_name.match(name)
+        if match and not any(other.startswith(match.group(1) + "_tie_") for other in members):
+            used.add(name)
+used_groups = {}
+for name in sorted(used):
+    used_groups.setdefault(spare_name.match(name).group(1), []).append(name)
+if used:
+    print(f"picture: {len(used)} spares in use, in {' '.join(used_groups)}")
+
 for unit, count in counts.items():
     print(f"picture: {unit:8s} {count:6d} cells")
 print(f"picture: {drawn_memories} memories, {missing} cells without a unit")
@@ -213,6 +227,21 @@ left, bottom, right, top_edge = die
 pixel = (right - left) / (width - 148)
 area = pya.DBox(left - 64 * pixel, bottom - (72 if tree_cells or spares else 56) * pixel, right + 84 * pixel,
                top_edge + 20 * pixel)
+
+# Mark the spares in use, each with a ring, and label each group above the die over a line to its cells
+used_layer = layout.layer(27, 0)
+for name in used:
+    x, y = centre_of(name)
+    ring = pya.DBox(x - 4 * pixel, y - 4 * pixel, x + 4 * pixel, y + 4 * pixel)
+    inner = ring.enlarged(-1.5 * pixel, -1.5 * pixel)
+    top.shapes(used_layer).insert(pya.Region(ring.to_itype(layout.dbu)) - pya.Region(inner.to_itype(layout.dbu)))
+used_labels = []
+for group, members in used_groups.items():
+    points = [centre_of(name) for name in members]
+    x = sum(point[0] for point in points) / len(points)
+    y = max(point[1] for point in points) + 4 * pixel
+    used_labels.append((f"{group}: {len(members)} in use", x, top_edge + 12 * pixel))
+    top.shapes(used_layer).insert(pya.DPath([pya.DPoint(x, y), pya.DPoint(x, top_edge + 6 * pixel)], pixel))
 height = round(width * area.height() / area.width())
 
 
@@ -221,6 +250,10 @@ def label(text, x, y, halign=pya.HAlign.HAlignCenter):
     shape.halign = halign
     shape.valign = pya.VAlign.VAlignCenter
     top.shapes(text_layer).insert(shape)
+
+
+for text, x, y in used_labels:
+    label(text, x, y)
 
 
 # Draw the die and the pins, each pin as a tick out of its edge
@@ -261,7 +294,7 @@ for row, (_, group, _, _) in enumerate(sorted(east, reverse=True)):
 
 # Draw the legend below the die, the units in one row and the memories in the next
 rows = [list(unit_colors), ["memory", f"{halo:g} um halo"]]
-overlays = (["clock trunk"] if tree_cells else []) + (["spare cells"] if spares else [])
+overlays = (["clock trunk"] if tree_cells else []) + (["spare cells"] if spares else []) + (["spares in use"] if used else [])
 if overlays:
     rows.append(overlays)
 size = 8 * pixel
@@ -278,6 +311,9 @@ for row, entries in enumerate(rows):
             top.shapes(tree_layer).insert(swatch)
         elif entry == "spare cells":
             top.shapes(spare_layer).insert(swatch)
+        elif entry == "spares in use":
+            inner = swatch.enlarged(-1.5 * pixel, -1.5 * pixel)
+            top.shapes(used_layer).insert(pya.Region(swatch.to_itype(layout.dbu)) - pya.Region(inner.to_itype(layout.dbu)))
         else:
             inner = swatch.enlarged(-2 * pixel, -2 * pixel)
             top.shapes(halo_layer).insert(pya.Region(swatch.to_itype(layout.dbu)) - pya.Region(inner.to_itype(layout.dbu)))
@@ -312,6 +348,8 @@ show(memory_layer, 0x404040)
 show(pin_layer, 0xFFFFFF)
 show(spare_layer, 0xFF2020)
 show(tree_layer, 0xFFFFFF)
+if used:
+    show(used_layer, 0x00FFFF)
 show(die_layer, 0x000000, 0xB4B4B4, 1, 1)
 show(text_layer, 0xFFFFFF)
 
