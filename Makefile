@@ -569,11 +569,17 @@ ci:
 	$(MAKE) compact-ci-checks
 	$(MAKE) compact-equivalence
 	$(SIGNOFF_COMPACT) --early $(COMPACT_DIR)/placed.def --out build/signoff-early-compact
-	$(SIGNOFF_BASE) --only lock,design,bench,mutants,coverage --out build/signoff-ci-base
+	$(MAKE) eco2-cases
+	$(SIGNOFF_ECO2) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco2
 	$(MAKE) base-place
 	$(MAKE) base-ci-checks
 	$(MAKE) base-equivalence
 	$(SIGNOFF_BASE) --early $(BASE_DIR)/placed.def --out build/signoff-early-base
+	$(MAKE) base-final
+	$(MAKE) eco2-scope
+	$(MAKE) eco2-scope-equivalence
+	$(MAKE) eco2-final
+	$(MAKE) eco2-equivalence
 
 # Everything from a clean checkout to GDS: release 1.0, the change of release 1.1 on its database, the compact
 # derivative of 1.1 (release 1.2), its clock-gated drop-in (release 2.0) and the same netlist with a designed clock
@@ -848,6 +854,6 @@ signoff-run-eco2: eco2-final eco2-views eco2-cases
 	$(SIGNOFF_ECO2) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_eco2
 
 signoff-checks-eco2: eco2-final eco2-source $(ECO2_DIR)/scan_chains.txt
-	$(ECO2_SUBMAKE) signoff-checks
+	$(ECO2_SUBMAKE) FLOW_STAGES=no signoff-checks
 
 include eco/eco2.mk

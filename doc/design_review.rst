@@ -387,11 +387,15 @@ stated otherwise.
        decided stale but read the record after the write, not as it stood at its deadline
        edge.
      - high
-     - A command is not issued while a deadline read is on its way, and a deadline decided
-       in the cycle of a command's issue does not count the command. The specification says
-       that record commands, like write-backs, wait for a read decided stale.
-     - ``dr1_claim_bound`` (the round with a deadline on the bound edge); ``make
-       eco2-scope-equivalence``
+     - The specification now states the order: a command issued one to three edges after a
+       burst's deadline edge reaches the banks before that burst's read, and the burst
+       starts from the record as the command left it. Holding the command while a
+       deadline read is on its way keeps the read first, but it joins the issue condition
+       of every bank access: tried in runs eco2-2 (-66 ps at SS) and eco2-3 (+6.9 ps
+       against the flow's 25 ps), it was dropped. Taking the issue out of the stale
+       decision instead missed setup by 378 ps (run eco2-1).
+     - ``dr1_claim_bound``, the round with a deadline on the bound edge and a write issued
+       three edges later
    * - R-33
      - REC_STATUS reads a command busy one edge before the record engine takes it, so the
        bound edge lay 514 to 1,025 cycles after the edge that the specification called the

@@ -435,8 +435,8 @@ before it:
   issued to the record banks. A release at the deadline edge itself counts as done.
   It then starts from the record as it stood at its deadline edge, is tracked and
   reported, never holds the record and is never written back. Write-backs of other slots
-  and record commands wait until its read has been issued, so a state released or
-  written after the deadline edge is never seen.
+  wait until its read has been issued, so a state released after the deadline edge is
+  never seen.
 - Otherwise it reports status 0 and starts from the ONU's state: the record, or the
   frozen state of the ONU's last burst if that has been released but not yet written
   back. If such a burst is then reported missed at its takeover (41 cycles after its
@@ -495,8 +495,10 @@ and every burst of the ONU falls under one of these rules:
   If its deadline edge comes while the command has not been issued, it reports 1 and
   starts from the record as it stood at its deadline edge. Otherwise it is decided at its
   deadline edge as usual and starts from the record as the command left it, which a write
-  has replaced. A command issued no later than the edge after a burst's deadline edge
-  counts as issued for that burst.
+  has replaced. A command issued one to three edges after a burst's deadline edge has not
+  been issued at that edge, so the burst reports 1, but the command reaches the record
+  banks before the burst's read, and the burst starts from the record as the command left
+  it.
 
 A claim before the bound edge finds no burst of the ONU pending or holding the record, so
 the command behaves as in release 1.1.

@@ -843,9 +843,10 @@ alone. Every cell of 2.1 keeps its master and place, fill and taps stay, and the
 uses the metal layers M1 to M5 and the vias V1 to V4. The clock trunk's M6 and M7, the
 vias V5 to V8 and the supply layers M8 and M9 are the masks of 2.1. Sign-off's frozen
 check holds the base layers, pins, pin order, outline and those layers to 2.1's final
-database.
+database, and the route stage holds every wire above M5 to 2.1's, so no net of 2.1 that
+has wires there may gain or lose a pin (``eco/eco2.mk``).
 
-The RTL change (``eco/eco2/rtl.patch``) adds one register and four terms to the record
+The RTL change (``eco/eco2/rtl.patch``) adds one register and two terms to the record
 engine:
 
 - ``command_armed`` is set at the first timebase mark after a command's acceptance and
@@ -853,25 +854,25 @@ engine:
   (timebase_mark | command_armed)``). The mark is the last cycle before TIMEBASE steps to
   a multiple of 128 (phase 3 and frame bits 6 to 0 all 1).
 - ``command_claimed`` is also set when the armed command meets the next mark while it is
-  still pending. The term sits beside the hold term of the register, before the clears of
+  still pending. The term sits beside the register's hold term, before the clears of
   acceptance, issue and reset. The pending term keeps an armed state left by the last
   command from claiming for the next one.
 - The check stage refuses an early reload of the ONU of any pending command, claimed or
   not, so that a forced claim never meets a reload issued early.
-- A command is not issued while a deadline read is on its way (``pick_late``), and a
-  deadline decided in the cycle of a command's issue does not count the command. A read
-  decided stale then always reaches the banks before a command that could change the
-  record, as it already did before the write-backs of other slots.
+
+A command issued within three edges after a stale decision therefore reaches the banks
+before that burst's read (interface specification, section ONU records). Holding the
+command's issue while a deadline read is on its way would keep the read first, but the
+term joins the issue condition, which every bank access waits for, and it missed setup by
+66 ps in run eco2-2 and met it by 6.9 ps in run eco2-3 on the layout's timer, against the
+flow's margin of 25 ps, so the specification states the order instead.
 
 Against 2.1's synthesis, 2.2's (same settings) holds one register more. Random patterns
-find eight registers whose next state differs (``make eco2-scope``): ``command_claimed``,
-``candidate_conflict`` and the six that the command's issue loads
-(``access_enable``, ``access_write``, ``command_pending``, ``command_reading``,
-``command_done``, ``return_valid[0]``). The late-stale registers change too, in states
-too rare for the patterns. The hand mapping in ``eco/eco2/mapping.tsv`` carries the
-change on seven spares of group ``spare_09_0`` and seven rewired pins of 2.1's cells,
-and ``make eco2-scope-equivalence`` proves 2.1's final netlist with the mapping applied
-equal to 2.2's synthesis, register by register, before any layout.
+find two registers whose next state differs (``make eco2-scope``): ``command_claimed`` and
+``candidate_conflict``. The hand mapping in ``eco/eco2/mapping.tsv`` carries the change on
+eight spares of group ``spare_09_0`` and two rewired pins of 2.1's cells, and ``make
+eco2-scope-equivalence`` proves 2.1's final netlist with the mapping applied equal to
+2.2's synthesis, register by register, before any layout.
 
 ==================  ==========================  =========================================
 Spare or cell       Function                    Inputs (nets of 2.1 by function)
@@ -882,44 +883,43 @@ Spare or cell       Function                    Inputs (nets of 2.1 by function)
 ``spare_09_0_12``   AO22, armed next state      ``command_pending``, mark, armed
 ``spare_09_0_14``   AO32, claimed or forced     armed, mark, ``command_pending``;
                                                 ``command_claimed``
-``spare_09_0_8``    NOR2, command ready         ``~command_pending``, ``pick_late``
-``spare_09_0_11``   OR2, command unclaimed      ``~(command_pending & command_claimed)``,
-                                                the command's issue
+``spare_09_0_3``    INV                         ``command_pending``
+``spare_09_0_17``   OA332 as OR3                three parts of the check stage's ONU
+                                                comparison
+``spare_09_0_16``   AO221 as OR3                the OR3, ``pick_stage_command``,
+                                                ``~command_pending``
 ``_145237_`` B2     AO32 of 2.1                 the spare AO32 in place of
                                                 ``command_claimed``
-``_130803_`` B2     AO33 of 2.1                 the spare NOR2 in place of
-                                                ``command_pending``
-``_120458_`` D      OR5 of 2.1                  ``~command_pending`` in place of
-                                                ``~(command_pending & command_claimed)``
-four pins           deadline logic of 2.1       the spare OR2 in place of
-                                                ``~(command_pending & command_claimed)``
+``_120459_`` B      NOR2 of 2.1                 the spare AO221 in place of the OR5
+                                                ``_120458_``
 ==================  ==========================  =========================================
 
 ``_145237_`` is the last gate before ``command_claimed``'s D pin. Its B term is the
 register's hold term, so the forced claim joins the early input and leaves the late path
 through the busy logic as it was: 2.1 has 93.5 ps of setup slack at SS there (run
 signoff-12), and a spare gate in series on it would cost about 100 ps (design review,
-R-31). ``_130803_`` is the gate whose B term selects the command's branch of the issue
-condition. ``_120458_`` feeds, through a NOR2, the check stage's term that compares the
-pending command's ONU with the pick stage's. The four deadline pins are the inputs through
-which the command's term reaches the stale decision of each lane. No cell of 2.1 is added,
-removed or resized, and no net of 2.1 is cut except at the rewired pins (``make
-eco2-scope`` checks each net of 2.1 for its function on 2.1's final netlist).
+R-31). ``_120459_`` gives the check stage's term that compares the pending command's
+ONU with the pick stage's. In 2.1 its input came from the OR5 ``_120458_``, which also
+took ``~(command_pending & command_claimed)`` from a net with wires on M6 and M7; the two
+spare ORs rebuild it from the OR5's other inputs and ``~command_pending``, and the OR5 is
+left driving no load, the one cell of 2.1 whose logic the change leaves dead. No cell of
+2.1 is added, removed or resized (``make eco2-scope`` checks each net of 2.1 for its
+function on 2.1's final netlist where a register expression gives it).
 
-Group ``spare_09_0`` is the group with the least wire in all (261 um, x plus y, to the
-nearest pin of each net of 2.1 and across each new net) and the least on the nets into
-the changed registers' logic (74 um); ``spare_10_0``, the next, would need 75 and 8 um
-more (``make eco2-scope`` compares every group). The new path with the least setup slack
-at SS is expected through the spare OR2 into the stale decisions, where 2.1 has 57.7 ps
-at ``late_stale[13]``, and runs/eco2.rst gives the slack of every new path after routing.
+Group ``spare_09_0`` is the group with the least wire in all, x plus y to the nearest
+pin of each net of 2.1 and across each new net (``make eco2-scope`` compares every
+group). Its paths are in runs/eco2.rst. The one with the least setup slack at SS is the
+check stage's, through the two spare ORs into ``candidate_conflict``, where 2.1 has
+82.0 ps.
 
 The armed flop joins ``clock_leaf_157``, a free leaf of the record engine 1.8 um away
-(``owner_issued`` is on it), as the recipe of section `Spare cells`_ says. It stays off the scan chains with SE and SI tied
-low, so scan can neither load nor read it. Stuck-at faults on its D input, its output,
-the INV and the armed inputs of the AO22 and the AO32 are therefore not covered by scan
-patterns, and the testbench's record command runs are what exercise them. The chains keep
-release 2.1's lengths (1,365 or 1,366 flops on ``clk``, 139 on ``reg_clk``).
+(``owner_issued`` is on it), as the recipe of section `Spare cells`_ says. It stays off
+the scan chains with SE and SI tied low, so scan can neither load nor read it. Stuck-at
+faults on its D input, its output, the INV and the armed inputs of the AO22 and the AO32
+are therefore not covered by scan patterns, and the testbench's record command runs are
+what exercise them. The chains keep release 2.1's lengths (1,365 or 1,366 flops on
+``clk``, 139 on ``reg_clk``).
 
-The change joins or leaves the pins of 18 nets: seven new ones, nine nets of 2.1 that
-gain or lose a pin, and the group's two tie nets. Sign-off's goal for rerouted nets is
-twice that, 36.
+The change joins or leaves the pins of 20 nets: eight new ones, nine nets of 2.1 that
+gain or lose a pin, the OR5's output, which loses its load, and the group's two tie nets.
+Sign-off's goal for rerouted nets is twice that, 40.

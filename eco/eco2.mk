@@ -7,6 +7,10 @@ ECO2_MAPPING = eco/eco2/mapping.tsv
 ECO2_NEW_PREFIX = eco2_
 ECO2_TOP_LAYER = M5
 
+# The changed nets are routed on M2 and M3 alone, so that no via of theirs lands on M4 or M5 under
+# a net that runs on the frozen layers and makes the router move it
+ECO2_ROUTE_TOP_LAYER = M3
+
 # A changed net with wires above ECO2_TOP_LAYER fails the edit; reroute routes it anew on the lower layers for a
 # trial, which breaks the frozen layers of sign-off
 ECO2_UPPER_WIRES ?= fail
@@ -26,16 +30,17 @@ eco2-timing: $(ECO2_DIR)/timing.rpt
 eco2-equivalence: $(ECO2_DIR)/equivalence.pass
 
 # The stages are left out of the views submake (FLOW_STAGES = no), which takes the final database as it stands
-ifeq ($(FLOW_STAGES),yes)
+ifeq ($(FLOW_STAGES)$(filter $(ECO2_DIR),$(BUILD_DIR)),yes)
 
 # Edit: each row of the mapping joins one pin to one net, and the changed nets lose their wires
 $(ECO2_DIR)/edited.key: $(ECO2_BASE)/final.odb FORCE
-	$(call content_key,$< $(ECO2_MAPPING) $(ECO2_COMMON) $(ECO_HOOKS) flow/eco2_metal.tcl flow/eco2_wires.tcl,$(ECO2_SETTINGS) $(ECO2_NEW_PREFIX) $(ECO2_TOP_LAYER) $(ECO2_UPPER_WIRES))
+	$(call content_key,$< $(ECO2_MAPPING) $(ECO2_COMMON) $(ECO_HOOKS) flow/eco2_metal.tcl flow/eco2_wires.tcl,$(ECO2_SETTINGS) $(ECO2_NEW_PREFIX) $(ECO2_TOP_LAYER) $(ECO2_ROUTE_TOP_LAYER) $(ECO2_UPPER_WIRES))
 
 $(ECO2_DIR)/edited.odb $(ECO2_DIR)/changed_nets.txt: $(ECO2_DIR)/edited.key
 	@rm -f $(ECO2_DIR)/edited.odb $(ECO2_DIR)/changed_nets.txt
 	time BUILD_DIR=$(ECO2_BASE) ECO_DIR=$(ECO2_DIR) ECO_MAPPING=$(ECO2_MAPPING) ECO_NEW_PREFIX=$(ECO2_NEW_PREFIX) \
-		ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ECO_UPPER_WIRES=$(ECO2_UPPER_WIRES) ECO_HOOKS=$(ECO_HOOKS) \
+		ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ECO_ROUTE_TOP_LAYER=$(ECO2_ROUTE_TOP_LAYER) ECO_UPPER_WIRES=$(ECO2_UPPER_WIRES) \
+		ECO_HOOKS=$(ECO_HOOKS) \
 		$(ECO2_LAYOUT) flow/eco2_metal.tcl
 
 # Detailed routing of the changed nets, held to the layers up to ECO2_TOP_LAYER

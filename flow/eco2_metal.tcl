@@ -18,6 +18,15 @@ if {[$tech findLayer $top_layer] eq "NULL" || [[$tech findLayer $top_layer] getR
 }
 set frozen_level [expr {[[$tech findLayer $top_layer] getRoutingLevel] + 1}]
 
+# Highest layer that the changed nets are routed on, at most the top layer. One below it keeps them off the vias
+# into the frozen layers, so that the router has no cause to move a net that runs on those.
+set route_layer $::env(ECO_ROUTE_TOP_LAYER)
+if {[$tech findLayer $route_layer] eq "NULL"
+    || [[$tech findLayer $route_layer] getRoutingLevel] == 0
+    || [[$tech findLayer $route_layer] getRoutingLevel] >= $frozen_level} {
+  fail "$route_layer is no routing layer at or below $top_layer"
+}
+
 # Record the start's wires for the route stage's comparison
 set signatures [wire_signatures $frozen_level]
 set channel [open $eco/start_wires.tsv w]
@@ -29,6 +38,7 @@ puts "edit: wires of [dict size $signatures] nets recorded"
 
 # Read the mapping
 set rows {}
+set unloaded {}
 set channel [open $mapping_file]
 set line_number 0
 foreach line [split [read $channel] \n] {
@@ -37,6 +47,12 @@ foreach line [split [read $channel] \n] {
   set fields [split $line \t]
   if {[llength $fields] != 4 || [lsearch -exact [lrange $fields 0 2] ""] >= 0} {
     fail "$mapping_file:$line_number is no row of instance, pin, net and function: $line"
+  }
+  # A row that leaves a net of 2.1 without a load joins nothing: it names the driver whose logic the change leaves
+  # dead, so that the check below lets that net go unloaded.
+  if {[lindex $fields 3] eq "left without a load"} {
+    dict set unloaded [lindex $fields 2] [lindex $fields 0]/[lindex $fields 1]
+    continue
   }
   lappend rows [concat $line_number $fields]
 }
@@ -163,8 +179,10 @@ foreach row $rows {
         fail "$where: $net_name is a clock leaf, and $instance/$pin no clock pin"
       }
     }
+    # A spare input may also move to the other tie net of its own group, for a constant of the other level.
     if {[$net isDoNotTouch]} {
-      if {![regexp {^clock_(gated_)?leaf_} $net_name]} {
+      set own_tie [expr {$spare && $net_name in [list ${group}_high ${group}_low]}]
+      if {![regexp {^clock_(gated_)?leaf_} $net_name] && !$own_tie} {
         fail "$where: $net_name is dont_touch and no clock leaf"
       }
       dict set cleared_nets $net_name 1
@@ -192,8 +210,8 @@ dict for {instance group} $spares_used {
 puts "edit: [dict size $spares_used] spares used, [dict size $new_nets] new nets, [dict size $cleared_nets] clock leaf nets"
 
 # Route the change on the lower layers alone
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer $routing_adjustment
+set_routing_layers -signal M2-$route_layer -clock M2-$route_layer
+set_global_routing_layer_adjustment M2-$route_layer $routing_adjustment
 global_route -start_incremental
 
 # Clear dont_touch on the spares used, their groups' tie nets and the clock leaf nets, which the layout
@@ -242,8 +260,11 @@ dict for {name _} $changed {
   if {$drivers != 1} {
     fail "net $name has $drivers drivers after the change"
   }
-  if {!$loads} {
+  if {!$loads && ![dict exists $unloaded $name]} {
     fail "net $name has no load after the change"
+  }
+  if {$loads && [dict exists $unloaded $name]} {
+    fail "net $name, which the mapping leaves without a load, still has $loads"
   }
 }
 
@@ -274,7 +295,7 @@ dict for {name _} $changed {
     odb::dbWire_destroy $wire
   }
 }
-net_routing_layers [get_nets [dict keys $changed]] M2-$top_layer
+net_routing_layers [get_nets [dict keys $changed]] M2-$route_layer
 global_route -end_incremental
 
 # Changed nets, and the nets and spares that are held again after routing

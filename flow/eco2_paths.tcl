@@ -30,6 +30,12 @@ set report [open $::env(TIMING_REPORT) w]
 set untimed {}
 foreach line $lines {
   lassign [split $line \t] instance pin_name net
+
+  # a pin moved to the other tie net of its group carries a constant and no path
+  if {[regexp {^spare_\d+_\d+_(high|low)$} $net]} {
+    puts "paths: $instance/$pin_name is tied by $net"
+    continue
+  }
   set pin [get_pins -quiet $instance/$pin_name]
   if {[llength $pin] != 1} {
     fail "no single pin $instance/$pin_name in the final database"

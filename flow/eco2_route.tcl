@@ -31,14 +31,37 @@ puts "route: [llength $changed] changed nets"
 # Detail the changed nets on the global routes of the edit. The router routes anew every net with wire above its top
 # layer, so it keeps release 2.1's range, and the check below holds the layers above the change's to the start.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Hold every other net with wires above the top layer, which the router would otherwise move out of the way of the
+# new wires, and wire anew on the frozen layers
+set held_upper {}
+dict for {name wires} $start_wires {
+  lassign $wires all upper
+  if {$upper == [zlib crc32 {}] || $name in $changed} continue
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_upper $net
+  }
+}
+puts "route: [llength $held_upper] nets with wires above $top_layer held"
+
 detailed_route -output_drc $build/logs/routed_drc.rpt -droute_end_iter 64
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations left by the router"
+foreach net $held_upper {
+  $net setDoNotTouch 0
+}
 
-# Every changed net wired
+# Every changed net with two pins or more wired; a net that the change leaves with its driver alone has none
 set unrouted {}
 foreach name $changed {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    puts "route: $name is left with one pin and no wire"
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
     lappend unrouted $name
   }
 }
@@ -100,6 +123,9 @@ foreach name [lrange $upper_changed 0 9] {
   set net [$block findNet $name]
   set items [expr {$net eq "NULL" ? {} : [upper_items [wire_items $net] $frozen_level]}]
   puts "  changed above $top_layer: $name, now [llength $items] shapes on [join [lsort -unique [lmap item $items {lindex $item 0}]] {, }]"
+  if {[info exists ::env(ECO_ROUTE_DUMP)]} {
+    foreach item $items { puts "    after: $item" }
+  }
 }
 if {[llength $upper_changed]} {
   fail "[llength $upper_changed] nets changed above $top_layer: [join [lrange $upper_changed 0 19] { }]"

@@ -104,6 +104,8 @@ def read_mapping(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 4:
                 fail(f"{path}: row without four fields: {line.strip()}")
+            if fields[3] == "left without a load":
+                continue
             rows.append(tuple(fields))
     if not rows:
         fail(f"{path}: no rows")
@@ -118,13 +120,15 @@ def expected_value(text, stimulus):
     def register(name):
         return stimulus.register_value(name)
 
-    reduction = re.fullmatch(r"([&|])([\w.\[\]]+)\[(\d+):(\d+)\]", text)
+    if text in ("0", "1"):
+        return mask if text == "1" else 0
+    reduction = re.fullmatch(r"(~?)([&|])([\w.\[\]]+)\[(\d+):(\d+)\]", text)
     if reduction:
-        value = mask if reduction.group(1) == "&" else 0
-        for index in range(int(reduction.group(4)), int(reduction.group(3)) + 1):
-            bit = register(f"{reduction.group(2)}[{index}]")
-            value = (value & bit) if reduction.group(1) == "&" else (value | bit)
-        return value
+        value = mask if reduction.group(2) == "&" else 0
+        for index in range(int(reduction.group(5)), int(reduction.group(4)) + 1):
+            bit = register(f"{reduction.group(3)}[{index}]")
+            value = (value & bit) if reduction.group(2) == "&" else (value | bit)
+        return (mask ^ value) if reduction.group(1) else value
     if "&" in text and "|" in text:
         return None
     operator = "|" if "|" in text else "&"
