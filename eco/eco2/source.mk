@@ -57,3 +57,5 @@ $(ECO2_DIR)/cases.key: $(ECO2_DIR)/source.stamp FORCE
 $(ECO2_CASES) &: $(ECO2_DIR)/cases.key
 	time python3 $(ECO2_SRC)/tests/gen_cases.py $(ECO2_RUNS)
 	touch $(ECO2_CASES)
+
+include eco/eco2/bench.mk
