@@ -22,6 +22,8 @@ eco2-bench-rtl11: eco2-cases eco1-source
 	time $(ECO2_BENCH) SIMULATOR="$(SIMULATE)" WORK_DIR=$(ECO2_BENCH_DIR)/rtl11 \
 		RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" scripts/bench_runs.sh
 
+# four threads, so that the gate-level runs repeat
+eco2-bench-netlist21: THREADS = 4
 eco2-bench-netlist21: eco2-cases
 	time $(ECO2_BENCH) SIMULATOR="$(SIMULATE_GATES)" WORK_DIR=$(ECO2_BENCH_DIR)/netlist21 \
 		CELL_MODELS=$(CELL_MODELS) NETLIST=$(BASE_NETLIST) scripts/bench_runs.sh
