@@ -844,7 +844,9 @@ uses the metal layers M1 to M5 and the vias V1 to V4. The clock trunk's M6 and M
 vias V5 to V8 and the supply layers M8 and M9 are the masks of 2.1. Sign-off's frozen
 check holds the base layers, pins, pin order, outline and those layers to 2.1's final
 database, and the route stage holds every wire above M5 to 2.1's, so no net of 2.1 that
-has wires there may gain or lose a pin (``eco/eco2.mk``).
+has wires there may gain or lose a pin (``eco/eco2.mk``). The changed nets are routed on M2
+and M3 alone: with M4 and M5 open to them, their vias met the via stacks of nets of 2.1
+that run on M6 and M7, and the router moved those stacks (runs eco2-5 to eco2-8).
 
 The RTL change (``eco/eco2/rtl.patch``) adds one register and two terms to the record
 engine:
@@ -883,7 +885,7 @@ Spare or cell       Function                    Inputs (nets of 2.1 by function)
 ``spare_09_0_12``   AO22, armed next state      ``command_pending``, mark, armed
 ``spare_09_0_14``   AO32, claimed or forced     armed, mark, ``command_pending``;
                                                 ``command_claimed``
-``spare_09_0_3``    INV                         ``command_pending``
+``spare_09_0_4``    INV                         ``command_pending``
 ``spare_09_0_17``   OA332 as OR3                three parts of the check stage's ONU
                                                 comparison
 ``spare_09_0_16``   AO221 as OR3                the OR3, ``pick_stage_command``,

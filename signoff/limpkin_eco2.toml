@@ -45,10 +45,10 @@ figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 28.19
 
-# Rerouted nets: twice the 22 nets whose pins the mapping changes (make eco2-scope, runs/eco2.rst, section Scope)
+# Rerouted nets: twice the 20 nets whose pins the mapping changes (make eco2-scope, runs/eco2.rst, section Scope)
 [[goal]]
 figure = "nets_rerouted"
-max = 44
+max = 40
 
 [[mode]]
 name = "func"
