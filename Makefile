@@ -586,7 +586,7 @@ ci:
 # tree and spare cells (release 2.1), then the sign-off command and the own checks on all five. Every part runs to
 # its end, and the target fails if one failed.
 signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final compact-views gated-final gated-views \
-		base-final base-views
+		base-final base-views eco2-scope eco2-scope-equivalence eco2-final eco2-timing eco2-equivalence eco2-views
 	@failed=; \
 	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
 	$(MAKE) signoff-checks || failed="$$failed signoff-checks"; \
@@ -598,6 +598,8 @@ signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final 
 	$(MAKE) signoff-checks-gated || failed="$$failed signoff-checks-gated"; \
 	$(MAKE) signoff-run-base || failed="$$failed signoff-run-base"; \
 	$(MAKE) signoff-checks-base || failed="$$failed signoff-checks-base"; \
+	$(MAKE) signoff-run-eco2 || failed="$$failed signoff-run-eco2"; \
+	$(MAKE) signoff-checks-eco2 || failed="$$failed signoff-checks-eco2"; \
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
 

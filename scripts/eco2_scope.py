@@ -6,6 +6,7 @@
 # differed, and the equivalence of its mapped netlist failed).
 
 import argparse
+import os
 import random
 import re
 import sys
@@ -397,13 +398,20 @@ def main():
         print("scope: group   summed distance   distance on the changed registers' inputs (um)")
         for total, critical, group in sorted(table)[:6]:
             print(f"scope:   {group} {total:.1f} {critical:.1f}{'   (mapped)' if group == used_groups[0] else ''}")
+    # 2.1's slack from its sign-off run, where that run is in the build; it is read for the record, not checked
     slack = {}
-    with open(arguments.timing) as handle:
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            if fields[:3] == ["slack", "max", "setup"] and len(fields) >= 6:
-                slack[fields[5]] = float(fields[4])
-    for name in changed:
+    if not os.path.exists(arguments.timing):
+        print(f"scope: {arguments.timing} is not in the build, so 2.1's slack into the changed registers is not read")
+        changed_with_slack = []
+    else:
+        changed_with_slack = changed
+        with open(arguments.timing) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if fields[:3] == ["slack", "max", "setup"] and len(fields) >= 6:
+                    key = fields[5]
+                    slack[key] = min(slack.get(key, float(fields[4])), float(fields[4]))
+    for name in changed_with_slack:
         key = f"{old_registers[name]}/D"
         if key not in slack:
             fail(f"no setup slack for {key} in {arguments.timing}")
