@@ -582,26 +582,34 @@ ci:
 	$(MAKE) eco2-equivalence
 
 # Everything from a clean checkout to GDS: release 1.0, the change of release 1.1 on its database, the compact
-# derivative of 1.1 (release 1.2), its clock-gated drop-in (release 2.0) and the same netlist with a designed clock
-# tree and spare cells (release 2.1), then the sign-off command and the own checks on all five. Every part runs to
+# derivative of 1.1 (release 1.2), its clock-gated drop-in (release 2.0), the same netlist with a designed clock tree
+# and spare cells (release 2.1) and the metal-only change of release 2.2 on 2.1's database, then the sign-off command
+# and the own checks on all six. The builds run first; then two streams of three releases each run side by side, on
+# half the threads each, since one sign-off at a time leaves most cores idle in its longer steps. Every part runs to
 # its end, and the target fails if one failed.
+SIGNOFF_STREAM_THREADS ?= $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
+
 signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final compact-views gated-final gated-views \
 		base-final base-views eco2-scope eco2-scope-equivalence eco2-final eco2-timing eco2-equivalence eco2-views
-	@failed=; \
-	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
-	$(MAKE) signoff-checks || failed="$$failed signoff-checks"; \
-	$(MAKE) signoff-run-eco1 || failed="$$failed signoff-run-eco1"; \
-	$(MAKE) signoff-checks-eco1 || failed="$$failed signoff-checks-eco1"; \
-	$(MAKE) signoff-run-compact || failed="$$failed signoff-run-compact"; \
-	$(MAKE) signoff-checks-compact || failed="$$failed signoff-checks-compact"; \
-	$(MAKE) signoff-run-gated || failed="$$failed signoff-run-gated"; \
-	$(MAKE) signoff-checks-gated || failed="$$failed signoff-checks-gated"; \
-	$(MAKE) signoff-run-base || failed="$$failed signoff-run-base"; \
-	$(MAKE) signoff-checks-base || failed="$$failed signoff-checks-base"; \
-	$(MAKE) signoff-run-eco2 || failed="$$failed signoff-run-eco2"; \
-	$(MAKE) signoff-checks-eco2 || failed="$$failed signoff-checks-eco2"; \
+	@rm -f build/signoff-streams.failed
+	$(MAKE) -j2 --output-sync=line THREADS=$(SIGNOFF_STREAM_THREADS) signoff-stream-1 signoff-stream-2
+	@failed="$$(cat build/signoff-streams.failed 2>/dev/null)"; \
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+# Releases 1.0, 1.1 and 1.2 in one stream, 2.0, 2.1 and 2.2 in the other
+signoff_stream_1 = signoff-run signoff-checks signoff-run-eco1 signoff-checks-eco1 signoff-run-compact signoff-checks-compact
+signoff_stream_2 = signoff-run-gated signoff-checks-gated signoff-run-base signoff-checks-base signoff-run-eco2 \
+	signoff-checks-eco2
+
+signoff_stream = @for step in $(1); do $(MAKE) $$step || echo " $$step" >> build/signoff-streams.failed; done
+
+.PHONY: signoff-stream-1 signoff-stream-2
+signoff-stream-1:
+	$(call signoff_stream,$(signoff_stream_1))
+
+signoff-stream-2:
+	$(call signoff_stream,$(signoff_stream_2))
 
 # SIGNOFF_FLAGS takes --record to renew runs/signoff.csv, or --release for the release bars
 SIGNOFF_FLAGS ?=

@@ -391,7 +391,7 @@ stated otherwise.
        burst's deadline edge reaches the banks before that burst's read, and the burst
        starts from the record as the command left it. Holding the command while a
        deadline read is on its way keeps the read first, but it joins the issue condition
-       of every bank access: tried in runs eco2-2 (-66 ps at SS) and eco2-3 (+6.9 ps
+       of every bank access: tried in runs eco2-2 (-66 ps at SS) and eco2-4 (+6.9 ps
        against the flow's 25 ps), it was dropped. Taking the issue out of the stale
        decision instead missed setup by 378 ps (run eco2-1).
      - ``dr1_claim_bound``, the round with a deadline on the bound edge and a write issued

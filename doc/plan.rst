@@ -846,7 +846,7 @@ check holds the base layers, pins, pin order, outline and those layers to 2.1's 
 database, and the route stage holds every wire above M5 to 2.1's, so no net of 2.1 that
 has wires there may gain or lose a pin (``eco/eco2.mk``). The changed nets are routed on M2
 and M3 alone: with M4 and M5 open to them, their vias met the via stacks of nets of 2.1
-that run on M6 and M7, and the router moved those stacks (runs eco2-5 to eco2-8).
+that run on M6 and M7, and the router moved those stacks (runs eco2-3 and eco2-5 to eco2-8).
 
 The RTL change (``eco/eco2/rtl.patch``) adds one register and two terms to the record
 engine:
@@ -866,7 +866,7 @@ A command issued within three edges after a stale decision therefore reaches the
 before that burst's read (interface specification, section ONU records). Holding the
 command's issue while a deadline read is on its way would keep the read first, but the
 term joins the issue condition, which every bank access waits for, and it missed setup by
-66 ps in run eco2-2 and met it by 6.9 ps in run eco2-3 on the layout's timer, against the
+66 ps in run eco2-2 and met it by 6.9 ps in run eco2-4 on the layout's timer, against the
 flow's margin of 25 ps, so the specification states the order instead.
 
 Against 2.1's synthesis, 2.2's (same settings) holds one register more. Random patterns
