@@ -140,7 +140,7 @@
  
  
  def dr3_shared_onu():
-@@ -2179,6 +2223,377 @@
+@@ -2179,6 +2223,380 @@
      return case, outcome
  
  
@@ -173,16 +173,16 @@
 +# A command is issued at most 32 cycles after the later of its claim and the
 +# last write-back of a holder, which comes 1 to 4 cycles after the release
 +# when nothing competes. No deadline of the ONU that the command decides may
-+# fall in that window or this margin after it.
++# fall in that window, from the claim's own edge on, or this margin after it.
 +CLAIM_ISSUE_EDGES = 36
 +CLAIM_ISSUE_MARGIN = 24
 +
 +# Rounds of segment 0 and, after rst_n, of segment 1: (kind, edge offset from
 +# B, command, holder channel, P channel, Q channel, chain channel)
 +#   detection: P detected at B + d, H holding the record through B
-+#   deadline: P's deadline at B + d; for d < 1 H has released and P is decided
-+#       fresh before the claim, for d = 1 H still holds and P is stale; Q
-+#       follows P
++#   deadline: P's deadline at B + d; for d < 0 H has released and P is decided
++#       fresh without the claim, and Q follows P; for d >= 0 H still holds, P
++#       is stale and Q is detected before B
 +#   release: H's release at B + d, the only edges of the form 4 L + 337 next
 +#       to B; its write-back comes 1 to 4 cycles later, on B or next to it
 +#       for d = -3; with P after it, or with the ONU idle after H
@@ -192,7 +192,7 @@
 +    ("detection", 0, "write", 2, 12, None, 6),
 +    ("detection", 1, "read", 14, 1, None, 10),
 +    ("deadline", -1, "read", 8, 6, 13, 3),
-+    ("deadline", 0, "write", 4, 15, 9, 0),
++    ("deadline", 0, "write", 4, 15, 10, 0),
 +    ("deadline", 1, "read", 3, 8, 14, 11),
 +    ("release", -7, "read", 10, 5, None, 1),
 +    ("release", -3, "read", 0, 7, None, 13),
@@ -245,13 +245,13 @@
 +                  ("P", follower, p_start, CLAIM_FOLLOW_LENGTH)]
 +    elif kind == "deadline":
 +        p_start = claim_edge_start(bound + offset, follower % 4, 4 * SYMBOL_FRAMES + RECORD_DEADLINE_EDGE)
-+        gap = CLAIM_STALE_GAP if offset > 0 else CLAIM_DEADLINE_GAP
++        gap = CLAIM_STALE_GAP if offset >= 0 else CLAIM_DEADLINE_GAP
 +        bursts = [("H", holder, p_start - gap - CLAIM_CHAIN_LENGTH + 1, CLAIM_CHAIN_LENGTH),
 +                  ("P", follower, p_start, CLAIM_FOLLOW_LENGTH)]
 +
 +        # With H holding at B, Q is detected 10 edges before B, after P, so that it is
 +        # pending at H's release. Otherwise Q follows P as the chain does.
-+        if offset > 0:
++        if offset >= 0:
 +            q_start = claim_edge_start(bound - 10, last % 4, detection_offset)
 +        else:
 +            q_start = p_start + CLAIM_FOLLOW_LENGTH - 1 + CLAIM_FOLLOW_GAP
@@ -415,7 +415,7 @@
 +    expected = {}
 +    for entry in plan:
 +        for role, channel, start, _ in entry["bursts"]:
-+            status = STALE if entry["kind"] == "deadline" and entry["offset"] > 0 and role == "P" else DETECTED
++            status = STALE if entry["kind"] == "deadline" and entry["offset"] >= 0 and role == "P" else DETECTED
 +            if entry["kind"] == "reset" and start + SYMBOL_FRAMES + CLAIM_TAKEOVER_FRAMES >= entry["mark"] - CLAIM_RESET_LEAD:
 +                continue
 +            expected.setdefault((entry["segment"], channel), []).append((start, status))
@@ -470,16 +470,19 @@
 +            raise SystemExit(f"{name} claims at {claim}, intended edge {edge}")
 +        issued = claim[0]["issued"]
 +
-+        # no deadline of the ONU that the command decides near its issue
++        # No deadline of the ONU that the command decides may lie near its issue. A deadline
++        # on the claim's edge counts, but one before H's release is stale whatever the command does.
++        _, holder_start, holder_length = burst_of(entry, "H")
++        release = 4 * (holder_start + holder_length - 1 + SYMBOL_FRAMES) + RECORD_RELEASE_EDGE
 +        for role, channel, start, _ in entry["bursts"]:
 +            deadline = 4 * (start + SYMBOL_FRAMES) + channel % 4 + RECORD_DEADLINE_EDGE
-+            held = entry["kind"] == "deadline" and entry["offset"] > 0 and role == "P"
-+            if edge < deadline <= issued + CLAIM_ISSUE_EDGES + CLAIM_ISSUE_MARGIN and not held:
++            held = role == "P" and deadline < release
++            if edge <= deadline <= issued + CLAIM_ISSUE_EDGES + CLAIM_ISSUE_MARGIN and not held:
 +                raise SystemExit(f"{name}: the deadline of channel {channel} at edge {deadline} lies in the issue "
 +                                 f"window up to {issued} + {CLAIM_ISSUE_EDGES + CLAIM_ISSUE_MARGIN}")
 +
 +        # the state that a read returns, and where the burst after the command starts
-+        source = "P" if entry["kind"] == "deadline" and entry["offset"] < 1 else "H"
++        source = "P" if entry["kind"] == "deadline" and entry["offset"] < 0 else "H"
 +        after_command = {"detection": "P", "deadline": "Q", "release": "P"}[entry["kind"]]
 +        if write:
 +            left = entry["value"]
@@ -496,7 +499,7 @@
 +            if loaded_state(follower.record) != loaded_state(left):
 +                raise SystemExit(f"{name}: {after_command} starts from {follower.record:#x}, "
 +                                 f"not from the record as the command left it")
-+        if entry["kind"] == "deadline" and entry["offset"] > 0:
++        if entry["kind"] == "deadline" and entry["offset"] >= 0:
 +            before = [burst for burst in entry["bursts"] if burst[0] == "C"][-1]
 +            phase, freq, gain = started[(entry["segment"],) + before[1:3]].frozen
 +            stale = started[(entry["segment"],) + burst_of(entry, "P")[:2]]
@@ -518,7 +521,7 @@
  SCENARIOS = {
      "workload": workload,
      "reset_clk": reset_clk,
-@@ -2192,6 +2607,7 @@
+@@ -2192,6 +2610,7 @@
      "dr7_dr8": dr7_dr8,
      "silent_near_far": silent_near_far,
      "handover_sweep": handover_sweep,
@@ -568,7 +571,7 @@
     * - ``dr3_shared_onu``
       - ONU 7 on channel 3 and then channel 9 after the minimum guard, a record write to it while
         it is live on channel 3, which lands after channel 9's release, and a record read behind
-@@ -118,6 +124,83 @@
+@@ -118,6 +124,90 @@
  In most runs the grants are queued while the records are still being written, and the first
  burst starts so that the register writes are done four frames before its detection.
  
@@ -577,7 +580,8 @@
 +
 +A record command claims its ONU at its bound edge at the latest. The bound edge is the first
 +edge more than 512 cycles after the command's acceptance at which TIMEBASE steps to a
-+multiple of 128, so it is an edge 4M + 4 for a mark frame M that is a multiple of 128. Every
++multiple of 128, so it is an edge 4M + 4 for a mark frame M that is a multiple of 128. The
++acceptance is the clk edge after the one from which REC_STATUS first reads the command busy. Every
 +round of ``dr1_claim_bound`` is placed by its mark. Its command is written 200 frames
 +before the mark. The register host's timing bounds move its acceptance by 16 frames at most,
 +which keeps it between the two marks before M, so the bound edge is M's at both ends. The ONU is
@@ -599,16 +603,17 @@
 +     - H holds the record through B and releases 25 edges later, P is detected 40 frames after
 +       H's last sample. H goes first and P after the command: a read returns H's state, and P
 +       reports 0 and starts from H's state, or from the written data.
-+   * - P's deadline at B - 1 and B (positions 2 and 3)
-+     - read, write
-+     - H released 59 edges before B, so P is decided fresh before the claim and holds the
-+       record. A read returns P's state. Q, detected after the claim, starts from P's state or
-+       from the written data.
-+   * - P's deadline at B + 1 (position 0)
++   * - P's deadline at B - 1 (position 2)
 +     - read
-+     - P follows H at a gap of 14 frames, so H still holds the record at P's deadline: P
-+       reports 1 and starts from the record as it was before H. Q is detected 10 edges before
-+       B, goes after the command and starts from H's state, which the read returns.
++     - H released 59 edges before B, so P is decided fresh without the claim and holds the
++       record. The read returns P's state, and Q, detected after the claim, starts from it.
++   * - P's deadline at B and B + 1 (positions 3 and 0)
++     - write, read
++     - P follows H at a gap of 14 frames, so H still holds the record at P's deadline, 5 or 8
++       edges before H's release: P reports 1 and starts from the record as it was before H.
++       The command is issued after H's write-back. Q is detected 10 edges before B, goes after
++       the command and starts from the written data, or from H's state, which the read
++       returns.
 +   * - H's release at B - 7, B - 3 (twice) and B + 1
 +     - read, read, write, read
 +     - Release edges are 4L + 337, so none falls on B itself. H's write-back comes 1 to 4
@@ -636,10 +641,15 @@
 +A command is issued at most 32 cycles after the later of its claim and the last write-back
 +of a holder, and the specification leaves open in which cycle. The outcome of a burst whose
 +deadline falls in that window while the command waits depends on it, so the generator stops
-+if the deadline of any burst of the ONU that the command decides falls between the claim and
-+60 edges after the model issues it. The model issues a command in the frame of its claim or
-+of the holder's write-back. For the same reason no round has P's deadline at B + 1 with H
-+already released: P would report 1 if the command is not issued by then, and 0 if it is.
++if the deadline of any burst of the ONU that the command decides falls between the claim's
++own edge and 60 edges after the model issues it. A deadline before the holder's release is
++exempt, because the holder makes the burst stale whatever the command does. The model issues
++a command in the frame of its claim or of the holder's write-back. For the same reason no
++round has P's deadline at B or B + 1 with H already released and written back. The claim at
++B would make P report 1, but a write issued one to three edges after P's deadline still
++reaches P's read, and P would then start from the written data instead of the record as it
++stood at its deadline edge. The model cannot place the issue edge, so that rule is not
++driven by any run.
 +
 +The model counts the acceptance in the frame in which the host's transfer acts, so it cannot
 +tell an acceptance on the last edge of a frame before a mark from one just before it. The
@@ -652,7 +662,7 @@
  Cases from the record protocol models
  -------------------------------------
  
-@@ -144,7 +227,7 @@
+@@ -144,7 +234,7 @@
       - ONU 9 on channels 1 and 6, overlapping: channel 6 reports status 1, and the record at
         the end is channel 1's write-back although channel 6 ends later.
     * - Busy tracking stage
