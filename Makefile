@@ -85,8 +85,8 @@ equivalence: $(BUILD_DIR)/equivalence.pass
 # Its key file is rewritten only then, and the stage's result depends on the key alone.
 define content_key
 	@mkdir -p $(@D)/logs
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "inputs changed: $(@F)"; fi
 endef
 
 # Stage timer
@@ -590,7 +590,8 @@ ci:
 SIGNOFF_STREAM_THREADS ?= $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
 
 signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final compact-views gated-final gated-views \
-		base-final base-views eco2-scope eco2-scope-equivalence eco2-final eco2-timing eco2-equivalence eco2-views
+		base-final base-views eco2-scope eco2-scope-equivalence eco2-final eco2-timing eco2-equivalence eco2-views \
+		eco1-cases eco2-cases $(ECO2_DIR)/scan_chains.txt
 	@rm -f build/signoff-streams.failed
 	$(MAKE) -j2 --output-sync=line THREADS=$(SIGNOFF_STREAM_THREADS) signoff-stream-1 signoff-stream-2
 	@failed="$$(cat build/signoff-streams.failed 2>/dev/null)"; \

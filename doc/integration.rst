@@ -18,16 +18,18 @@ runs.
 Releases
 --------
 
-Five releases exist. Release 1.1 changes how the block hands an ONU's record from one
+Six releases exist. Release 1.1 changes how the block hands an ONU's record from one
 burst to the next when the ONU moves between channels, and is built as a functional
 ECO on the routed database of release 1.0. Release 1.2 adds a derivative of 1.1 in a
 narrower outline (section Compact derivative). Release 2.0 is a clock-gated drop-in for
 the derivative (section Clock-gated netlist). Release 2.1 is 2.0's netlist with a
 designed clock tree and spare cells, the base for later metal-only changes (section
-Designed clock tree and spare cells). Use release 1.1, or its derivative where the
-narrower outline is wanted, and release 2.0 in the derivative's place for its lower
-power once its open power goals are settled; release 2.1 draws more power than 2.0 and
-is not signed off on its power goals.
+Designed clock tree and spare cells). Release 2.2 bounds the wait of a record command,
+made on 2.1's routed database with its spare cells and metal alone (section Bounded record
+commands). Use release 1.1, or its derivative where the narrower outline is wanted, and
+release 2.0 in the derivative's place for its lower power once its open power goals are
+settled; releases 2.1 and 2.2 draw more power than 2.0, and 2.1 is not signed off on its
+power goals. Use 2.2 where software must see every record command end in bounded time.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +55,14 @@ is not signed off on its power goals.
      - The function of 1.1 with clock gates on its enabled registers, in the derivative's
        outline with its pins and supply pins. Not signed off on its two power goals
        (89.19 mW against the estimate of 88.34 mW).
+   * - 2.1
+     - 2.0's netlist laid out again with a designed clock tree and 792 spare cells, in the
+       same outline and pins. Not signed off on its power goals (90.34 mW against 88.34 mW)
+       and its tree's skew.
+   * - 2.2
+     - 2.1 with record commands bounded: a command claims its ONU at most 1,025 cycles
+       after REC_STATUS first reads it busy, whatever the ONU's bursts are doing. Made on
+       2.1's database in metal alone.
 
 Release 1.1 changes nothing at the ports: the pins, the outline and the power pins are
 those of 1.0, and the abstract that ``make eco1-views`` writes from the 1.1 database is
@@ -757,6 +767,74 @@ pin with its 5% derates, from ``make base-port-table`` (in ps).
 Scan is as in 1.2 and 2.0: 17 chains, 1,365 or 1,366 flops on ``clk`` and 139 on
 ``reg_clk``. The spare flops are on no chain and take no clock until a change joins one
 to a leaf of the tree (plan, section Spare cells).
+
+Bounded record commands (release 2.2)
+-------------------------------------
+
+Release 2.2 is release 2.1 with one change that users of the register port see: a record
+command claims its ONU at the latest at its bound edge, 513 to 1,024 cycles after its
+acceptance (1,025 after REC_STATUS first reads it busy), so REC_STATUS shows every command
+done within a bound that the grants fix (interface specification, sections ONU records
+and Register port). A command that claims its ONU before the bound edge behaves as in
+1.1 to 2.1. At the bound edge a burst of the ONU that holds the record still goes first;
+the others go after the command, and one whose deadline comes before the command's issue
+reports status 1. A chain of bursts of one ONU granted back to back, each detected before
+the previous one's release, no longer holds a command: it is served after the write-back
+of the burst that holds the record at the bound edge. No other register, port or timing
+rule changes, and the burst reports, equalizer outputs and records of every other
+schedule are those of 2.1.
+
+The change is made on 2.1's routed database with eight of its spare cells and new wires
+on M2 and M3 (plan, section Metal-only change of release 2.2; ``runs/eco2.rst``). Every
+cell, fill cell and tap of 2.1 keeps its master and place, so the base layers are 2.1's.
+The masks that differ from 2.1 are M2 to M5 and the vias V1 to V4, where 22 nets were
+rerouted; M1, V5 and everything above, the clock trunk's M6 and M7 and the supply's M8 and
+M9 among them, are 2.1's, which sign-off's frozen check holds. The boundary is 1.2's, 2.0's
+and 2.1's: ``make check-abstract`` holds ``views/eco2/limpkin.lef`` to 1.2's to the
+nanometre, and it is byte for byte 2.1's. Its timing models (``views/eco2/``) are written
+from its own database. The figures come from sign-off run signoff-13 on the database of
+run eco2-10; 2.1's from signoff-12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - Abstract and timing models
+     - ``views/base/``
+     - ``views/eco2/limpkin.lef`` (equal to 2.1's and 1.2's), ``limpkin_ss.lib``,
+       ``limpkin_ff.lib``
+   * - Outline, signal pins, supply pins
+     - 1.2's
+     - the same, every shape equal
+   * - Clock tree
+     - the designed tree
+     - 2.1's, with one more register on the free leaf ``clock_leaf_157``
+   * - Register skew on ``clk``, port registers from the mean arrival
+     - 53.2 ps, 25.0 ps
+     - 53.2 ps, 25.0 ps
+   * - Setup at SS, hold at FF (both modes)
+     - +41.3 ps, +5.8 ps
+     - +41.3 ps, +5.1 ps
+   * - Static IR drop inside the block, worst rail
+     - 2.16%
+     - 2.16%
+   * - Power on the workload, of which the SRAMs (estimate)
+     - 90.34 mW, 62.25 mW
+     - 90.34 mW, 62.25 mW
+   * - Spare cells
+     - 792, all tied
+     - 8 used, 784 left (``views/eco2/spare_cells.tsv`` gives each with its use, area and
+       leakage)
+
+The block's hold margin at FF falls from 5.8 to 5.1 ps on the input path that limits 2.1
+too (``grant_data[18]``), which the change does not touch: port budgets count from the
+clock arrival at the register pin nearest the mean, and the new register's clock pin
+joins the pins that the mean is taken over. Keep the margin of section Clocks for flat
+timing at the chip. The one new register, ``command_armed`` on spare flop
+``spare_09_0_0``, is on no scan chain, so the chains are 2.1's.
 
 Views
 -----
