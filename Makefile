@@ -830,9 +830,10 @@ eco2-synth: eco2-source
 # Scope of the change: 2.2's synthesis against 2.1's register by register, and the hand mapping onto 2.1's spares
 # checked net by net and register by register on random patterns (runs/eco2.rst, section Scope)
 .PHONY: eco2-scope
-eco2-scope: $(ECO2_DIR)/scope.txt
+eco2-scope: eco2-synth base-final
+	@$(MAKE) --no-print-directory $(ECO2_DIR)/scope.txt
 
-$(ECO2_DIR)/scope.key: $(ECO2_DIR)/synth.v $(ECO2_BASE)/synth.v $(ECO2_BASE)/final.v FORCE
+$(ECO2_DIR)/scope.key: FORCE
 	$(call content_key,$(ECO2_DIR)/synth.v $(ECO2_BASE)/synth.v $(ECO2_BASE)/final.v $(ECO2_BASE)/final.def \
 		eco/eco2/mapping.tsv scripts/eco2_scope.py scripts/eco_patch.py,$(SLOW_LIBS) $(MACRO_LIBS))
 

@@ -23,11 +23,20 @@ ECO2_SETTINGS = $(TOOL_VERSIONS) $(DESIGN_TOP) $(GATED_DONT_USE_LAYOUT) $(SLOW_L
 
 .PHONY: eco2-edit eco2-route eco2-final eco2-timing eco2-equivalence eco2-views eco2-views-commit
 
-eco2-edit: $(ECO2_DIR)/edited.odb
-eco2-route: $(ECO2_DIR)/routed.odb
-eco2-final: $(ECO2_DIR)/final.gds
-eco2-timing: $(ECO2_DIR)/timing.rpt
-eco2-equivalence: $(ECO2_DIR)/equivalence.pass
+# Release 2.1's final database, which the stages read, is built first by its own make
+eco2-edit: base-final
+	@$(MAKE) --no-print-directory $(ECO2_DIR)/edited.odb
+
+eco2-route: base-final
+	@$(MAKE) --no-print-directory $(ECO2_DIR)/routed.odb
+
+eco2-final: base-final
+	@$(MAKE) --no-print-directory $(ECO2_DIR)/final.gds
+
+eco2-timing: eco2-final
+	@$(MAKE) --no-print-directory $(ECO2_DIR)/timing.rpt
+eco2-equivalence: eco2-synth eco2-final
+	@$(MAKE) --no-print-directory $(ECO2_DIR)/equivalence.pass
 
 # The stages are left out of the views submake (FLOW_STAGES = no), which takes the final database as it stands
 ifeq ($(FLOW_STAGES)$(filter $(ECO2_DIR),$(BUILD_DIR)),yes)
@@ -99,7 +108,7 @@ $(ECO2_DIR)/timing.rpt: $(ECO2_TIMING_RUNS) $(ECO2_PATH_RUNS)
 
 # Equivalence of the finished netlist with the synthesis of the 2.2 source, in the real folder with its inputs one
 # below
-$(ECO2_DIR)/equivalence.key: $(ECO2_DIR)/final.v $(ECO2_DIR)/synth.v FORCE
+$(ECO2_DIR)/equivalence.key: $(ECO2_DIR)/final.v FORCE
 	$(call content_key,$(ECO2_DIR)/final.v $(ECO2_DIR)/synth.v scripts/drop_ports.py,$(TOOL_VERSIONS))
 
 $(ECO2_DIR)/equivalence.pass: $(ECO2_DIR)/equivalence.key
