@@ -628,6 +628,105 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 92,533
      - 59.7%
 
+   * - bench-eco2-1
+     - 7ac4376
+     - 2.2 bench on the first 2.2 RTL: 11 of 12 runs; dr1_claim_bound fails in the round with a deadline on the bound edge (the specification said the claim came after it)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+
+   * - signoff-13
+     - 559b0ea
+     - 2.2, full sign-off on eco2-10's database (uncommitted cases): 26 passed; bench, gatesim, mutants, coverage and record failed on a missing case folder; goals 11 of 11, frozen 12 of 12
+     - +41.3
+     - 0
+     - +5.1 (FF)
+     - –
+     - 0
+     - 80,913 synth.
+     - 59.7%
+
+   * - eco2-1
+     - working tree after 932658f
+     - metal change, issue out of the stale decision and the pick: routed, 29 nets
+     - −378.2
+     - –
+     - +4.8 (FF)
+     - –
+     - 0
+     - 0 added
+     - –
+
+   * - eco2-2
+     - working tree after 932658f
+     - the issue kept in the stale decision, wait through a spare NOR2
+     - −66.2
+     - –
+     - +4.7 (FF)
+     - –
+     - 0
+     - 0 added
+     - –
+
+   * - eco2-4
+     - working tree after 932658f
+     - the wait through a spare AO22 of spare_09_0
+     - +6.9
+     - –
+     - +4.7 (FF)
+     - –
+     - 0
+     - 0 added
+     - –
+
+   * - eco2-5 to eco2-8
+     - working tree after 932658f
+     - the wait dropped; route fails four times: via stacks of nets on M6 and M7 moved
+     - –
+     - –
+     - –
+     - –
+     - 0
+     - 0 added
+     - –
+
+   * - eco2-9
+     - working tree after 932658f
+     - check stage's ORs in spare_10_0: routed, 24 nets
+     - +11.4
+     - –
+     - +4.7 (FF)
+     - –
+     - 0
+     - 0 added
+     - –
+
+   * - eco2-10
+     - a2da9a8
+     - release layout: ORs in spare_09_0, changed nets on M2 and M3; 22 nets rerouted, nothing above M5 changed
+     - +31.0
+     - –
+     - +4.7 (FF)
+     - –
+     - 0
+     - 0 added
+     - –
+
+   * - bench-eco2-2
+     - cb85323
+     - 2.2 bench, final model: 12 of 12 on the 2.2 RTL; dr1_claim_bound fails on the 1.1 RTL and on 2.1's netlist; coverage 99.38/99.19%, mutants 29 of 30
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
@@ -635,4 +734,4 @@ The signoff rows are sign-off's timing on its own parasitics; the slack rows are
 sign-off runs. The views-1 row is the layout tool's timing on its own extraction, one corner a session, in
 the sessions that write the timing models.
 
-Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`, :doc:`compact`, :doc:`gating_analysis`, :doc:`gated`, :doc:`reset_trace`, :doc:`base`.
+Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`, :doc:`compact`, :doc:`gating_analysis`, :doc:`gated`, :doc:`reset_trace`, :doc:`base`, :doc:`eco2`, :doc:`eco2_bench`.
