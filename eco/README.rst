@@ -250,14 +250,20 @@ on an output joined to a net that has a driver, and on a clock pin that does not
 free or gated clock leaf (``clock_leaf_*``, ``clock_gated_leaf_*``). A spare put to use must
 drive a net, and a spare flop keeps SE and SI tied low. Dont-touch is cleared on the
 spares used, their tie nets and the clock leaf nets before the pins are moved, and set
-again after routing. After the change each changed net must have one driver and a load.
+again after routing. A spare input may move to the other tie net of its own group, for a
+constant of the other level. After the change each changed net must have one driver and a
+load, except a net that a row with the function ``left without a load`` names: that row
+joins nothing, and its driver's logic is left dead.
 
 A changed net is every net that gains or loses a pin, tie nets included. The layout tool
 takes the wires off every such net, so a changed net that has wires above M5 would lose
 them. The edit stops on such a net. The changed nets are routed by incremental global
-routing on M2 to M5, and the route stage runs detailed routing over the whole block with
-release 2.1's layer range, because the router routes anew every net that has wire above its
-top layer. The route stage then compares every net's wire with release 2.1's. It fails on a
+routing on M2 up to ``ECO2_ROUTE_TOP_LAYER`` (M3): with M4 and M5 open to them, their vias
+met the via stacks of nets that run on M6 and M7, and the router moved those stacks. The
+route stage runs detailed routing over the whole block with release 2.1's layer range,
+because the router routes anew every net that has wire above its top layer, and holds the
+nets with wires above M5 dont_touch while it runs, although the router moved them all the
+same in run eco2-8. The route stage then compares every net's wire with release 2.1's. It fails on a
 violation, on a changed net without a wire, or on any change above M5, and it lists every
 net whose wire differs in ``rerouted_nets.txt``, the changed ones and any that the router
 moved to make way.
@@ -267,4 +273,5 @@ which breaks sign-off's frozen layers. The route stage then requires that they k
 shape above M5, and that no other net changed there.
 
 If a new path misses hold, only spare ``BUFx2`` cells and wiring may repair it, as a further
-stage. None is built yet.
+stage. None is built: release 2.2's new paths have at least 41.1 ps of hold at FF and
+32.3 ps of setup at SS on the layout's timer (run eco2-10, ``runs/eco2.rst``).
