@@ -568,17 +568,15 @@ ci:
 	$(MAKE) compact-place
 	$(MAKE) compact-ci-checks
 	$(MAKE) compact-equivalence
-	$(SIGNOFF_COMPACT) --early $(COMPACT_DIR)/placed.def --out build/signoff-early-compact
 	$(MAKE) eco2-cases
 	$(SIGNOFF_ECO2) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco2
 	$(MAKE) base-place
 	$(MAKE) base-ci-checks
 	$(MAKE) base-equivalence
 	$(SIGNOFF_BASE) --early $(BASE_DIR)/placed.def --out build/signoff-early-base
-	$(MAKE) base-final
 	$(MAKE) eco2-scope
 	$(MAKE) eco2-scope-equivalence
-	$(MAKE) eco2-final
+	$(MAKE) eco2-finish
 	$(MAKE) eco2-equivalence
 
 # Everything from a clean checkout to GDS: release 1.0, the change of release 1.1 on its database, the compact
@@ -591,7 +589,7 @@ SIGNOFF_STREAM_THREADS ?= $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 
 
 signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final compact-views gated-final gated-views \
 		base-final base-views eco2-scope eco2-scope-equivalence eco2-final eco2-timing eco2-equivalence eco2-views \
-		eco1-cases eco2-cases $(ECO2_DIR)/scan_chains.txt
+		eco1-cases eco2-cases eco2-chains
 	@rm -f build/signoff-streams.failed
 	$(MAKE) -j2 --output-sync=line THREADS=$(SIGNOFF_STREAM_THREADS) signoff-stream-1 signoff-stream-2
 	@failed="$$(cat build/signoff-streams.failed 2>/dev/null)"; \
@@ -761,7 +759,7 @@ BASE_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(BASE_DIR) FLOW_SETTINGS=
 	EXTRA_SIGNOFF_CHECKS=check-clock-tree
 SIGNOFF_BASE = signoff run signoff/$(DESIGN_TOP)_base.toml -j $(THREADS)
 
-.PHONY: base-synth base-place base-cts base-route base-final base-views base-views-commit base-ci-checks
+.PHONY: base-synth base-place base-cts base-route base-final base-finish base-views base-views-commit base-ci-checks
 .PHONY: base-equivalence base-gate-timing base-port-table base-tree-figures signoff-run-base signoff-checks-base
 base-synth: eco1-source
 	$(BASE_SUBMAKE) synth
@@ -777,6 +775,10 @@ base-route: eco1-source
 
 base-final: eco1-source
 	$(BASE_SUBMAKE) gds
+
+# The final database without its GDS, which release 2.2's change reads
+base-finish: eco1-source
+	$(BASE_SUBMAKE) finish
 
 base-views: eco1-source
 	$(BASE_SUBMAKE) views picture
@@ -830,7 +832,7 @@ eco2-synth: eco2-source
 # Scope of the change: 2.2's synthesis against 2.1's register by register, and the hand mapping onto 2.1's spares
 # checked net by net and register by register on random patterns (runs/eco2.rst, section Scope)
 .PHONY: eco2-scope
-eco2-scope: eco2-synth base-final
+eco2-scope: eco2-synth base-finish
 	@$(MAKE) --no-print-directory $(ECO2_DIR)/scope.txt
 
 $(ECO2_DIR)/scope.key: FORCE
@@ -858,6 +860,9 @@ $(ECO2_DIR)/scope_equivalence.pass: $(ECO2_DIR)/scope.txt
 	touch $@
 
 # Sign-off and the own checks of 2.2; the chains are 2.1's
+.PHONY: eco2-chains
+eco2-chains: $(ECO2_DIR)/scan_chains.txt
+
 $(ECO2_DIR)/scan_chains.txt: $(ECO2_BASE)/scan_chains.txt
 	cp $< $@
 

@@ -21,21 +21,24 @@ ECO2_LAYOUT = FLOW_SETTINGS=$(BASE_SETTINGS) DONT_USE_LAYOUT="$(GATED_DONT_USE_L
 ECO2_COMMON = $(filter-out $(FLOW_SETTINGS),$(FLOW_COMMON)) $(BASE_SETTINGS)
 ECO2_SETTINGS = $(TOOL_VERSIONS) $(DESIGN_TOP) $(GATED_DONT_USE_LAYOUT) $(SLOW_LIBS) $(FAST_LIBS) $(MACRO_LIBS) $(MACRO_LEFS)
 
-.PHONY: eco2-edit eco2-route eco2-final eco2-timing eco2-equivalence eco2-views eco2-views-commit
+.PHONY: eco2-edit eco2-route eco2-finish eco2-final eco2-timing eco2-equivalence eco2-views eco2-views-commit
 
 # Release 2.1's final database, which the stages read, is built first by its own make
-eco2-edit: base-final
+eco2-edit: base-finish
 	@$(MAKE) --no-print-directory $(ECO2_DIR)/edited.odb
 
-eco2-route: base-final
+eco2-route: base-finish
 	@$(MAKE) --no-print-directory $(ECO2_DIR)/routed.odb
+
+eco2-finish: base-finish
+	@$(MAKE) --no-print-directory $(ECO2_DIR)/final.odb
 
 eco2-final: base-final
 	@$(MAKE) --no-print-directory $(ECO2_DIR)/final.gds
 
 eco2-timing: eco2-final
 	@$(MAKE) --no-print-directory $(ECO2_DIR)/timing.rpt
-eco2-equivalence: eco2-synth eco2-final
+eco2-equivalence: eco2-synth eco2-finish
 	@$(MAKE) --no-print-directory $(ECO2_DIR)/equivalence.pass
 
 # The stages are left out of the views submake (FLOW_STAGES = no), which takes the final database as it stands
