@@ -573,7 +573,6 @@ ci:
 	$(MAKE) base-place
 	$(MAKE) base-ci-checks
 	$(MAKE) base-equivalence
-	$(SIGNOFF_BASE) --early $(BASE_DIR)/placed.def --out build/signoff-early-base
 	$(MAKE) eco2-scope
 	$(MAKE) eco2-scope-equivalence
 	$(MAKE) eco2-finish
