@@ -527,7 +527,7 @@ and the record keeps its contents.
 If a channel's tracking stage has not issued its write-back when the next burst on that
 channel is due to start, the new burst is reported missed (status 2) and is not tracked.
 A record is always written whole, in one cycle on both banks, so ``rst_n`` never
-  leaves half a record.
+leaves half a record.
 
 Permutation apply
 -----------------
