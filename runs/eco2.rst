@@ -193,7 +193,49 @@ mean is taken over; the reference pin itself was not compared. No hold or setup 
 Sign-off
 --------
 
-SIGNOFF_RESULT_PLACEHOLDER
+Run signoff-13 signed off the database of eco2-10 in full. Its function checks (bench,
+gatesim, mutants and coverage, hence record) failed because the build's case folder
+still held the first bench's runs; everything that reads the layout passed:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  goals        11 of 11 items passed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - 2.1 (signoff-12)
+     - 2.2 (signoff-13)
+   * - Setup at SS, FF (functional)
+     - +41.3 ps, +256.8 ps
+     - +41.3 ps, +256.2 ps
+   * - Hold at SS, FF (both modes)
+     - +27.0 ps, +5.8 ps
+     - +27.0 ps, +5.1 ps
+   * - Power, of which the SRAMs; logic
+     - 90.34 mW, 62.25 mW; 28.09 mW
+     - 90.34 mW, 62.25 mW; 28.09 mW (goals 90.44 and 28.19)
+   * - Cells added, removed, resized, moved; nets rerouted
+     - –
+     - 0, 0, 0, 0; 22 (goal 40)
+   * - Synthesized cells
+     - 80,896
+     - 80,913
+   * - Register skew, port registers
+     - 53.2 ps, 25.0 ps
+     - 53.2 ps, 25.0 ps
+   * - IR drop, worst rail
+     - 2.16%
+     - 2.16%
+
+The release run's figures are in runs/release.rst (Release 2.2).
 
 What failed or went unchecked
 -----------------------------

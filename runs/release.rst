@@ -247,3 +247,62 @@ out-of-memory killer pointed at it first:
 Release 2.1 is therefore not signed off: its two power goals are open and its own tree
 check fails on skew (``signoff/pending``), and the release bars allow nothing open.
 Neither run renewed ``runs/signoff.csv``. What stays open is listed in the README.
+
+Release 2.2
+-----------
+
+Release 2.2 is commit 2ea4eb7. It adds the metal-only change of release 2.2 on 2.1's
+routed database, and changes nothing in 1.0, 1.1, 1.2, 2.0 or 2.1. A first clean-checkout
+run at commit d89b03e (release-11) built all six in 21 min and stopped before the
+sign-offs, because ``make signoff`` named 2.2's scan chains by a folder variable that was
+still empty where the rule was read; commit 2ea4eb7 fixes that (and trims CI). In a fresh
+clone of 2ea4eb7 with an empty ``build/``, ``make signoff THREADS=8`` (run release-12)
+rebuilt release 1.0 from synthesis to GDS, applied functional ECO 1 to its routed
+database, built the derivative, 2.0 and 2.1 from new syntheses of the 1.1 source,
+synthesized the 2.2 source, checked and proved its mapping, made the metal-only change on
+2.1's final database, wrote the views and pictures of 1.1, the derivative, 2.0, 2.1 and
+2.2, and then ran sign-off and the own checks on the six databases in two streams of
+three, side by side on 4 threads each:
+
+The builds took 21 minutes and the whole target 141 min 39 s (8,499 s); it ended with exit
+status 2:
+
+.. code-block:: text
+
+   SIGNOFF PASS limpkin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   7 passed, 0 failed
+   SIGNOFF PASS limpkin_eco1: 31 passed; not applicable: antenna, levels, faults
+   7 passed, 0 failed
+   SIGNOFF PASS limpkin_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   7 passed, 0 failed
+   SIGNOFF OPEN limpkin_gated (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, faults
+   8 passed, 0 failed
+   SIGNOFF OPEN limpkin_base (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, levels, faults
+   signoff checks failed: check-clock-tree
+   9 passed, 1 failed
+   SIGNOFF FAIL limpkin_eco2 (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+   signoff checks failed: check-clock-tree
+   9 passed, 1 failed
+
+2.2's sign-off failed on one item alone: ``runs/signoff.csv`` had no row for the new
+configuration, which a run with ``--record`` writes. Every other item passed, among them
+frozen (12 of 12: no cell added, removed, resized or moved, base layers, pins and the
+layers V5 to M9 as in 2.1), goals (11 of 11, 22 nets rerouted against 40, power 90.34 mW
+against 90.44, setup +41.3 ps against 25), equiv, rtl, bench (16 of 16), gatesim,
+mutants and coverage. Its own checks passed but for the tree check, which fails on the
+skew that it keeps from 2.1 (``signoff/pending``, row ``clock_tree_skew_eco2``). The final
+DEFs are byte for byte those of the earlier builds (1.0 363549ae, 1.1 f8c17dd9, the
+derivative 416ec10a, 2.0 ea385fb8, 2.1 38bc1cb3), 2.2's is 81b61789 as in run eco2-10,
+and 2.2's committed views, spare list and picture equal the built ones.
+
+The two streams ran side by side with up to 47 GB of the machine's 48 GB in use. A run of
+``signoff run signoff/limpkin_eco2.toml --release`` started beside them at 2 threads, with
+the out-of-memory killer pointed at it first, was killed at 21:35 (release-13); a second
+one, at 4 threads, was stopped before its end, because it would fail on the same missing
+row. From the same build, ``signoff run signoff/limpkin_eco2.toml -j 8 --record`` (run
+signoff-14) wrote the row: RECORD14_PLACEHOLDER
+
+Release 2.2 is therefore not signed off: its clean-checkout run failed on the missing
+record row alone, no clean-checkout run has yet passed with the row committed, its
+``--release`` run was not completed, and its own tree check fails on skew, as 2.1's does.
+What stays open is listed in the README.

@@ -727,6 +727,39 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - –
      - –
 
+   * - release-11
+     - d89b03e
+     - clean checkout, make signoff: all six built in 21 min, stopped before the sign-offs on 2.2's scan-chain prerequisite (fixed in 2ea4eb7)
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+
+   * - release-12
+     - 2ea4eb7
+     - clean checkout, make signoff in two streams (141 min): PASS for limpkin, limpkin_eco1 and limpkin_compact, OPEN for limpkin_gated and limpkin_base (power goals), FAIL for limpkin_eco2 on record alone; own checks 7, 7, 7, 8 of 8, 9 of 10 and 9 of 10 (tree skew of 2.1 and 2.2)
+     - +41.3 (2.2)
+     - 0
+     - +5.1 (FF, 2.2)
+     - –
+     - 0
+     - 92,533 (2.2, 8 spares used)
+     - 59.7% (2.2)
+
+   * - release-13
+     - 2ea4eb7
+     - 2.2, --release beside release-12's streams: killed out of memory; a second try stopped before its end
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
