@@ -300,7 +300,8 @@ The two streams ran side by side with up to 47 GB of the machine's 48 GB in use.
 the out-of-memory killer pointed at it first, was killed at 21:35 (release-13); a second
 one, at 4 threads, was stopped before its end, because it would fail on the same missing
 row. From the same build, ``signoff run signoff/limpkin_eco2.toml -j 8 --record`` (run
-signoff-14) wrote the row: RECORD14_PLACEHOLDER
+signoff-14) wrote the row and gave ``SIGNOFF PASS limpkin_eco2: 30 passed; not applicable:
+antenna, levels, faults, record``, the figures equal to release-12's; the row is committed.
 
 Release 2.2 is therefore not signed off: its clean-checkout run failed on the missing
 record row alone, no clean-checkout run has yet passed with the row committed, its

@@ -76,6 +76,26 @@ limpkin_eco1,setup_slack_ns,0.043071
 limpkin_eco1,synth_cells,89020
 limpkin_eco1,timed_endpoints,89438
 limpkin_eco1,wire_length_um,682454
+limpkin_eco2,bench_frame_cycles,4
+limpkin_eco2,bench_latency_max_cycles,320
+limpkin_eco2,bench_latency_min_cycles,320
+limpkin_eco2,bench_swap_channels,16
+limpkin_eco2,bench_traffic_from_ns,5704
+limpkin_eco2,bench_traffic_to_ns,7062
+limpkin_eco2,cell_area_um2,15508.9
+limpkin_eco2,core_area_um2,30994.5
+limpkin_eco2,die_area_um2,31951.7
+limpkin_eco2,excepted_endpoints,1204
+limpkin_eco2,exceptions,14
+limpkin_eco2,hold_slack_ns,0.00514
+limpkin_eco2,logic_power_mw,28.0941
+limpkin_eco2,max_delays_ns,7.8889
+limpkin_eco2,period_ns,0.8889
+limpkin_eco2,power_mw,90.343
+limpkin_eco2,setup_slack_ns,0.04128
+limpkin_eco2,synth_cells,80913
+limpkin_eco2,timed_endpoints,89852
+limpkin_eco2,wire_length_um,556658
 limpkin_gated,bench_frame_cycles,4
 limpkin_gated,bench_latency_max_cycles,320
 limpkin_gated,bench_latency_min_cycles,320

@@ -760,6 +760,17 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - –
      - –
 
+   * - signoff-14
+     - 2ea4eb7
+     - 2.2, --record on the build of release-12: SIGNOFF PASS, 30 passed (record not applicable while recording); 2.2's row of runs/signoff.csv committed
+     - +41.3
+     - 0
+     - +5.1 (FF)
+     - –
+     - 0
+     - 80,913 synth.
+     - 59.7%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
