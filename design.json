@@ -91,11 +91,11 @@
    "+test=reset_sweep",
    "+test=reset_slow",
    "+test=reset_swap",
-   "+test=dr1_guard",
+   "+test=dr1_claim_bound",
    "+test=dr3_shared_onu",
    "+test=dr7_dr8",
-   "+test=silent_levels",
-   "+test=near_far"
+   "+test=silent_near_far",
+   "+test=handover_sweep"
   ]
  },
  "spec": "doc/interface.rst",

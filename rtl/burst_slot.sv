@@ -10,6 +10,7 @@ module burst_slot #(
   // frame tick of this slot
   input  logic        tick,
   input  logic        before_tick,
+  input  logic        release_point,
   input  logic [31:0] window_frame,
   input  logic [31:0] takeover_frame,
 
@@ -33,11 +34,14 @@ module burst_slot #(
 
   // record engine
   output logic        writeback_request,
+  output logic        released,
   input  logic        writeback_done,
   output logic        reload_waiting,
   output logic        reload_request,
   output logic        reload_late,
   output logic        reload_fresh,
+  output logic        reload_pending,
+  output logic        reload_deadline,
   input  logic        reload_load,
   input  logic        reload_stale,
   input  logic [23:0] reload_phase,
@@ -104,6 +108,8 @@ module burst_slot #(
   logic         reload_done;
   logic         stale;
   logic         conflict;
+  logic         frozen_ticked;
+  logic         frozen_released;
 
   // pending reports, the next stage's first
   logic report_next;
@@ -208,6 +214,8 @@ module burst_slot #(
   always_ff @(posedge clk) begin
     if (rst) begin
       track_state <= TRACK_FREE;
+      frozen_ticked <= 1'b0;
+      frozen_released <= 1'b0;
       reload_done <= 1'b0;
       reload_fresh <= 1'b0;
       report_track <= 1'b0;
@@ -239,6 +247,9 @@ module burst_slot #(
         reload_done <= 1'b1;
         reload_fresh <= ~reload_stale;
       end
+
+      frozen_ticked <= (track_state == TRACK_WRITEBACK) & (frozen_ticked | tick);
+      frozen_released <= released;
 
       if (takeover) begin
         report_track <= 1'b1;
@@ -281,10 +292,19 @@ module burst_slot #(
   logic deadline;
 
   assign deadline = (count < 6'(LATE_COUNT)) | ((count == 6'(LATE_COUNT)) & before_tick);
-  assign writeback_request = track_state == TRACK_WRITEBACK;
+  // A frozen state is released to later bursts of its ONU at the first release point after the slot's next
+  // tick, which puts the release of every slot in the same cycle of a frame. The write-back waits for it, so
+  // that no reload of the ONU is served before the release.
+  assign released = (track_state == TRACK_WRITEBACK) & (frozen_released | ((frozen_ticked | tick) & release_point));
+  assign writeback_request = released;
   assign reload_waiting = held & (track_state == TRACK_FREE) & ~reload_done;
   assign reload_request = reload_waiting & ~deadline;
   assign reload_late = reload_waiting & deadline;
+
+  // The record engine decides a late reload's outcome in the deadline cycle itself, whether or not the slot is
+  // free by then, so that the outcome never depends on when other requests are served.
+  assign reload_pending = held & ~reload_done;
+  assign reload_deadline = reload_pending & (count == 6'(LATE_COUNT)) & before_tick;
 
   // a burst started from a stale record is never written back and owns nothing
   assign track_owner = (track_state != TRACK_FREE) & ~stale;

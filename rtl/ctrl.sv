@@ -237,11 +237,14 @@ module ctrl (
   logic [511:0] slot_track_frame;
   logic [15:0]  slot_track_owner;
   logic [15:0]  writeback_request;
+  logic [15:0]  slot_released;
   logic [15:0]  writeback_done;
   logic [15:0]  reload_waiting;
   logic [15:0]  reload_request;
   logic [15:0]  reload_late;
   logic [15:0]  reload_fresh;
+  logic [15:0]  reload_pending;
+  logic [15:0]  reload_deadline;
   logic [15:0]  reload_load;
   logic         reload_stale;
   logic [23:0]  reload_phase;
@@ -277,6 +280,7 @@ module ctrl (
       .rst               (rst),
       .tick              (tick_position == 2'(i % 4)),
       .before_tick       (tick_position == 2'((i + 3) % 4)),
+      .release_point     (tick_position == 2'd3),
       .window_frame      (window_frame),
       .takeover_frame    (takeover_frame),
       .pop_load          (pop_load[i]),
@@ -292,11 +296,14 @@ module ctrl (
       .freeze_freq       (freeze_freq[i/4]),
       .freeze_gain       (freeze_gain[i/4]),
       .writeback_request (writeback_request[i]),
+      .released          (slot_released[i]),
       .writeback_done    (writeback_done[i]),
       .reload_waiting    (reload_waiting[i]),
       .reload_request    (reload_request[i]),
       .reload_late       (reload_late[i]),
       .reload_fresh      (reload_fresh[i]),
+      .reload_pending    (reload_pending[i]),
+      .reload_deadline   (reload_deadline[i]),
       .reload_load       (reload_load[i]),
       .reload_stale      (reload_stale),
       .reload_phase      (reload_phase),
@@ -396,9 +403,14 @@ module ctrl (
   end
 
   // record engine
+  logic timebase_mark;
+
+  assign timebase_mark = (phase == 2'd3) & (timebase[6:0] == 7'd127);
+
   record_engine u_record_engine (
     .clk               (clk),
     .rst               (rst),
+    .timebase_mark     (timebase_mark),
     .lane_writeback    (lane_writeback),
     .writeback_onu     (lane_writeback_onu),
     .writeback_phase   (lane_writeback_phase),
@@ -407,6 +419,7 @@ module ctrl (
     .writeback_frame   (lane_writeback_frame),
     .writeback_taken   (lane_writeback_taken),
     .writeback_issue   (writeback_done),
+    .writeback_select  (select),
     .track_owner       (slot_track_owner),
     .track_onu         (slot_track_onu),
     .held              (slot_held),
@@ -415,6 +428,11 @@ module ctrl (
     .reload_request    (reload_request),
     .reload_late       (reload_late),
     .reload_fresh      (reload_fresh),
+    .reload_pending    (reload_pending),
+    .reload_deadline   (reload_deadline),
+    .released          (slot_released),
+    .buffer_phase      (slot_buffer_phase),
+    .buffer_gain       (slot_buffer_gain),
     .reload_load       (reload_load),
     .reload_stale      (reload_stale),
     .reload_phase      (reload_phase),

@@ -3,6 +3,9 @@ module record_engine (
   input  logic         clk,
   input  logic         rst,
 
+  // last cycle before the timebase steps to a multiple of 128 frames
+  input  logic         timebase_mark,
+
   // write-back of each lane's selected slot
   input  logic [3:0]   lane_writeback,
   input  logic [31:0]  writeback_onu,
@@ -12,6 +15,7 @@ module record_engine (
   input  logic [127:0] writeback_frame,
   output logic [3:0]   writeback_taken,
   input  logic [15:0]  writeback_issue,
+  input  logic [1:0]   writeback_select,
 
   // slot state
   input  logic [15:0]  track_owner,
@@ -24,6 +28,11 @@ module record_engine (
   input  logic [15:0]  reload_request,
   input  logic [15:0]  reload_late,
   input  logic [15:0]  reload_fresh,
+  input  logic [15:0]  reload_pending,
+  input  logic [15:0]  reload_deadline,
+  input  logic [15:0]  released,
+  input  logic [383:0] buffer_phase,
+  input  logic [191:0] buffer_gain,
   output logic [15:0]  reload_load,
   output logic         reload_stale,
   output logic [23:0]  reload_phase,
@@ -43,22 +52,98 @@ module record_engine (
   logic [15:0] reading;
   logic [15:0] reading_fresh;
 
-  // An ONU is owned from the issue of its reload to the issue of its write-back.
+  // late reloads decided fresh, until the slot takes its burst over
+  logic [15:0] late_passed;
+  logic [15:0] late_stale;
+
+  // An ONU is owned from the issue of its reload, or from a deadline decided fresh, to the issue of its
+  // write-back. An owner that has released its frozen state no longer decides a reload's outcome.
   logic [15:0] owned;
+  logic [15:0] unreleased;
   logic [7:0]  owned_onu [16];
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      owned[i] = track_owner[i] | (held[i] & (reload_fresh[i] | reading_fresh[i]));
+      owned[i] = track_owner[i] | (held[i] & (reload_fresh[i] | reading_fresh[i] | (late_passed[i] & ~late_stale[i])));
+      unreleased[i] = owned[i] & ~released[i];
       owned_onu[i] = track_owner[i] ? track_onu[8*i +: 8] : held_onu[8*i +: 8];
     end
   end
 
   // register command waiting to run
   logic       command_pending;
+  logic       command_claimed;
   logic [7:0] pending_onu;
   logic       pending_write;
   logic       command_reading;
+
+  // An ONU is busy from the detection of its burst until that burst's state is released, or until its deadline
+  // if that decided it stale.
+  function automatic logic busy(logic [7:0] onu, logic [15:0] unreleased_slots, logic [15:0] pending_slots);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      if ((unreleased_slots[i] & (owned_onu[i] == onu)) | (pending_slots[i] & (held_onu[8*i +: 8] == onu))) begin
+        result = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  // decisions at each lane's deadline slot, at most one a lane in any cycle
+  logic [7:0] deadline_onu [4];
+  logic [3:0] deadline_stale;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      deadline_onu[l] = 8'd0;
+      for (int s = 0; s < 4; s++) begin
+        if (reload_deadline[4*l + s]) begin
+          deadline_onu[l] = deadline_onu[l] | held_onu[8*(4*l + s) +: 8];
+        end
+      end
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      deadline_stale[l] = command_pending & command_claimed & (pending_onu == deadline_onu[l]);
+      for (int j = 0; j < 16; j++) begin
+        // the deciding slot counts only the burst in its own tracking stage
+        if ((reload_deadline[j] & (j / 4 == l) ? track_owner[j] & ~released[j] : unreleased[j])
+            & (owned_onu[j] == deadline_onu[l])) begin
+          deadline_stale[l] = 1'b1;
+        end
+
+        // a slot still writing back its last burst may already hold the next burst's ONU
+        if (held[j] & late_passed[j] & ~late_stale[j] & (held_onu[8*j +: 8] == deadline_onu[l])) begin
+          deadline_stale[l] = 1'b1;
+        end
+      end
+      for (int m = 0; m < l; m++) begin
+        if ((reload_deadline[4*m +: 4] != 4'd0) & (deadline_onu[m] == deadline_onu[l])) begin
+          deadline_stale[l] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // reloads still to be decided or served fresh
+  logic [15:0] waiting_busy;
+
+  assign waiting_busy = reload_pending & ~(late_passed & late_stale);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_passed <= '0;
+      late_stale <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        late_passed[i] <= held[i] & (late_passed[i] | reload_deadline[i]);
+        if (reload_deadline[i]) begin
+          late_stale[i] <= deadline_stale[i / 4];
+        end
+      end
+    end
+  end
 
   // Candidates go through two register stages, a pick and an ownership check, before they issue.
   // Reloads past their deadline come first, then reloads and the command in turn.
@@ -117,7 +202,8 @@ module record_engine (
   assign pick_late = late_request != 16'd0;
   assign pick_valid = candidate_request != 16'd0;
   assign pick_grant = pick_late ? late_grant : round_grant;
-  assign pick_command = ~pick_late & command_pending & ~command_reading & (~pick_valid | ~candidate_was_command);
+  assign pick_command = ~pick_late & command_pending & command_claimed & ~command_reading
+                      & (~pick_valid | ~candidate_was_command);
 
   always_comb begin
     pick_slot = 4'd0;
@@ -161,15 +247,24 @@ module record_engine (
   end
 
   // check stage, where an owner whose write-back issues now no longer counts
-  logic conflict;
+  // A reload also waits for any other reload of its ONU, so that reloads of one ONU never race.
+  logic        conflict;
+  logic [15:0] forward_match;
 
   always_comb begin
     conflict = 1'b0;
     for (int i = 0; i < 16; i++) begin
+      forward_match[i] = owned[i] & released[i] & ~writeback_issue[i] & (owned_onu[i] == pick_stage_onu);
       if (owned[i] & ~writeback_issue[i] & (owned_onu[i] == pick_stage_onu)) begin
         conflict = 1'b1;
       end
+      if (~pick_stage_command & waiting_busy[i] & (pick_stage_slot != 4'(i))
+          & (held_onu[8*i +: 8] == pick_stage_onu)) begin
+        conflict = 1'b1;
+      end
     end
+    // A reload of the ONU of a waiting command is served at its deadline, claimed or not, so that an early read
+    // never meets a claim forced while the burst is pending.
     if (~pick_stage_command & command_pending & (pending_onu == pick_stage_onu)) begin
       conflict = 1'b1;
     end
@@ -182,6 +277,7 @@ module record_engine (
   logic [7:0] candidate_onu;
   logic       candidate_conflict;
   logic       candidate_waiting;
+  logic [15:0] candidate_forward;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -198,6 +294,7 @@ module record_engine (
     candidate_onu <= pick_stage_onu;
     candidate_conflict <= conflict;
     candidate_waiting <= reload_waiting[pick_stage_slot];
+    candidate_forward <= forward_match;
   end
 
   // A fresh reload issued in the cycle of the check owns its ONU only from the next cycle.
@@ -207,23 +304,32 @@ module record_engine (
 
   assign taken = candidate_conflict | (owner_issued & (owner_onu == candidate_onu));
 
-  // a read past its deadline goes at once, stale if the ONU is taken
+  // a read past its deadline goes at once, stale as decided in its deadline cycle
   logic late_go;
   logic candidate_go;
+  logic candidate_stale;
+
+  assign candidate_stale = late_stale[candidate_slot];
 
   // A burst taken over since the check ignores its read when it lands.
   assign late_go = candidate_valid & candidate_late & candidate_waiting & ~reading[candidate_slot];
 
   // write-backs next, lowest lane first
+  // A read decided stale must find the record as it stood at its deadline, so the write-backs of other slots
+  // wait while one is still to be issued.
   logic       writeback_go;
   logic [1:0] writeback_lane;
+  logic [15:0] stale_waiting;
+
+  assign stale_waiting = reload_waiting & late_passed & late_stale & ~reading;
 
   always_comb begin
     writeback_taken = '0;
     writeback_lane = 2'd0;
     writeback_go = 1'b0;
     for (int l = 0; l < 4; l++) begin
-      if (lane_writeback[l] & ~late_go & ~writeback_go) begin
+      if (lane_writeback[l] & ~late_go & ~writeback_go
+          & ((stale_waiting & ~(16'd1 << (4*l + 32'(writeback_select)))) == 16'd0)) begin
         writeback_taken[l] = 1'b1;
         writeback_lane = 2'(l);
         writeback_go = 1'b1;
@@ -239,7 +345,7 @@ module record_engine (
     if (rst) begin
       owner_issued <= 1'b0;
     end else begin
-      owner_issued <= (late_go & ~taken) | (candidate_go & ~candidate_command);
+      owner_issued <= (late_go & ~candidate_stale) | (candidate_go & ~candidate_command);
     end
   end
 
@@ -313,8 +419,41 @@ module record_engine (
 
   assign issue_read = late_go | (candidate_go & ~(candidate_command & pending_write));
   assign issue_command = candidate_command;
-  assign issue_stale = late_go & taken;
+  assign issue_stale = late_go & candidate_stale;
   assign issue_slot = candidate_slot;
+
+  // A fresh late reload whose ONU's owner has released its state but not yet written it back takes the
+  // frozen state itself.
+  logic        issue_forward;
+  logic [23:0] forward_phase;
+  logic [11:0] forward_gain;
+  logic        return_forward [3];
+  logic [23:0] return_phase [3];
+  logic [11:0] return_gain [3];
+
+  assign issue_forward = late_go & ~candidate_stale & (candidate_forward != 16'd0);
+
+  always_comb begin
+    forward_phase = 24'd0;
+    forward_gain = 12'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (candidate_forward[i]) begin
+        forward_phase = forward_phase | buffer_phase[24*i +: 24];
+        forward_gain = forward_gain | buffer_gain[12*i +: 12];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_forward[0] <= issue_forward;
+    return_phase[0] <= forward_phase;
+    return_gain[0] <= forward_gain;
+    for (int i = 1; i < 3; i++) begin
+      return_forward[i] <= return_forward[i-1];
+      return_phase[i] <= return_phase[i-1];
+      return_gain[i] <= return_gain[i-1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -344,8 +483,8 @@ module record_engine (
 
   assign reload_return = return_valid[2] & ~return_command[2];
   assign reload_stale = return_stale[2];
-  assign reload_phase = read_data[47:24];
-  assign reload_gain = read_data[59:48];
+  assign reload_phase = return_forward[2] ? return_phase[2] : read_data[47:24];
+  assign reload_gain = return_forward[2] ? return_gain[2] : read_data[59:48];
 
   always_comb begin
     reload_load = '0;
@@ -369,19 +508,41 @@ module record_engine (
     end
   end
 
+  // claim bound
+  // A command armed at the first timebase mark after its acceptance claims its ONU at the next mark, busy or not.
+  logic command_armed;
+  logic command_forced;
+
+  always_ff @(posedge clk) begin
+    command_armed <= command_pending & (timebase_mark | command_armed);
+  end
+
+  assign command_forced = command_pending & command_armed & timebase_mark;
+
   // register command state
+  // A waiting command claims its ONU in the first cycle in which no burst of that ONU is busy, and bursts
+  // detected after that wait for it.
   always_ff @(posedge clk) begin
     if (rst) begin
       command_pending <= 1'b0;
+      command_claimed <= 1'b0;
       command_reading <= 1'b0;
       command_done <= 1'b0;
     end else begin
+      if (command_pending & ~command_claimed & ~busy(pending_onu, unreleased, waiting_busy)) begin
+        command_claimed <= 1'b1;
+      end
+      if (command_forced) begin
+        command_claimed <= 1'b1;
+      end
       if (command_valid & ~command_busy) begin
         command_pending <= 1'b1;
+        command_claimed <= 1'b0;
         command_done <= 1'b0;
       end
       if (candidate_go & candidate_command) begin
         command_pending <= 1'b0;
+        command_claimed <= 1'b0;
         command_reading <= ~pending_write;
         command_done <= pending_write;
       end

@@ -22,6 +22,9 @@ module limpkin_tb;
   localparam real REGISTER_PHASE_NS = 1.732051;
   localparam real HOST_DELAY_NS = 0.001;
 
+  // clk period of a case that gives none of its own
+  localparam int DEFAULT_CLOCK_PERIOD_PS = 889;
+
   // record access registers
   localparam logic [15:0] ADDRESS_REC_CMD = 16'h0010;
   localparam logic [15:0] ADDRESS_REC_STATUS = 16'h0011;
@@ -211,7 +214,7 @@ module limpkin_tb;
 
   // clk cycles at power-on in which the block's state is not yet reset
   int power_on_settle = 0;
-  int clock_period_ps = 889;
+  int clock_period_ps = DEFAULT_CLOCK_PERIOD_PS;
   int checked_from = 0;
   int cycle_limit = 100000;
   int figures = 0;
@@ -230,7 +233,11 @@ module limpkin_tb;
   swap_t swaps [$];
   bit case_loaded = 1'b0;
 
+  // The cases are generated into the release 1.1 copy, and the bench runs from the project root.
+  localparam string CASE_ROOT = "build/eco2/src/tests/cases/";
+
   // error bookkeeping
+  int message_limit = MESSAGE_LIMIT;
   int error_count [CATEGORIES];
   string category_name [CATEGORIES];
   mismatch_t eq_mismatches [$];
@@ -321,10 +328,10 @@ module limpkin_tb;
   // error reporting
   function automatic void fail(int category, string message);
     error_count[category]++;
-    if (error_count[category] <= MESSAGE_LIMIT) begin
+    if (error_count[category] <= message_limit) begin
       $display("ERROR %s: %s", category_name[category], message);
     end
-    if (error_count[category] == MESSAGE_LIMIT) begin
+    if (error_count[category] == message_limit) begin
       $display("ERROR %s: further messages of this kind are counted only", category_name[category]);
     end
   endfunction
@@ -744,11 +751,16 @@ module limpkin_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    case_folder = {"tests/cases/", test_name, "/"};
+    case_folder = {CASE_ROOT, test_name, "/"};
+
+    // +messages=N prints up to N messages of each kind
+    void'($value$plusargs("messages=%d", message_limit));
 
     // case files
     load_info();
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+    // Sign-off appends +period_ns to every run, so a case generated at a clk
+    // period of its own keeps that period and ignores the plusarg.
+    if (clock_period_ps != DEFAULT_CLOCK_PERIOD_PS || !$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = real'(clock_period_ps) / 1000.0;
     end
     clock_high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;

@@ -22,8 +22,13 @@ from limpkin_model import preamble_symbols, signed_difference, unpack_grant, unp
 CASES = os.path.join(ROOT, "tests", "cases")
 TAPS = 3
 
-# record rules of the reference model that the committed cases follow
-RECORD_RULES = "1.0"
+# record rules of the reference model that the cases follow
+RECORD_RULES = "2.2"
+
+# The timebase steps to a multiple of BOUND_FRAMES at the bound edges of record
+# commands. A command accepted in the frame before such a step may have its
+# bound edge at either of two steps, so the cases keep commands out of it.
+BOUND_FRAMES = 128
 
 # grant queue
 GRANT_DEPTH = 128
@@ -343,6 +348,7 @@ class Timeline:
         self.register_release_ns = []
         self.register_reset_windows = []
         self.clock_reset_pending = None
+        self.commands = {}
         if case.power_on_reset:
             self.register_reset_windows.append((0.0, self.register_release(0.0, REGISTER_RESET_CYCLES)))
 
@@ -581,7 +587,8 @@ class Timeline:
     def execute(self, number, operation, start):
         reads = self.outcome.reads
         if operation.kind == "W":
-            host, _, _ = self.transfer(number, True, start, lambda block: block.write_register(operation.address, operation.data))
+            host, _, _ = self.transfer(number, True, start, lambda block: self.write(number, block, operation.address,
+                                                                                   operation.data))
             return host
         if operation.kind in ("R", "B", "E"):
             host, value, done = self.transfer(number, True, start, lambda block: block.read_register(operation.address),
@@ -599,7 +606,8 @@ class Timeline:
                     return host
             raise SystemExit(f"{self.case.name}: poll of register {operation.address:#x} never completes")
         if operation.kind == "K":
-            host, _, done = self.transfer(number, True, start, lambda block: block.write_register(ADDR_REC_CMD, operation.onu))
+            host, _, done = self.transfer(number, True, start, lambda block: self.write(number, block, ADDR_REC_CMD,
+                                                                                      operation.onu))
             if not done:
                 return host
             for poll in range(4096):
@@ -618,6 +626,24 @@ class Timeline:
             reads[number] = record
             return host
         raise SystemExit(f"unknown operation {operation.kind}")
+
+    def write(self, number, block, address, data):
+        """A register write; an accepted record command notes the frame it enters and its bound edge."""
+        accepted = address == ADDR_REC_CMD and not block.record_busy
+        block.write_register(address, data)
+        if accepted:
+            self.commands[number] = (block.frame_number, block.record_bound_edge, len(block.claims))
+
+    def forced_commands(self):
+        """Accepted record commands whose claim came at their bound edge, with the frame each entered."""
+        numbers = sorted(self.commands)
+        forced = {}
+        for position, number in enumerate(numbers):
+            frame, _, claim = self.commands[number]
+            later = [self.commands[other][2] for other in numbers[position + 1:]]
+            if claim < len(self.block.claims) and claim not in later and self.block.claims[claim]["forced"]:
+                forced[number] = frame
+        return forced
 
     def check_settled(self, end):
         _, eq = self.outcome.eq[-1]
@@ -754,6 +780,15 @@ class Case:
         return early
 
     def compare(self, early, late):
+        forced = [early.forced_commands(), late.forced_commands()]
+        for number in sorted(set(forced[0]) | set(forced[1])):
+            for run, frames in zip((early, late), forced):
+                if frames.get(number, 1) % BOUND_FRAMES == 0:
+                    raise SystemExit(f"{self.name}: record command {number} is accepted in the frame before timebase "
+                                     f"{frames[number]} and claims its ONU at its bound edge, which is then open")
+                if number not in run.commands or run.commands[number][1] != early.commands.get(number, (0, None))[1]:
+                    raise SystemExit(f"{self.name}: record command {number} claims its ONU at its bound edge, which "
+                                     f"differs between the two ends of the register timing")
         for name in ("eq", "reports", "records"):
             if getattr(early.outcome, name) != getattr(late.outcome, name):
                 detail = ""
@@ -1252,6 +1287,14 @@ def dr1_guard():
     """Minimum guard between two bursts of one channel, a third grant queued behind, and a
     takeover into a busy tracking stage."""
     case = Case("dr1_guard")
+    expect = dr1_guard_traffic(case)
+    outcome = case.generate().outcome
+    expect(outcome)
+    return case, outcome
+
+
+def dr1_guard_traffic(case, quiet_frames=0):
+    """The traffic of dr1_guard in segment 0, optionally followed by quiet frames; returns its check."""
     generator = numpy.random.default_rng(505)
     initialise_records(case, 0, (30, 31, 32, 40, 41), generator)
     start = traffic_start(case)
@@ -1270,7 +1313,7 @@ def dr1_guard():
     no_guard = (start + 40, 100)
     missed = (no_guard[0] + 100, 60)
     short_guard = (other_second[0] + 70 + 16, 60)
-    signal = Signal(data_frames(*third), seed=6)
+    signal = Signal(data_frames(*third) + quiet_frames, seed=6)
     lines = [(5, 30, first), (10, 40, other_first), (4, 32, no_guard), (5, 31, second), (10, 41, other_second),
              (4, 30, missed), (5, 32, third), (10, 30, short_guard)]
     for index, (channel, onu, (burst_start, burst_length)) in enumerate(lines):
@@ -1282,13 +1325,14 @@ def dr1_guard():
     case.read(0, (0, 4 * (start + 40)), ADDR_QUEUE)
     case.read(0, (0, 4 * (second[0] - 20)), ADDR_QUEUE)
     case.final_records = [30, 31, 32, 40, 41]
-    outcome = case.generate().outcome
-    expect_status(case, outcome, 0, 5, [DETECTED] * 3)
-    expect_status(case, outcome, 0, 10, [DETECTED] * 3)
-    expect_status(case, outcome, 0, 4, [DETECTED, MISSED], [no_guard[0] + DETECTION_FRAMES, missed[0]])
-    if any(entry[6] == 30 and entry[4] == 4 for _, eq in outcome.eq for entry in eq):
-        raise SystemExit(f"{case.name}: the missed burst has outputs")
-    return case, outcome
+
+    def expect(outcome):
+        expect_status(case, outcome, 0, 5, [DETECTED] * 3)
+        expect_status(case, outcome, 0, 10, [DETECTED] * 3)
+        expect_status(case, outcome, 0, 4, [DETECTED, MISSED], [no_guard[0] + DETECTION_FRAMES, missed[0]])
+        if any(entry[6] == 30 and entry[4] == 4 for _, eq in outcome.eq for entry in eq):
+            raise SystemExit(f"{case.name}: the missed burst has outputs")
+    return expect
 
 
 def dr3_shared_onu():
@@ -1312,13 +1356,15 @@ def dr3_shared_onu():
     # ONU 9 on channel 1 and, overlapping it, channel 6: stale, never written back
     stale_start = second_start + 160
 
-    # ONU 7 again on channel 14, alone, with a record write between its reload and takeover
-    alone = (start + 566, 64)
+    # ONU 7 again on channel 14, alone, with a record write between its detection
+    # and takeover. It comes late enough for the accesses to ONU 7 before it to
+    # finish at the slowest register port, because they wait for channel 9.
+    alone = (start + 614, 64)
 
     # ONU 42 on channel 4, then on channel 11 from 10 frames after channel 4's
     # last sample (stale), and on channels 9 and 0 from 15 and 16 frames after
-    # it. Channel 4 writes back one cycle after channel 9's reload deadline and
-    # two cycles before channel 0's.
+    # it. Channel 9's deadline comes three cycles before channel 4's release and
+    # channel 0's in the same edge.
     shared_start = alone[0] + 260
     shared = [(4, 42, shared_start, 100), (11, 42, shared_start + 109, 40), (9, 42, shared_start + 114, 60),
               (0, 42, shared_start + 115, 60)]
@@ -1335,7 +1381,9 @@ def dr3_shared_onu():
         case.grant(0, 4 * (shared_start - 140 + index), channel, onu, burst_start, burst_length)
     case.segment(signal.render())
 
-    # register write to ONU 7 while it is live on channel 3
+    # Register write to ONU 7 while it is live on channel 3. Channel 9 is
+    # detected before channel 3's release, so it starts from channel 3's state
+    # and the write replaces channel 9's state at its release.
     live = 4 * (start + 4 + 78 + 4)
     value = record_value(generator)
     for index in range(4):
@@ -1343,12 +1391,12 @@ def dr3_shared_onu():
     case.write(0, (0, live), ADDR_REC_CMD, 0x100 | 7)
     case.poll(0, (0, live), ADDR_REC_STATUS, (7 << 8) | 0x6, 0xFF07)
 
-    # register read of ONU 7 while it is live on channel 9
-    case.record_check(0, (0, 4 * (second_start + 4 + 78 + 20)), 7)
+    # register read of ONU 7, issued while it is live on channel 9, behind the write
+    read_seven = case.record_check(0, (0, 4 * (second_start + 4 + 78 + 20)), 7)
 
-    # The write to ONU 7 on channel 14 comes after the reload (detection event
-    # at S + 40) and before takeover (S + 82). It waits for the write-back,
-    # and REC_DATA writes meanwhile are ignored.
+    # The write to ONU 7 on channel 14 comes after the detection and before
+    # takeover (S + 82). It waits for the release, and REC_DATA writes
+    # meanwhile are ignored.
     pattern = record_value(generator, timing=0x600DF00D)
     other = record_value(generator, timing=0xBAD0BAD0)
     for index in range(4):
@@ -1360,16 +1408,12 @@ def dr3_shared_onu():
     case.read(0, (0, 4 * (alone[0] + 44)), ADDR_REC_DATA0)
     case.poll(0, (0, 4 * (alone[0] + 44)), ADDR_REC_STATUS, (7 << 8) | 0x6, 0xFF07)
 
-    # A record read of ONU 42 while it is live on channel 4 waits for the
-    # write-back and is served in the cycle after it, which is after channel 9's
-    # deadline but before its read there has issued, so channel 9 starts stale
-    # and channel 0 reloads after both. The arbiter alternates the read with
-    # the reloads, and channel 11's read at its deadline sets the phase that
-    # puts the read in that cycle. Every arrival tried in simulation, from 30
-    # frames before channel 4's takeover to 63 frames after it, did so.
+    # A record read of ONU 42 while it is live on channel 4 waits for channel
+    # 4's release. Channel 0 has been detected by then and starts fresh at that
+    # edge, so the read returns channel 0's state.
     case.record_write(0, (0, 4 * (alone[0] + 80)), 42, record_value(generator, timing=0x42424242))
     case.fence(0, 4 * (shared_start + 36))
-    case.record_check(0, (0, 4 * (shared_start + 4 + 78 + 20)), 42)
+    read_shared = case.record_check(0, (0, 4 * (shared_start + 4 + 78 + 20)), 42)
     case.final_records = [7, 8, 9, 42]
     outcome = case.generate().outcome
     expect_status(case, outcome, 0, 3, [DETECTED])
@@ -1388,6 +1432,10 @@ def dr3_shared_onu():
     for onu, channel in ((8, 13), (9, 1), (42, 0)):
         if outcome.records[onu] >> 64 != written[channel].frame:
             raise SystemExit(f"{case.name}: ONU {onu} holds no write-back of channel {channel}")
+    if outcome.reads.get(case.operations.index(read_seven)) != value:
+        raise SystemExit(f"{case.name}: the read of ONU 7 does not return the host's write")
+    if (outcome.reads.get(case.operations.index(read_shared)) or 0) >> 64 != written[0].frame:
+        raise SystemExit(f"{case.name}: the read of ONU 42 does not return channel 0's state")
     return case, outcome
 
 
@@ -1534,29 +1582,28 @@ def dr7_dr8():
     return case, outcome
 
 
-def silent_levels():
+def silent_levels(case, segment):
     """Silent ONUs, a window that opens while the acquisition stage holds a burst, full and
     quarter amplitude, and an ONU whose frequency moved from its record."""
-    case = Case("silent_levels")
     generator = numpy.random.default_rng(909)
     for onu in (50, 51, 52, 53):
-        case.record_write(0, (0, 0), onu, record_value(generator))
+        case.record_write(segment, (segment, 0), onu, record_value(generator))
     for onu in (54, 55):
-        case.record_write(0, (0, 0), onu, record_value(generator, freq=-(3 << 16)))
-    case.record_write(0, (0, 0), 56, record_value(generator, gain=4095))
-    start = traffic_start(case)
+        case.record_write(segment, (segment, 0), onu, record_value(generator, freq=-(3 << 16)))
+    case.record_write(segment, (segment, 0), 56, record_value(generator, gain=4095))
+    start = traffic_start(case, segment)
     grant_frame = start - 140
-    case.fence(0, 4 * (start + 36))
+    case.fence(segment, 4 * (start + 36))
 
     # channel 8 reloads only after frame start + 80, so its record can be written last
-    case.record_write(0, (0, 0), 57, record_value(generator))
+    case.record_write(segment, (segment, 0), 57, record_value(generator))
 
     signal = Signal(data_frames(start + 440, 40), seed=10)
     signal.noise(1.0)
     signal.burst(4, 50, start, 60, silent=True)
     signal.burst(4, 51, start + 100, 80)
     signal.burst(7, 52, start + 200, 90, amplitude=0.25)
-    # the near_far run has the loud and quiet preambles in the same frames
+    # the near_far segment has the loud and quiet preambles in the same frames
     signal.burst(12, 53, start + 230, 90, amplitude=1.0)
     signal.burst(13, 54, start + 320, 100, offset=0.02)
     signal.burst(2, 55, start + 320, 100, offset=-0.035)
@@ -1572,36 +1619,42 @@ def silent_levels():
              (13, 54, start + 320, 100), (2, 55, start + 320, 100), (9, 56, start + 440, 40),
              (8, 57, held, 60), (8, 58, held + 30, 40), (8, 59, held + 100, 40)]
     for index, (channel, onu, burst_start, burst_length) in enumerate(lines):
-        case.grant(0, 4 * (grant_frame + index), channel, onu, burst_start, burst_length)
-    case.segment(signal.render())
-    case.final_records = [50, 51, 52, 53, 54, 55, 56, 57]
-    outcome = case.generate().outcome
-    expect_status(case, outcome, 0, 4, [NOT_DETECTED, DETECTED])
-    expect_status(case, outcome, 0, 8, [MISSED, DETECTED, NOT_DETECTED], [held + 30, held + DETECTION_FRAMES, held + 100])
-    expect_status(case, outcome, 0, 9, [DETECTED])
+        case.grant(segment, 4 * (grant_frame + index), channel, onu, burst_start, burst_length)
+
+    # The segment runs on in silence until the last write-back has landed,
+    # because a reset follows it. The noise stays that of the run alone.
+    case.segment(signal.render() + idle_cycles(4 * 100))
+    case.final_records += [50, 51, 52, 53, 54, 55, 56, 57]
+    return held
+
+
+def silent_levels_expect(case, outcome, segment, held):
+    expect_status(case, outcome, segment, 4, [NOT_DETECTED, DETECTED])
+    expect_status(case, outcome, segment, 8, [MISSED, DETECTED, NOT_DETECTED],
+                  [held + 30, held + DETECTION_FRAMES, held + 100])
+    expect_status(case, outcome, segment, 9, [DETECTED])
     limits = (2047, -2048)
-    saturated = sum(1 for _, eq in outcome.eq for entry in eq if entry[4] == 9 and (entry[2] in limits or entry[3] in limits))
+    saturated = sum(1 for index, eq in outcome.eq if index == segment for entry in eq
+                    if entry[4] == 9 and (entry[2] in limits or entry[3] in limits))
     if saturated == 0:
         raise SystemExit(f"{case.name}: no output saturates")
-    expect_status(case, outcome, 0, 7, [DETECTED])
-    expect_status(case, outcome, 0, 12, [DETECTED])
+    expect_status(case, outcome, segment, 7, [DETECTED])
+    expect_status(case, outcome, segment, 12, [DETECTED])
     for channel, offset in ((13, 0.02), (2, -0.035)):
-        report = expect_status(case, outcome, 0, channel, [DETECTED])[0]
+        report = expect_status(case, outcome, segment, channel, [DETECTED])[0]
         if abs(report.freq - offset * 65536) > 700:
             raise SystemExit(f"{case.name}: channel {channel} estimate {report.freq}, intended {offset * 65536:.0f}")
-    return case, outcome
 
 
-def near_far():
+def near_far(case, segment):
     """Quarter-amplitude preambles in the same frames as a full-amplitude burst on
     another channel, and under the data of one that started earlier."""
-    case = Case("near_far")
     generator = numpy.random.default_rng(911)
     for onu in (60, 61, 62, 63):
-        case.record_write(0, (0, 0), onu, record_value(generator))
-    start = traffic_start(case)
+        case.record_write(segment, (segment, 0), onu, record_value(generator))
+    start = traffic_start(case, segment)
     grant_frame = start - 140
-    case.fence(0, 4 * (start + 36))
+    case.fence(segment, 4 * (start + 36))
 
     # The loud bursts are synthesized apart, so their leakage into the quiet
     # channels' bins stays in the input.
@@ -1613,13 +1666,452 @@ def near_far():
     signal.burst(0, 63, start + 130, 90, amplitude=0.25)
     lines = [(7, 60, start, 90), (12, 61, start, 90), (5, 62, start + 100, 80), (0, 63, start + 130, 90)]
     for index, (channel, onu, burst_start, burst_length) in enumerate(lines):
-        case.grant(0, 4 * (grant_frame + index), channel, onu, burst_start, burst_length)
+        case.grant(segment, 4 * (grant_frame + index), channel, onu, burst_start, burst_length)
     case.segment(signal.render())
-    case.final_records = [60, 61, 62, 63]
-    outcome = case.generate().outcome
+    case.final_records += [60, 61, 62, 63]
+
+
+def near_far_expect(case, outcome, segment):
     for channel in (7, 12, 5, 0):
-        expect_status(case, outcome, 0, channel, [DETECTED])
+        expect_status(case, outcome, segment, channel, [DETECTED])
+
+
+def silent_near_far():
+    """The silent_levels traffic, then both resets and the near_far traffic."""
+    case = Case("silent_near_far")
+    held = silent_levels(case, 0)
+    case.reset(0, len(case.segments[0].cycles), "both")
+    near_far(case, 1)
+    outcome = case.generate().outcome
+    silent_levels_expect(case, outcome, 0, held)
+    near_far_expect(case, outcome, 1)
     return case, outcome
+
+
+# Handover sweep: one ONU's bursts A and B on two channels, with B's first
+# sample g frames after A's last. A round holds eight such pairs on sixteen
+# channels, one of them with a record read accepted while A holds the record.
+SWEEP_GAPS = tuple(range(12, 21))
+SWEEP_DIFFERENCES = tuple(range(-3, 4))
+
+# In the last round B is detected long after A's release, and the other pairs
+# widen the gaps.
+SWEEP_LATE_GAP = 60
+SWEEP_WIDE_GAPS = (0, 3, 8, 11, 21, 24, 32)
+
+# Lengths of A, of A in the pair with the read, and of B, in frames. The round
+# leaves room for the read's poll and data words at the slowest register port.
+SWEEP_LENGTH = 24
+SWEEP_READ_LENGTH = 40
+SWEEP_FOLLOW_LENGTH = 20
+SWEEP_ROUND_FRAMES = 230
+SWEEP_READ_FRAME = 72
+SWEEP_ONUS = tuple(range(16, 24))
+SWEEP_AMPLITUDE = 0.5
+
+# Preambles on adjacent channels in the same frames cannot be synthesized, so
+# a pair moves to a later start within its round until its preambles keep this
+# many frames from those of the neighbouring channels.
+SWEEP_OFFSETS = (0, 20, 40, 60, 80)
+SWEEP_PREAMBLE_CLEARANCE = 20
+
+# the gap from which B is decided fresh
+FRESH_GAP = 16
+
+# Record edges of the specification, for a burst with detection frame F, first
+# sample S and last sample L on a slot of position k
+RECORD_DETECTION_EDGE = 88
+RECORD_DEADLINE_EDGE = 273
+RECORD_RELEASE_EDGE = 337
+
+# Rounds after the sweep. Each has a record read accepted while the first
+# burst of its read schedule holds the record, given as (channel, gap before
+# it) for each burst of one ONU, and one more schedule of other ONUs:
+#   ("stale", A, B, C): B at gap 15 on position 3, its deadline one edge before
+#       A's release, and optionally a burst of another ONU on C ending with A
+#   ("channel", channel, gap): one ONU twice on one channel, a guard error
+# The first twelve reads put B's detection edge from 5 edges before A's release
+# to 6 after it (4 g + k - 185 for gap g and B's position k); the last two
+# wait through chains of three and four bursts, each detected before the
+# release of the one before.
+HANDOVER_ROUNDS = (
+    (((1, None), (8, 45)), ("stale", 7, 11, None)),
+    (((2, None), (13, 45)), ("stale", 7, 11, 3)),
+    (((9, None), (6, 45)), ("stale", 3, 15, None)),
+    (((0, None), (15, 45)), ("stale", 11, 7, 3)),
+    (((5, None), (12, 46)), ("channel", 2, 10)),
+    (((14, None), (1, 46)), ("channel", 7, 13)),
+    (((4, None), (10, 46)), ("channel", 13, 15)),
+    (((12, None), (7, 46)), ("stale", 3, 15, None)),
+    (((10, None), (4, 47)), ("stale", 7, 11, 3)),
+    (((0, None), (9, 47)), ("channel", 15, 12)),
+    (((8, None), (14, 47)), ("stale", 7, 11, None)),
+    (((6, None), (11, 47)), ("channel", 0, 14)),
+    (((1, None), (6, 20), (12, 30)), ("stale", 7, 11, 3)),
+    (((2, None), (9, 16), (14, 30), (5, 45)), ("channel", 0, 11)),
+)
+HANDOVER_STALE_GAP = 15
+HANDOVER_GUARD_LENGTH = 60
+HANDOVER_EXTRA_OFFSET = 100
+
+# Frames from the start of a read's last burst to the start of the next round,
+# which leave room for its poll and data words at the slowest register port
+SWEEP_READ_TAIL = 160
+
+# Bursts of one channel keep the guard, except in a one-channel schedule
+SWEEP_GUARD = 32
+
+# Two last rounds, each with a record command of ONU u accepted while a burst
+# B of u is pending, as (channel, command, length of the burst before B). B
+# follows a burst of another ONU on its channel at the guard, so B is detected
+# 57 - k edges before that burst's release and its reload waits for the slot's
+# write-back. The write round's first burst is long, so that its four REC_DATA
+# words are written before B's detection at the slowest register port.
+PENDING_ROUNDS = ((6, "read", 40), (13, "write", 120))
+
+# Edge of input cycle 0, and the command's start condition in edges after B's
+# detection. The host's next step and the request synchronizer add up to
+# PENDING_ACCEPT_EDGES before the command is accepted.
+INPUT_FIRST_EDGE = 5
+PENDING_COMMAND_EDGES = 16
+PENDING_ACCEPT_EDGES = 12
+
+
+def sweep_channels(differences, generator):
+    """Sixteen channels as eight (A, B) pairs whose slot positions differ by the given amounts."""
+    order = [int(value) for value in generator.permutation(16)]
+
+    def place(index, free):
+        if index == len(differences):
+            return []
+        for first in order:
+            if first not in free:
+                continue
+            position = first % 4 + differences[index]
+            if not 0 <= position < 4:
+                continue
+            candidates = [second for second in order if second in free and second != first and second % 4 == position]
+            for second in candidates:
+                rest = place(index + 1, free - {first, second})
+                if rest is not None:
+                    return [(first, second)] + rest
+        return None
+
+    pairs = place(0, frozenset(range(16)))
+    if pairs is None:
+        raise SystemExit(f"no channel plan for position differences {differences}")
+    return pairs
+
+
+def sweep_offsets(pairs, gaps, lengths):
+    """Start of each pair within its round, the first pair (with the read) at 0."""
+    placed = []
+
+    def clear(start, channel):
+        return all(abs(start - other) >= SWEEP_PREAMBLE_CLEARANCE or (channel - neighbour) % 16 not in (1, 15)
+                   for other, neighbour in placed)
+
+    offsets = []
+    for (first, second), gap, length in zip(pairs, gaps, lengths):
+        for offset in SWEEP_OFFSETS[:1] if not offsets else SWEEP_OFFSETS:
+            follow = offset + length - 1 + gap
+            if clear(offset, first) and clear(follow, second):
+                placed += [(offset, first), (follow, second)]
+                offsets.append(offset)
+                break
+        else:
+            raise SystemExit(f"no start clears the preambles of channels {first} and {second}")
+    return offsets
+
+
+def handover_rounds(first_start):
+    """Schedules of the rounds after the sweep, from the frame where the first starts."""
+    plan = []
+    start = first_start
+    for number, (read, extra) in enumerate(HANDOVER_ROUNDS):
+        onus = [SWEEP_ONUS[(3 * number + index) % len(SWEEP_ONUS)] for index in range(3)]
+
+        # the read schedule, its first burst at the round's start
+        bursts = []
+        gaps = []
+        burst_start = start
+        for channel, gap in read:
+            if gap is not None:
+                burst_start = bursts[-1][1] + bursts[-1][2] - 1 + gap
+                gaps.append(gap)
+            bursts.append((channel, burst_start, SWEEP_LENGTH if gap is None else SWEEP_FOLLOW_LENGTH))
+        if len(bursts) == 2:
+            plan.append({"kind": "edge", "onu": onus[0], "gap": gaps[0], "read": True, "bursts": bursts})
+        else:
+            plan.append({"kind": "chain", "onu": onus[0], "gaps": gaps, "read": True, "bursts": bursts})
+
+        # the other schedule
+        a_start = start + HANDOVER_EXTRA_OFFSET
+        if extra[0] == "stale":
+            _, first, second, other = extra
+            b_start = a_start + SWEEP_LENGTH - 1 + HANDOVER_STALE_GAP
+            plan.append({"kind": "stale", "onu": onus[1], "gap": HANDOVER_STALE_GAP, "read": False,
+                         "bursts": [(first, a_start, SWEEP_LENGTH), (second, b_start, SWEEP_FOLLOW_LENGTH)]})
+            if other is not None:
+                length = SWEEP_LENGTH + 10
+                plan.append({"kind": "other", "onu": onus[2], "read": False,
+                             "bursts": [(other, a_start + SWEEP_LENGTH - length, length)]})
+        else:
+            _, channel, gap = extra
+            b_start = a_start + HANDOVER_GUARD_LENGTH - 1 + gap
+            plan.append({"kind": "channel", "onu": onus[1], "gap": gap, "read": False,
+                         "bursts": [(channel, a_start, HANDOVER_GUARD_LENGTH), (channel, b_start, SWEEP_FOLLOW_LENGTH)]})
+        start = max(start + SWEEP_ROUND_FRAMES, bursts[-1][1] + SWEEP_READ_TAIL)
+    return plan, start
+
+
+def pending_rounds(first_start):
+    """Rounds with a record command accepted while a burst of its ONU is pending."""
+    plan = []
+    start = first_start
+    for index, (channel, command, length) in enumerate(PENDING_ROUNDS):
+        number = len(HANDOVER_ROUNDS) + index
+        onu, other = (SWEEP_ONUS[(3 * number + offset) % len(SWEEP_ONUS)] for offset in range(2))
+        previous = (channel, start, length)
+        burst = (channel, start + length - 1 + SWEEP_GUARD, SWEEP_FOLLOW_LENGTH)
+        plan.append({"kind": "other", "onu": other, "read": False, "bursts": [previous]})
+        plan.append({"kind": "pending", "onu": onu, "read": False, "command": command, "round": start,
+                     "previous": previous, "bursts": [burst]})
+        start = max(start + SWEEP_ROUND_FRAMES, burst[1] + SWEEP_READ_TAIL)
+    return plan
+
+
+def pending_command(case, entry, generator):
+    """The entry's record command, started PENDING_COMMAND_EDGES after its burst's detection edge."""
+    channel, burst_start, _ = entry["bursts"][0]
+    detection = 4 * (burst_start + DETECTION_FRAMES) + channel % 4 + RECORD_DETECTION_EDGE
+    when = detection + PENDING_COMMAND_EDGES - INPUT_FIRST_EDGE
+    entry["when"] = when
+    onu = entry["onu"]
+    if entry["command"] == "read":
+        case.fence(0, when)
+        entry["check"] = case.record_check(0, (0, when), onu)
+        return
+
+    # write the data words first, then the command alone at its edge
+    value = record_value(generator, timing=int(generator.integers(0, 1 << 32)))
+    entry["value"] = value
+    for index in range(4):
+        case.write(0, (0, 4 * entry["round"]), ADDR_REC_DATA0 + index, (value >> (32 * index)) & 0xFFFFFFFF)
+    case.fence(0, when)
+    case.write(0, (0, when), ADDR_REC_CMD, 0x100 | onu)
+    case.poll(0, (0, when), ADDR_REC_STATUS, (onu << 8) | 0x6, 0xFF07)
+
+
+def sweep_check_plan(case, plan):
+    """Preambles of adjacent channels apart, and the guard on one channel except where it is broken on purpose."""
+    bursts = [(burst, index, entry["kind"] == "channel") for index, entry in enumerate(plan) for burst in entry["bursts"]]
+    for position, ((channel, start, length), index, guard_error) in enumerate(bursts):
+        for (other_channel, other_start, other_length), other_index, _ in bursts[position + 1:]:
+            if (channel - other_channel) % 16 in (1, 15) and abs(start - other_start) < SWEEP_PREAMBLE_CLEARANCE:
+                raise SystemExit(f"{case.name}: preambles on channels {channel} and {other_channel} at frames "
+                                 f"{start} and {other_start}")
+            if channel != other_channel or (guard_error and index == other_index):
+                continue
+            earlier, later = sorted(((start, length), (other_start, other_length)))
+            if later[0] - (earlier[0] + earlier[1] - 1) < SWEEP_GUARD:
+                raise SystemExit(f"{case.name}: bursts on channel {channel} at frames {earlier[0]} and {later[0]} "
+                                 f"break the guard")
+
+
+def handover_sweep():
+    """Two bursts of one ONU on two channels, swept over the gap and the slot positions, then
+    reads around the release, stale bursts at their last deadline edge, guard errors on one
+    channel, chains of bursts, and a read and a write accepted while a burst is pending."""
+    case = Case("handover_sweep")
+    generator = numpy.random.default_rng(1111)
+    initialise_records(case, 0, SWEEP_ONUS, generator, compact=True)
+    first_start = traffic_start(case)
+    case.fence(0, 4 * (first_start + 36))
+
+    # Round r sweeps gap 12 + r over every position difference, and its read
+    # pair has the same gap. The last round has the late read and the wide gaps.
+    rounds = [(gap, [gap] * len(SWEEP_DIFFERENCES)) for gap in SWEEP_GAPS]
+    rounds.append((SWEEP_LATE_GAP, list(SWEEP_WIDE_GAPS)))
+    plan = []
+    for number, (read_gap, gaps) in enumerate(rounds):
+        start = first_start + number * SWEEP_ROUND_FRAMES
+
+        # The differences of a round must add up to an even number, because
+        # each position holds four channels.
+        read_difference = (-2, 0, 2)[number % 3]
+        pairs = sweep_channels([read_difference] + list(SWEEP_DIFFERENCES), generator)
+        pair_gaps = [read_gap] + gaps
+        lengths = [SWEEP_READ_LENGTH] + [SWEEP_LENGTH] * len(gaps)
+        offsets = sweep_offsets(pairs, pair_gaps, lengths)
+        for index, ((first, second), gap, length, offset) in enumerate(zip(pairs, pair_gaps, lengths, offsets)):
+            onu = SWEEP_ONUS[(index + number) % len(SWEEP_ONUS)]
+            a_start = start + offset
+            plan.append({"kind": "sweep", "onu": onu, "gap": gap, "read": index == 0,
+                         "bursts": [(first, a_start, length),
+                                    (second, a_start + length - 1 + gap, SWEEP_FOLLOW_LENGTH)]})
+
+    # the rounds after the sweep, from the end of the last read
+    last_read = plan[-len(SWEEP_DIFFERENCES) - 1]["bursts"][-1]
+    rounds, next_start = handover_rounds(max(start + SWEEP_ROUND_FRAMES, last_read[1] + SWEEP_READ_TAIL))
+    plan += rounds + pending_rounds(next_start)
+    sweep_check_plan(case, plan)
+
+    # grants in start order, one per frame, at least 128 frames ahead
+    bursts = sorted((burst[1], burst[0], entry["onu"], burst[2]) for entry in plan for burst in entry["bursts"])
+    last_start = max(burst[0] for burst in bursts)
+    signal = Signal(data_frames(last_start, SWEEP_FOLLOW_LENGTH), seed=13)
+    grant_frame = 0
+    for burst_start, channel, onu, length in bursts:
+        grant_frame = max(grant_frame + 1, burst_start - 150)
+        if grant_frame > burst_start - GRANT_LEAD:
+            raise SystemExit(f"{case.name}: no grant frame left for the burst at {burst_start}")
+        offset = float(generator.uniform(-0.002, 0.002))
+        signal.burst(channel, onu, burst_start, length, amplitude=SWEEP_AMPLITUDE, offset=offset)
+        case.grant(0, 4 * grant_frame, channel, onu, burst_start, length)
+    case.segment(signal.render())
+
+    # One record read per round, accepted while the first burst of its
+    # schedule holds the record. The last two rounds have a read and a write
+    # accepted while a burst is pending.
+    for entry in plan:
+        if entry["read"]:
+            when = 4 * (entry["bursts"][0][1] + SWEEP_READ_FRAME)
+            case.fence(0, when)
+            entry["check"] = case.record_check(0, (0, when), entry["onu"])
+        elif entry["kind"] == "pending":
+            pending_command(case, entry, generator)
+    case.final_records = list(SWEEP_ONUS)
+    timeline = case.generate()
+    handover_expect(case, timeline, plan)
+    return case, timeline.outcome
+
+
+def record_edges(report, channel, length):
+    """Detection, deadline and release edges of a reported burst on a slot of the identity table."""
+    first = report.frame - 16
+    position = channel % 4
+    return (4 * report.frame + position + RECORD_DETECTION_EDGE, 4 * first + position + RECORD_DEADLINE_EDGE,
+            4 * (first + length - 1) + RECORD_RELEASE_EDGE)
+
+
+def loaded_state(record):
+    """Phase and gain, the fields that a burst takes from a record."""
+    return (record >> 24) & ((1 << 36) - 1)
+
+
+def handover_expect(case, timeline, plan):
+    """Statuses by gap, which burst's state each read returns, and where stale bursts start."""
+    outcome = timeline.outcome
+    expected = {}
+    for entry in plan:
+        statuses = [DETECTED] * len(entry["bursts"])
+        if entry["kind"] in ("sweep", "edge", "stale", "channel") and entry["gap"] < FRESH_GAP:
+            statuses[1] = STALE
+        for (channel, burst_start, _), status in zip(entry["bursts"], statuses):
+            expected.setdefault(channel, []).append((burst_start, status))
+    found = {}
+    for channel, bursts in expected.items():
+        bursts.sort()
+        reports = expect_status(case, outcome, 0, channel, [status for _, status in bursts],
+                                [burst_start + DETECTION_FRAMES for burst_start, _ in bursts])
+        for (burst_start, _), report in zip(bursts, reports):
+            found[(channel, burst_start)] = report
+
+    def edges(burst):
+        return record_edges(found[burst[:2]], burst[0], burst[2])
+
+    # A read accepted while A holds the record returns the state of the last
+    # burst of the ONU that is fresh and detected no later than the release of
+    # the one before it.
+    for entry in plan:
+        if not entry["read"]:
+            continue
+        source = entry["bursts"][0]
+        for earlier, later in zip(entry["bursts"], entry["bursts"][1:]):
+            fresh = found[later[:2]].status == DETECTED
+            if not (fresh and edges(later)[0] <= edges(earlier)[2]):
+                break
+            source = later
+        if entry["kind"] == "chain" and source != entry["bursts"][-1]:
+            raise SystemExit(f"{case.name}: the chain of ONU {entry['onu']} breaks before its last burst")
+        report = found[source[:2]]
+        value = outcome.reads.get(case.operations.index(entry["check"]))
+        if value is None or value >> 64 != report.frame:
+            raise SystemExit(f"{case.name}: the read of ONU {entry['onu']} ({entry['kind']}) returns "
+                             f"{'no value' if value is None else hex(value)}, intended the state of channel "
+                             f"{report.channel} from frame {report.frame}")
+
+    # Start states of the stale bursts: the record at B's deadline, which is
+    # where A started, or on one channel A's frozen state
+    started = {(burst.channel, burst.start_word): burst for burst in timeline.block.started}
+    for entry in plan:
+        if entry["kind"] not in ("stale", "channel"):
+            continue
+        first, second = entry["bursts"]
+        a = started[first[:2]]
+        b = started[second[:2]]
+        phase, freq, gain = a.frozen
+        frozen = loaded_state(pack_record(freq, phase, gain, 0))
+        if entry["kind"] == "stale":
+            if edges(second)[1] != edges(first)[2] - 1:
+                raise SystemExit(f"{case.name}: channel {second[0]}'s deadline is not one edge before the release")
+            right = loaded_state(b.record) == loaded_state(a.record) != frozen
+        else:
+            right = loaded_state(b.record) == frozen
+        if not right:
+            raise SystemExit(f"{case.name}: ONU {entry['onu']} on channel {second[0]} ({entry['kind']}) starts from "
+                             f"{loaded_state(b.record):#x}, not from {'the record' if entry['kind'] == 'stale' else 'A'}")
+
+    # A command accepted while B is pending waits for B's release. A read
+    # returns B's state, and a write lands after B, which starts from the
+    # record as it was.
+    for entry in plan:
+        if entry["kind"] != "pending":
+            continue
+        burst = entry["bursts"][0]
+        onu = entry["onu"]
+        detection = edges(burst)[0]
+        release = edges(entry["previous"])[2]
+        accepted = entry["when"] + INPUT_FIRST_EDGE
+        if not (detection < accepted and accepted + PENDING_ACCEPT_EDGES < release):
+            raise SystemExit(f"{case.name}: the command of ONU {onu} starts at edge {accepted}, outside the pending "
+                             f"window from {detection} to {release}")
+
+        # the ONU's state before B: the last fresh burst of the ONU, released before B's detection
+        earlier = max((other for item in plan if item["onu"] == onu for other in item["bursts"]
+                       if other[1] < burst[1] and found[other[:2]].status == DETECTED), key=lambda other: other[1])
+        if edges(earlier)[2] >= detection:
+            raise SystemExit(f"{case.name}: ONU {onu} is held by channel {earlier[0]} when channel {burst[0]} "
+                             f"detects its burst")
+        phase, freq, gain = started[earlier[:2]].frozen
+        before = pack_record(freq, phase, gain, found[earlier[:2]].frame)
+        phase, freq, gain = started[burst[:2]].frozen
+        released = pack_record(freq, phase, gain, found[burst[:2]].frame)
+        if started[burst[:2]].record != before:
+            raise SystemExit(f"{case.name}: ONU {onu} on channel {burst[0]} starts from "
+                             f"{started[burst[:2]].record:#x}, not from the record as it was")
+        if entry["command"] == "read":
+            value = outcome.reads.get(case.operations.index(entry["check"]))
+            if value != released:
+                raise SystemExit(f"{case.name}: the read of pending ONU {onu} returns "
+                                 f"{'no value' if value is None else hex(value)}, intended {released:#x}")
+            continue
+        if loaded_state(entry["value"]) == loaded_state(before):
+            raise SystemExit(f"{case.name}: the write to ONU {onu} does not change its phase or gain")
+        if any(other[1] > burst[1] for item in plan if item["onu"] == onu for other in item["bursts"]):
+            raise SystemExit(f"{case.name}: ONU {onu} has a burst after the write")
+        if outcome.records[onu] != entry["value"]:
+            raise SystemExit(f"{case.name}: ONU {onu} ends with {outcome.records[onu]:#x}, not the written data")
+
+    differences = {(entry["gap"], (entry["bursts"][1][0] % 4) - (entry["bursts"][0][0] % 4),
+                    entry["bursts"][0][0] // 4 == entry["bursts"][1][0] // 4)
+                   for entry in plan if entry["kind"] == "sweep"}
+    for gap in (FRESH_GAP - 1, FRESH_GAP):
+        if {difference for swept, difference, _ in differences if swept == gap} != set(SWEEP_DIFFERENCES):
+            raise SystemExit(f"{case.name}: gap {gap} lacks a position difference")
+        if {inside for swept, _, inside in differences if swept == gap} != {False, True}:
+            raise SystemExit(f"{case.name}: gap {gap} lacks a pair inside one lane or across lanes")
 
 
 # Record fields compared after a reset in mid-swap: the frequency and the
@@ -1627,11 +2119,21 @@ def near_far():
 # later write-back depends on the phase it started from, so it is left out.
 SWAP_MASK = ((1 << 24) - 1) | (((1 << 32) - 1) << 64)
 
-# rst_n offsets from the first write-back event of a swap, in clk cycles
-SWAP_OFFSETS = (-4, 4, 12, 21, 30)
+# rst_n offsets from the release edge of a swap's first bursts, in clk cycles
+SWAP_OFFSETS = (-2, 0, 8, 16, 25, 34)
+
+# frames from the one after the last sample of a swap's first bursts to the frame that their release edge opens
+SWAP_RELEASE_FRAMES = 82
 
 # ONUs read after each reset, two at a time
-SWAP_CHECKS = (0, 9, 4, 13, 2, 11, 6, 15, 1, 10)
+SWAP_CHECKS = (13, 14, 0, 9, 4, 13, 2, 11, 6, 15, 1, 10)
+
+# At -2 the pin falls two cycles before the release. The reset reaches the
+# controller four edges after it, before any lane-3 slot can issue its
+# write-back, because the sixteen write-backs of a swap go out one a cycle and
+# a lane loses its turn to the lower lanes. The states of lane 3 are lost.
+SWAP_LOST_OFFSET = -2
+SWAP_LOST_LANE = 3
 
 
 def swap_value(report):
@@ -1644,7 +2146,9 @@ def reset_swap():
 
     Every record has gain 0, so the outputs are zero whichever write-backs the
     reset cut, and the next burst of each ONU is predictable. The records read
-    after each reset must each be one of the whole values the record can hold.
+    after each reset must each be one of the whole values the record can hold,
+    and after the first reset, two cycles before the release, the ONUs of lane 3
+    must hold their records from before the swap.
     """
     case = Case("reset_swap")
     initial = pack_record(0x0ABCDE, 0x123400, 0, 0x00C0FFEE)
@@ -1672,7 +2176,7 @@ def reset_swap():
             for channel in range(16):
                 stagger = 0 if channel % 2 == 0 else 17
                 plan.append((channel, (channel + 1) % 16, last + 29 + stagger, 40 - stagger, 0.0))
-        frames = data_frames(start + 17, 23) if offset is None else last + 81 + 12
+        frames = data_frames(start + 17, 23) if offset is None else last + SWAP_RELEASE_FRAMES + 12
         signal = Signal(frames, seed=20 + segment)
         for index, (channel, onu, burst_start, length, drift) in enumerate(plan):
             signal.burst(channel, onu, burst_start, length, offset=drift)
@@ -1687,7 +2191,7 @@ def reset_swap():
         if offset is None:
             case.segment(cycles)
             break
-        reset_cycle = 4 * (last + 81) + offset
+        reset_cycle = 4 * (last + SWAP_RELEASE_FRAMES) + offset
         case.segment(cycles[:reset_cycle])
         case.reset(segment, reset_cycle, "clk", anywhere=True)
         swaps.append(segment)
@@ -1708,13 +2212,389 @@ def reset_swap():
                 raise SystemExit(f"{case.name}: record {operation.onu} after reset {segment - 1} is no candidate")
         for channel in range(16):
             reports = expect_status(case, outcome, segment, channel, [DETECTED])
-            candidates[channel].add(swap_value(reports[0]))
+            lost = segment < len(SWAP_OFFSETS) and SWAP_OFFSETS[segment] == SWAP_LOST_OFFSET
+            if not (lost and channel // 4 == SWAP_LOST_LANE):
+                candidates[channel].add(swap_value(reports[0]))
     for onu in range(16):
         if outcome.records[onu] & SWAP_MASK != swap_value(found[(len(SWAP_OFFSETS), onu)][0]):
             raise SystemExit(f"{case.name}: ONU {onu} holds no write-back of its last burst")
     if any(entry[2] or entry[3] for _, eq in outcome.eq for entry in eq):
         raise SystemExit(f"{case.name}: an output is not zero")
     return case, outcome
+
+
+# Claim bound: a record command held by a chain of bursts of its ONU, each
+# detected before the release of the one before, claims the ONU at its bound
+# edge B = 4 M + 4, where the timebase steps to the mark frame M. A round is
+# placed by its mark alone. Its command enters between COMMAND_LEAD and
+# COMMAND_LEAD - 16 frames before M, so that at both ends of the register
+# timing the bound edge is M's, and the bursts put one record event of the ONU
+# on B or next to it.
+CLAIM_ROUND_FRAMES = 512
+CLAIM_COMMAND_LEAD = 200
+CLAIM_DATA_LEAD = 320
+CLAIM_STATUS_LEAD = 24
+CLAIM_CHAIN_GAP = 30
+CLAIM_CHAIN_LENGTH = 60
+CLAIM_FOLLOW_LENGTH = 20
+CLAIM_ONUS = (50, 51, 52, 53)
+CLAIM_IDLE_ONU = 54
+CLAIM_AMPLITUDE = 0.7
+
+# Gaps of the burst P that follows the holder H: P detected 25 - k edges
+# before H's release; P's deadline 56 + k edges after it; P stale by the gap
+# table, its deadline 8 - k edges before H's release; and Q after P.
+CLAIM_DETECTION_GAP = 40
+CLAIM_DEADLINE_GAP = 30
+CLAIM_STALE_GAP = 14
+CLAIM_FOLLOW_GAP = 35
+
+# A command is issued at most 32 cycles after the later of its claim and the
+# last write-back of a holder, which comes 1 to 4 cycles after the release
+# when nothing competes. No deadline of the ONU that the command decides may
+# fall in that window, from the claim's own edge on, or this margin after it.
+CLAIM_ISSUE_EDGES = 36
+CLAIM_ISSUE_MARGIN = 24
+
+# Rounds of segment 0 and, after rst_n, of segment 1: (kind, edge offset from
+# B, command, holder channel, P channel, Q channel, chain channel)
+#   detection: P detected at B + d, H holding the record through B
+#   deadline: P's deadline at B + d; for d < 0 H has released and P is decided
+#       fresh without the claim, and Q follows P; for d >= 0 H still holds, P
+#       is stale and Q is detected before B
+#   release: H's release at B + d, the only edges of the form 4 L + 337 next
+#       to B; its write-back comes 1 to 4 cycles later, on B or next to it
+#       for d = -3; with P after it, or with the ONU idle after H
+#   reset: rst_n while the command waits
+CLAIM_ROUNDS = (
+    ("detection", -1, "read", 5, 11, None, 9),
+    ("detection", 0, "write", 2, 12, None, 6),
+    ("detection", 1, "read", 14, 1, None, 10),
+    ("deadline", -1, "read", 8, 6, 13, 3),
+    ("deadline", 0, "write", 4, 15, 10, 0),
+    ("deadline", 1, "read", 3, 8, 14, 11),
+    ("release", -7, "read", 10, 5, None, 1),
+    ("release", -3, "read", 0, 7, None, 13),
+    ("release", -3, "write", 15, 2, None, 4),
+    ("release", 1, "read", 6, 12, None, 9),
+    ("release", 1, "read", 13, None, None, 2),
+    ("release", -3, "read", 7, None, None, 11),
+    ("reset", None, "write", 9, None, None, 3),
+)
+CLAIM_AFTER_RESET = (
+    ("detection", 0, "read", 1, 4, None, 14),
+    ("release", -3, "write", 11, 6, None, 0),
+)
+
+# rst_n of the reset round, in frames before its mark, and the read of an idle
+# ONU after it, once the dropped command's record has been read
+CLAIM_RESET_LEAD = 64
+CLAIM_IDLE_FRAME = 250
+
+# input frames after the last mark, for the last poll and REC_DATA reads
+CLAIM_TAIL_FRAMES = 200
+
+# frames from a burst's first sample to its takeover and report
+CLAIM_TAKEOVER_FRAMES = 78
+
+# Quiet input after the dr1_guard traffic, so that its last outputs leave and
+# its write-backs land before the resets. Sign-off takes twelve runs at most,
+# so the claim rounds share a run with it.
+CLAIM_QUIET_FRAMES = 100
+
+
+def claim_edge_start(edge, position, offset):
+    """Start S of a grant on a slot of position k whose record event at 4 S + k + offset is edge.
+
+    The block sees the burst's first sample SYMBOL_FRAMES after the grant's start,
+    so the offsets of the deadline and release events include them."""
+    start, rest = divmod(edge - position - offset, 4)
+    if rest:
+        raise SystemExit(f"no burst on position {position} has its event at edge {edge}")
+    return start
+
+
+def claim_round(kind, offset, holder, follower, last, chain, mark, command_frame):
+    """Bursts of one round as (role, channel, start, length), in start order."""
+    bound = 4 * mark + 4
+    detection_offset = 4 * DETECTION_FRAMES + RECORD_DETECTION_EDGE
+    if kind == "detection":
+        p_start = claim_edge_start(bound + offset, follower % 4, detection_offset)
+        bursts = [("H", holder, p_start - CLAIM_DETECTION_GAP - CLAIM_CHAIN_LENGTH + 1, CLAIM_CHAIN_LENGTH),
+                  ("P", follower, p_start, CLAIM_FOLLOW_LENGTH)]
+    elif kind == "deadline":
+        p_start = claim_edge_start(bound + offset, follower % 4, 4 * SYMBOL_FRAMES + RECORD_DEADLINE_EDGE)
+        gap = CLAIM_STALE_GAP if offset >= 0 else CLAIM_DEADLINE_GAP
+        bursts = [("H", holder, p_start - gap - CLAIM_CHAIN_LENGTH + 1, CLAIM_CHAIN_LENGTH),
+                  ("P", follower, p_start, CLAIM_FOLLOW_LENGTH)]
+
+        # With H holding at B, Q is detected 10 edges before B, after P, so that it is
+        # pending at H's release. Otherwise Q follows P as the chain does.
+        if offset >= 0:
+            q_start = claim_edge_start(bound - 10, last % 4, detection_offset)
+        else:
+            q_start = p_start + CLAIM_FOLLOW_LENGTH - 1 + CLAIM_FOLLOW_GAP
+        bursts.append(("Q", last, q_start, CLAIM_FOLLOW_LENGTH))
+    elif kind == "release":
+        h_last = claim_edge_start(bound + offset, 0, 4 * SYMBOL_FRAMES + RECORD_RELEASE_EDGE)
+        bursts = [("H", holder, h_last - CLAIM_CHAIN_LENGTH + 1, CLAIM_CHAIN_LENGTH)]
+        if follower is not None:
+            bursts.append(("P", follower, h_last + CLAIM_DETECTION_GAP, CLAIM_FOLLOW_LENGTH))
+    else:
+        # H is tracked through the reset
+        bursts = [("H", holder, mark - CLAIM_RESET_LEAD - CLAIM_CHAIN_LENGTH // 2, CLAIM_CHAIN_LENGTH)]
+
+    # chain before H on two channels, its first burst detected before the command enters
+    while 4 * (bursts[0][2] + DETECTION_FRAMES) + 3 + RECORD_DETECTION_EDGE > 4 * (command_frame - 8):
+        channel = (chain, holder)[sum(1 for burst in bursts if burst[0] == "C") % 2]
+        last_sample = bursts[0][2] - CLAIM_CHAIN_GAP
+        bursts.insert(0, ("C", channel, last_sample - CLAIM_CHAIN_LENGTH + 1, CLAIM_CHAIN_LENGTH))
+    return bursts
+
+
+def claim_plan(segment, rounds, first_mark, first_onu, generator):
+    """Rounds of one segment, each with its mark, command frame and bursts."""
+    plan = []
+    for number, (kind, offset, command, holder, follower, last, chain) in enumerate(rounds):
+        mark = first_mark + number * CLAIM_ROUND_FRAMES
+        command_frame = mark - CLAIM_COMMAND_LEAD
+        onu = CLAIM_ONUS[(first_onu + number) % len(CLAIM_ONUS)]
+        entry = {"segment": segment, "kind": kind, "offset": offset, "command": command, "onu": onu, "mark": mark,
+                 "command_frame": command_frame,
+                 "bursts": claim_round(kind, offset, holder, follower, last, chain, mark, command_frame)}
+        if command == "write":
+            entry["value"] = record_value(generator, timing=int(generator.integers(0, 1 << 32)))
+        plan.append(entry)
+    return plan
+
+
+def claim_signal(case, segment, plan, frames, seed, generator):
+    """Input of one segment, with its grants one a frame, 150 frames ahead."""
+    bursts = sorted((start, channel, entry["onu"], length) for entry in plan
+                    for _, channel, start, length in entry["bursts"])
+    signal = Signal(frames, seed=seed)
+    grant_frame = 0
+    for start, channel, onu, length in bursts:
+        grant_frame = max(grant_frame + 1, start - 150)
+        if grant_frame > start - GRANT_LEAD:
+            raise SystemExit(f"{case.name}: no grant frame left for the burst at {start}")
+        offset = float(generator.uniform(-0.002, 0.002))
+        signal.burst(channel, onu, start, length, amplitude=CLAIM_AMPLITUDE, offset=offset)
+        case.grant(segment, 4 * grant_frame, channel, onu, start, length)
+    return signal
+
+
+def claim_check_plan(case, plan):
+    """Preambles of adjacent channels apart, and the guard on every channel."""
+    bursts = [burst for entry in plan for burst in entry["bursts"]]
+    for index, (_, channel, start, length) in enumerate(bursts):
+        for _, other_channel, other_start, other_length in bursts[index + 1:]:
+            if (channel - other_channel) % 16 in (1, 15) and abs(start - other_start) < SWEEP_PREAMBLE_CLEARANCE:
+                raise SystemExit(f"{case.name}: preambles on channels {channel} and {other_channel} at frames "
+                                 f"{start} and {other_start}")
+            if channel != other_channel:
+                continue
+            earlier, later = sorted(((start, length), (other_start, other_length)))
+            if later[0] - (earlier[0] + earlier[1] - 1) < SWEEP_GUARD:
+                raise SystemExit(f"{case.name}: bursts on channel {channel} at frames {earlier[0]} and {later[0]} "
+                                 f"break the guard")
+
+
+def claim_commands(case, segment, plan):
+    """Each round's command, a REC_STATUS read while it waits, its poll and the REC_DATA words."""
+    for entry in plan:
+        onu = entry["onu"]
+        mark = entry["mark"]
+        if entry["command"] == "write":
+            for index in range(4):
+                case.write(segment, (segment, 4 * (mark - CLAIM_DATA_LEAD)), ADDR_REC_DATA0 + index,
+                           (entry["value"] >> (32 * index)) & 0xFFFFFFFF)
+        when = 4 * entry["command_frame"]
+        case.fence(segment, when)
+        case.write(segment, (segment, when), ADDR_REC_CMD, (0x100 if entry["command"] == "write" else 0) | onu)
+        if entry["kind"] == "reset":
+            entry["busy"] = case.read(segment, (segment, 4 * (mark - CLAIM_RESET_LEAD - 30)), ADDR_REC_STATUS)
+            continue
+        entry["busy"] = case.read(segment, (segment, 4 * (mark - CLAIM_STATUS_LEAD)), ADDR_REC_STATUS)
+        case.poll(segment, (segment, 4 * (mark - CLAIM_STATUS_LEAD)), ADDR_REC_STATUS,
+                  (onu << 8) | 0x2 | (0x4 if entry["command"] == "write" else 0), 0xFF07)
+        if entry["command"] == "read":
+            entry["words"] = [case.read(segment, (segment, 4 * (mark - CLAIM_STATUS_LEAD)), ADDR_REC_DATA0 + index)
+                              for index in range(4)]
+
+
+def claim_bound(case, segment):
+    """Record commands held by chains of bursts of their ONU, each claiming the ONU at its
+    bound edge on or next to a detection, a deadline, a release or a write-back of the ONU,
+    a command dropped by rst_n while it waits, and commands on idle ONUs, in this segment and
+    the next; returns the check of the timeline."""
+    generator = numpy.random.default_rng(2222)
+    initialise_records(case, segment, CLAIM_ONUS + (CLAIM_IDLE_ONU,), generator, compact=True)
+
+    # a read of an idle ONU, done when REC_STATUS is read 60 frames later
+    ready = frames_of(case.host_estimate(segment))
+    case.fence(segment, 4 * ready)
+    case.write(segment, (segment, 4 * ready), ADDR_REC_CMD, CLAIM_IDLE_ONU)
+    idle_status = [case.read(segment, (segment, 4 * (ready + 60)), ADDR_REC_STATUS)]
+
+    # the first segment, cut by rst_n in its last round
+    first_mark = -(-(ready + 120 + CLAIM_COMMAND_LEAD + 2 * (CLAIM_CHAIN_LENGTH + CLAIM_CHAIN_GAP)) // BOUND_FRAMES) \
+        * BOUND_FRAMES
+    plan = claim_plan(segment, CLAIM_ROUNDS, first_mark, 0, generator)
+    reset_round = plan[-1]
+    reset_frame = reset_round["mark"] - CLAIM_RESET_LEAD
+    claim_check_plan(case, plan)
+    signal = claim_signal(case, segment, plan, reset_frame + 8, 22, generator)
+    claim_commands(case, segment, plan)
+    case.segment(signal.render()[:4 * reset_frame])
+    case.reset(segment, 4 * reset_frame, "clk")
+
+    # After the reset REC_STATUS reads 0, the dropped write has left the record as it
+    # was, and a read of an idle ONU completes at once.
+    second = segment + 1
+    after = [case.read(second, (second, 0), ADDR_REC_STATUS)]
+    dropped = case.record_check(second, (second, 0), reset_round["onu"])
+    case.fence(second, 4 * CLAIM_IDLE_FRAME)
+    case.write(second, (second, 4 * CLAIM_IDLE_FRAME), ADDR_REC_CMD, CLAIM_IDLE_ONU)
+    idle_status.append(case.read(second, (second, 4 * (CLAIM_IDLE_FRAME + 60)), ADDR_REC_STATUS))
+
+    # the second segment, with the timebase counted again from the reset
+    ready = CLAIM_IDLE_FRAME + 60 + 120
+    second_mark = -(-(ready + CLAIM_COMMAND_LEAD + 2 * (CLAIM_CHAIN_LENGTH + CLAIM_CHAIN_GAP)) // BOUND_FRAMES) \
+        * BOUND_FRAMES
+    later = claim_plan(second, CLAIM_AFTER_RESET, second_mark, 1, generator)
+    claim_check_plan(case, later)
+    signal = claim_signal(case, second, later, later[-1]["mark"] + CLAIM_TAIL_FRAMES, 23, generator)
+    claim_commands(case, second, later)
+    case.segment(signal.render())
+    case.final_records += list(CLAIM_ONUS) + [CLAIM_IDLE_ONU]
+    return lambda timeline: claim_expect(case, timeline, plan + later, idle_status, after, dropped)
+
+
+def dr1_claim_bound():
+    """The dr1_guard traffic, then both resets and the claim_bound traffic."""
+    case = Case("dr1_claim_bound")
+    guard_expect = dr1_guard_traffic(case, quiet_frames=CLAIM_QUIET_FRAMES)
+    case.reset(0, len(case.segments[0].cycles), "both")
+    claim_expect_timeline = claim_bound(case, 1)
+    timeline = case.generate()
+    guard_expect(timeline.outcome)
+    claim_expect_timeline(timeline)
+    return case, timeline.outcome
+
+
+def claim_expect(case, timeline, plan, idle_status, after, dropped):
+    """Statuses, claim edges, the state each read returns, where the bursts after a command
+    start, REC_STATUS while a command waits and after rst_n, and the issue window."""
+    outcome = timeline.outcome
+    reads = outcome.reads
+    index = case.operations.index
+
+    # every burst detected in its frame, P stale where H holds at its deadline
+    expected = {}
+    for entry in plan:
+        for role, channel, start, _ in entry["bursts"]:
+            status = STALE if entry["kind"] == "deadline" and entry["offset"] >= 0 and role == "P" else DETECTED
+            if entry["kind"] == "reset" and start + SYMBOL_FRAMES + CLAIM_TAKEOVER_FRAMES >= entry["mark"] - CLAIM_RESET_LEAD:
+                continue
+            expected.setdefault((entry["segment"], channel), []).append((start, status))
+    found = {}
+    for (segment, channel), bursts in sorted(expected.items()):
+        bursts.sort()
+        reports = expect_status(case, outcome, segment, channel, [status for _, status in bursts],
+                                [start + DETECTION_FRAMES for start, _ in bursts])
+        for (start, _), report in zip(bursts, reports):
+            found[(segment, channel, start)] = report
+    started = {}
+    epochs = [epoch["started"] for epoch in timeline.block.epochs] + [timeline.block.started]
+    for segment, bursts in enumerate(epochs):
+        for burst in bursts:
+            started[(segment, burst.channel, burst.start_word)] = burst
+
+    def burst_of(entry, role):
+        for burst_role, channel, start, length in entry["bursts"]:
+            if burst_role == role:
+                return channel, start, length
+        return None
+
+    def state(entry, role):
+        channel, start, _ = burst_of(entry, role)
+        burst = started[(entry["segment"], channel, start)]
+        phase, freq, gain = burst.frozen
+        return pack_record(freq, phase, gain, found[(entry["segment"], channel, start)].frame)
+
+    claims = [claim for claim in timeline.block.claims]
+    for entry in plan:
+        onu = entry["onu"]
+        bound = 4 * entry["mark"] + 4
+        name = f"{case.name}: the {entry['command']} of ONU {onu} ({entry['kind']} {entry['offset']})"
+        command = entry["command_frame"] * 4 + INPUT_FIRST_EDGE
+        claim = [item for item in claims if item["epoch"] == entry["segment"] and item["onu"] == onu
+                 and command < item["edge"] <= bound]
+        write = entry["command"] == "write"
+
+        # REC_STATUS busy while the command waits
+        status = reads.get(index(entry["busy"]))
+        if status != 1 | (int(write) << 2) | (onu << 8):
+            raise SystemExit(f"{name} reads REC_STATUS {status} while it waits")
+        if entry["kind"] == "reset":
+            if claim:
+                raise SystemExit(f"{name} claims its ONU before the reset")
+            continue
+
+        # the claim, forced at B but where the ONU falls idle three edges before it
+        natural = entry["kind"] == "release" and entry["offset"] < 0 and burst_of(entry, "P") is None
+        edge = bound + entry["offset"] if natural else bound
+        if len(claim) != 1 or claim[0]["edge"] != edge or claim[0]["forced"] == natural:
+            raise SystemExit(f"{name} claims at {claim}, intended edge {edge}")
+        issued = claim[0]["issued"]
+
+        # No deadline of the ONU that the command decides may lie near its issue. A deadline
+        # on the claim's edge counts, but one before H's release is stale whatever the command does.
+        _, holder_start, holder_length = burst_of(entry, "H")
+        release = 4 * (holder_start + holder_length - 1 + SYMBOL_FRAMES) + RECORD_RELEASE_EDGE
+        for role, channel, start, _ in entry["bursts"]:
+            deadline = 4 * (start + SYMBOL_FRAMES) + channel % 4 + RECORD_DEADLINE_EDGE
+            held = role == "P" and deadline < release
+            if edge <= deadline <= issued + CLAIM_ISSUE_EDGES + CLAIM_ISSUE_MARGIN and not held:
+                raise SystemExit(f"{name}: the deadline of channel {channel} at edge {deadline} lies in the issue "
+                                 f"window up to {issued} + {CLAIM_ISSUE_EDGES + CLAIM_ISSUE_MARGIN}")
+
+        # the state that a read returns, and where the burst after the command starts
+        source = "P" if entry["kind"] == "deadline" and entry["offset"] < 0 else "H"
+        after_command = {"detection": "P", "deadline": "Q", "release": "P"}[entry["kind"]]
+        if write:
+            left = entry["value"]
+            if loaded_state(left) == loaded_state(state(entry, source)):
+                raise SystemExit(f"{name} writes the state it replaces")
+        else:
+            left = sum(reads.get(index(word)) << (32 * number) for number, word in enumerate(entry["words"]))
+            if left != state(entry, source):
+                raise SystemExit(f"{name} returns {left:#x}, intended the state of {source}, "
+                                 f"{state(entry, source):#x}")
+        follower = burst_of(entry, after_command)
+        if follower is not None:
+            follower = started[(entry["segment"],) + follower[:2]]
+            if loaded_state(follower.record) != loaded_state(left):
+                raise SystemExit(f"{name}: {after_command} starts from {follower.record:#x}, "
+                                 f"not from the record as the command left it")
+        if entry["kind"] == "deadline" and entry["offset"] >= 0:
+            before = [burst for burst in entry["bursts"] if burst[0] == "C"][-1]
+            phase, freq, gain = started[(entry["segment"],) + before[1:3]].frozen
+            stale = started[(entry["segment"],) + burst_of(entry, "P")[:2]]
+            if loaded_state(stale.record) != loaded_state(pack_record(freq, phase, gain, 0)):
+                raise SystemExit(f"{name}: the stale P does not start from the record before H")
+
+    # REC_STATUS after rst_n, the dropped write, and the commands on an idle ONU
+    if reads.get(index(after[0])) != 0:
+        raise SystemExit(f"{case.name}: REC_STATUS reads {reads.get(index(after[0]))} after rst_n")
+    reset_round = [entry for entry in plan if entry["kind"] == "reset"][0]
+    value = reads.get(index(dropped))
+    if value is None or loaded_state(value) == loaded_state(reset_round["value"]):
+        raise SystemExit(f"{case.name}: the write dropped by rst_n reaches the record")
+    for operation in idle_status:
+        if reads.get(index(operation)) != (CLAIM_IDLE_ONU << 8) | 0x2:
+            raise SystemExit(f"{case.name}: the read of idle ONU {CLAIM_IDLE_ONU} is not done when REC_STATUS is read")
 
 
 SCENARIOS = {
@@ -1728,8 +2608,9 @@ SCENARIOS = {
     "dr1_guard": dr1_guard,
     "dr3_shared_onu": dr3_shared_onu,
     "dr7_dr8": dr7_dr8,
-    "silent_levels": silent_levels,
-    "near_far": near_far,
+    "silent_near_far": silent_near_far,
+    "handover_sweep": handover_sweep,
+    "dr1_claim_bound": dr1_claim_bound,
 }
 
 
