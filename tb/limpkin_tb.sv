@@ -234,7 +234,7 @@ module limpkin_tb;
   bit case_loaded = 1'b0;
 
   // The cases are generated into the release 1.1 copy, and the bench runs from the project root.
-  localparam string CASE_ROOT = "build/eco2/src/tests/cases/";
+  localparam string CASE_ROOT = "tests/cases/";
 
   // error bookkeeping
   int message_limit = MESSAGE_LIMIT;
