@@ -15,16 +15,12 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 export LAYOUT_HOOKS
 
-# Options of the layout tool for metal-only changes, apart from the hooks above so that no earlier stage's key
-# changes with them
-ECO_HOOKS = tools/eco_hooks.tcl
-
-# Clock gating of release 2.0: one gate per enable and clock, with its test enable tied low until the floorplan
-# joins it to scan_en; sets of fewer than GATE_MIN_BITS bits keep their hold multiplexers, larger sets than
-# GATE_MAX_BITS are split, and no gate goes behind the lane gates of the RTL (plan, section Clock gating)
+# Clock gating: one gate per enable and clock, with its test enable tied low until the floorplan joins it to
+# scan_en; sets of fewer than GATE_MIN_BITS bits keep their hold multiplexers, larger sets than GATE_MAX_BITS are
+# split, and no gate goes behind the lane gates of the RTL (plan, section Clock gating)
 GATE_MIN_BITS = 2
 GATE_MAX_BITS = 64
-GATED_CLOCK_GATING = -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits $(GATE_MIN_BITS) -max_bits $(GATE_MAX_BITS)
+CLOCK_GATING_OPTIONS = -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits $(GATE_MIN_BITS) -max_bits $(GATE_MAX_BITS)
 
 # Hold repair as the layout's stage logs report it, and the instance name that it gives each hold buffer
 HOLD_BUFFER_MESSAGE = Inserted ([0-9]+) hold buffers
