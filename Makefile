@@ -19,8 +19,8 @@ RTL_INCLUDES := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 RTL_HEADERS := $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.svh $(folder)/*.vh))
 
-# Layout settings: outline, regions, grid, clock tree and repair margins
-FLOW_SETTINGS ?= flow/settings/limpkin.tcl
+# Layout settings: outline, regions, grid, clock tree, spare cells and repair margins
+FLOW_SETTINGS ?= flow/settings/limpkin_base.tcl
 
 # Runs
 THREADS ?= 8
@@ -41,17 +41,14 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # Cells kept out of synthesis and layout
-# The platform's own list (the smallest drive strengths), flops without a scan twin, the asynchronous flop,
-# and in synthesis the scan flops and clock gates, which come only from the scan step and the RTL
-DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
-DONT_USE = $(DONT_USE_LAYOUT) SDF* ICG*
-# Release 2.0 frees the clock gates in synthesis, where its gating option names the one cell that it infers. The
-# gate cells with a 5.9 fF clock pin are kept out of its layout, since every gate's clock pin loads the trunk.
-GATED_DONT_USE_LAYOUT = $(DONT_USE_LAYOUT) ICG*DC*
-GATED_DONT_USE = $(GATED_DONT_USE_LAYOUT) SDF*
+# The platform's own list (the smallest drive strengths), flops without a scan twin, the asynchronous flop, and the
+# gate cells with a 5.9 fF clock pin, since every gate's clock pin loads the trunk. Synthesis also leaves out the scan
+# flops, which come only from the scan step; its gating options name the one clock gate cell that it infers.
+DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICG*DC*
+DONT_USE = $(DONT_USE_LAYOUT) SDF*
 
-# Options of synthesis for clock gates inferred from the enabled registers; none by default
-CLOCK_GATING ?=
+# Options of synthesis for clock gates inferred from the enabled registers (tools/tools.mk)
+CLOCK_GATING ?= $(CLOCK_GATING_OPTIONS)
 
 # Constraints
 # Sign-off, synthesis and the timing views take the functional mode. The layout flow takes a view of both modes,
@@ -300,9 +297,10 @@ COMMITTED_VIEWS = $(VIEW_DIR)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS)
 COMMITTED_VIEW_DIR ?= views
 
 .PHONY: views-commit
-views-commit: $(COMMITTED_VIEWS)
+views-commit: $(COMMITTED_VIEWS) $(BUILD_DIR)/layout.png
 	@mkdir -p $(COMMITTED_VIEW_DIR)
-	cp $^ $(COMMITTED_VIEW_DIR)/
+	cp $(COMMITTED_VIEWS) $(COMMITTED_VIEW_DIR)/
+	cp $(BUILD_DIR)/layout.png doc/layout.png
 
 # List of the spare cells for later metal-only changes: name, master, place, orientation and region
 .PHONY: spare-list
@@ -343,11 +341,11 @@ port_skew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES)
 SIGNOFF_CHECKS = check-clock-slew check-port-skew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown \
 	$(if $(ABSTRACT_REFERENCE),check-abstract) $(if $(SPARES),check-spares) $(EXTRA_SIGNOFF_CHECKS)
 
-# Checks that one release adds to its own, such as check-clock-tree; none by default
-EXTRA_SIGNOFF_CHECKS ?=
+# The designed clock tree's own limits
+EXTRA_SIGNOFF_CHECKS ?= check-clock-tree
 
-# Abstract that the built one must equal, for a drop-in; none by default
-ABSTRACT_REFERENCE ?=
+# Abstract that the built one must equal: the block is a drop-in for the compact derivative's outline and pins
+ABSTRACT_REFERENCE ?= views/compact/limpkin.lef
 ABSTRACT_TOLERANCE_NM ?= 0
 
 # Clock tree slew, a session for each corner and mode
@@ -441,8 +439,8 @@ check-scan-shift:
 	time ICARUS=$(ICARUS) ICARUS_RUN=$(ICARUS_RUN) CELL_MODELS=$(CELL_MODELS) NETLIST=$(BUILD_DIR)/$(CHECK_STAGE).v \
 		SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt WORK_DIR=$(CHECK_DIR)/scan_shift scripts/scan_shift.sh
 
-# On the RTL, or where RESET_ON_NETLIST is set on the netlist of CHECK_STAGE, clock gates and all
-RESET_ON_NETLIST ?=
+# On the netlist of CHECK_STAGE, clock gates and all, or on the RTL where RESET_ON_NETLIST is empty
+RESET_ON_NETLIST ?= yes
 
 check-reset-unknown:
 	@mkdir -p $(CHECK_DIR)
@@ -452,42 +450,6 @@ else
 	time SIMULATOR="$(SIMULATE_GATES)" CELL_MODELS=$(CELL_MODELS) NETLIST=$(BUILD_DIR)/$(CHECK_STAGE).v \
 		WORK_DIR=$(CHECK_DIR)/reset_unknown scripts/reset_unknown.sh
 endif
-
-# Unknown registers of the reset_both case on the 1.1 RTL and the synthesized netlists of 1.2 and 2.0: a
-# four-state run from all unknown (the bench may fail it), the same with the register port alone started at
-# random, and random two-state starts of the whole block (runs/reset_trace.rst)
-RESET_TRACE_DIR = build/reset_trace
-RESET_TRACE_SEEDS = 1 2 3 4 5 6 7 8
-RESET_TRACE_PART = u_regs.u_port
-RESET_TRACE_PORTS = eq0_i eq0_q eq1_i eq1_q eq2_i eq2_q eq3_i eq3_q
-RESET_TRACE_RUNS = $(foreach design,rtl compact gated,$(design).unknown $(design).port1 \
-	$(foreach seed,$(RESET_TRACE_SEEDS),$(design).random$(seed)))
-
-trace_design = $(word 1,$(subst ., ,$*))
-trace_start = $(word 2,$(subst ., ,$*))
-trace_netlist = $(if $(filter compact,$(trace_design)),$(UNGATED_NETLIST),$(GATED_NETLIST))
-
-.PHONY: reset-trace
-reset-trace: eco1-cases
-	@failed=0; for run in $(RESET_TRACE_RUNS); do \
-		$(MAKE) --no-print-directory $(RESET_TRACE_DIR)/$$run/verdict || failed=$$((failed + 1)); done; \
-	for run in $(RESET_TRACE_RUNS); do printf '%-18s %s\n' $$run "$$(cat $(RESET_TRACE_DIR)/$$run/verdict 2>/dev/null || echo 'no verdict')"; done \
-		| tee $(RESET_TRACE_DIR)/verdicts.txt; \
-	echo "reset trace: $$failed of $(words $(RESET_TRACE_RUNS)) runs failed"; test $$failed -eq 0
-
-$(RESET_TRACE_DIR)/%/verdict: FORCE
-	@mkdir -p $(RESET_TRACE_DIR)
-	time WORK_DIR=$(RESET_TRACE_DIR)/$* RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" \
-		$(if $(filter rtl,$(trace_design)),SIMULATOR="$(SIMULATE_X)",SIMULATOR="$(SIMULATE_GATES)" \
-		CELL_MODELS=$(CELL_MODELS) NETLIST=$(trace_netlist)) \
-		RANDOM_START="$(RANDOM_START)" RANDOM_START_MODULE="$(RANDOM_START_MODULE)" \
-		RANDOM_START_SCOPE="$(RANDOM_START_SCOPE)" \
-		$(if $(filter unknown,$(trace_start)),START=unknown REQUIRE_PASS=no,START=random:$(subst port,,$(subst random,,$(trace_start)))) \
-		$(if $(filter port%,$(trace_start)),PART=$(RESET_TRACE_PART)) \
-		scripts/reset_trace.sh 2>&1 | tee $(RESET_TRACE_DIR)/$*.log
-	$(if $(filter-out rtl,$(trace_design)),$(if $(filter unknown,$(trace_start)),python3 scripts/reset_trace.py \
-		$(trace_netlist) $(RESET_TRACE_DIR)/$*/run.log --ports $(RESET_TRACE_PORTS) \
-		--table $(RESET_TRACE_DIR)/$*/cone.tsv | tee $(RESET_TRACE_DIR)/$*/cone.txt))
 
 # Built abstract against the reference: size, and every pin's direction, use, layers and shapes
 check-abstract: $(VIEW_DIR)/$(DESIGN_TOP).lef
@@ -507,36 +469,12 @@ signoff-checks: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v
 	test $$failed = 0
 
 # Floorplan and scan targets on the placed design, with the utilization of the starting placement
-PLACED_UTILIZATION ?= 46
-PLACED_UTILIZATION_TOLERANCE ?= 3
+PLACED_UTILIZATION ?= 57
+PLACED_UTILIZATION_TOLERANCE ?= 1
 
 ci-checks: $(BUILD_DIR)/placed.odb
 	time CHECK_STAGE=placed UTILIZATION_TARGET=$(PLACED_UTILIZATION) UTILIZATION_TOLERANCE=$(PLACED_UTILIZATION_TOLERANCE) \
 		$(LAYOUT) scripts/floorplan.tcl
-
-# Power analysis for clock gating, outside CI, on four threads
-# The shares come from a gate-level workload run of a gated netlist, and the power from a sign-off run of a
-# laid-out database.
-GATED_NETLIST ?= $(GATED_DIR)/synth.v
-UNGATED_NETLIST ?= build/compact/synth.v
-POWER_NETLIST ?= build/compact/final.v
-POWER_RUN ?= build/signoff/limpkin_compact
-GATING_DIR ?= build/gating
-CLOCK_SLEW_NS ?= 0.020
-
-.PHONY: enable-share gating-analysis
-enable-share:
-	@mkdir -p $(GATING_DIR)
-	time SIMULATOR="$(SIMULATE_GATES)" CELL_MODELS=$(CELL_MODELS) NETLIST=$(GATED_NETLIST) \
-		WORK_DIR=$(GATING_DIR)/enable TABLE=$(GATING_DIR)/enable.tsv scripts/enable_share.sh
-
-gating-analysis: enable-share
-	python3 scripts/power_breakdown.py $(POWER_NETLIST) $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json \
-		signoff/limpkin.limits.toml $(GATING_DIR)/power.json
-	LIB_DIR=$(LIB_DIR) WORK_DIR=$(GATING_DIR)/cells CLOCK_SLEW_NS=$(CLOCK_SLEW_NS) sta -no_splash -exit scripts/gate_cells.tcl
-	python3 scripts/gating_estimate.py $(GATED_NETLIST) $(UNGATED_NETLIST) $(GATING_DIR)/enable.tsv \
-		$(GATING_DIR)/cells/gate_cells.tsv $(GATING_DIR)/power.json $(POWER_NETLIST) $(POWER_RUN)/power/instances.tsv \
-		$(GATING_DIR)/estimate.json $(GATING_DIR)/gates.tsv
 
 # Protocol models, outside CI, on four threads so that the recorded figures repeat
 .PHONY: model
@@ -552,62 +490,26 @@ unit:
 
 # Sign-off runs, each into its own folder
 SIGNOFF = signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS)
-SIGNOFF_ECO1 = signoff run signoff/$(DESIGN_TOP)_eco1.toml -j $(THREADS)
 
 .PHONY: ci signoff signoff-run
 ci:
 	python3 -m pytest -q model/tests
 	python3 model/coefficients.py --check
 	$(MAKE) unit
-	$(SIGNOFF) --only lock,design,bench,coverage --out build/signoff-ci
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) ci-checks
 	$(MAKE) equivalence
 	$(SIGNOFF) --early $(BUILD_DIR)/placed.def --out build/signoff-early
-	$(MAKE) eco1-cases
-	$(MAKE) compact-place
-	$(MAKE) compact-ci-checks
-	$(MAKE) compact-equivalence
-	$(MAKE) eco2-cases
-	$(SIGNOFF_ECO2) --only lock,design,bench,mutants,coverage --out build/signoff-ci-eco2
-	$(MAKE) base-place
-	$(MAKE) base-ci-checks
-	$(MAKE) base-equivalence
-	$(MAKE) eco2-scope
-	$(MAKE) eco2-scope-equivalence
-	$(MAKE) eco2-finish
-	$(MAKE) eco2-equivalence
 
-# Everything from a clean checkout to GDS: release 1.0, the change of release 1.1 on its database, the compact
-# derivative of 1.1 (release 1.2), its clock-gated drop-in (release 2.0), the same netlist with a designed clock tree
-# and spare cells (release 2.1) and the metal-only change of release 2.2 on 2.1's database, then the sign-off command
-# and the own checks on all six. The builds run first; then two streams of three releases each run side by side, on
-# half the threads each, since one sign-off at a time leaves most cores idle in its longer steps. Every part runs to
-# its end, and the target fails if one failed.
-SIGNOFF_STREAM_THREADS ?= $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
-
-signoff: $(BUILD_DIR)/final.gds eco1-final eco1-timing eco1-views compact-final compact-views gated-final gated-views \
-		base-final base-views eco2-scope eco2-scope-equivalence eco2-final eco2-timing eco2-equivalence eco2-views \
-		eco1-cases eco2-cases eco2-chains
-	@rm -f build/signoff-streams.failed
-	$(MAKE) -j2 --output-sync=line THREADS=$(SIGNOFF_STREAM_THREADS) signoff-stream-1 signoff-stream-2
-	@failed="$$(cat build/signoff-streams.failed 2>/dev/null)"; \
+# Everything from a clean checkout to GDS and the hand-off views, then the sign-off command and the own checks. Both
+# run to their end, and the target fails if either failed.
+signoff: $(BUILD_DIR)/final.gds views
+	@failed=; \
+	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
+	$(MAKE) signoff-checks || failed="$$failed signoff-checks"; \
 	echo "make signoff failed:$${failed:- none}"; \
 	test -z "$$failed"
-
-# Releases 1.0, 1.1 and 1.2 in one stream, 2.0, 2.1 and 2.2 in the other
-signoff_stream_1 = signoff-run signoff-checks signoff-run-eco1 signoff-checks-eco1 signoff-run-compact signoff-checks-compact
-signoff_stream_2 = signoff-run-gated signoff-checks-gated signoff-run-base signoff-checks-base signoff-run-eco2 \
-	signoff-checks-eco2
-
-signoff_stream = @for step in $(1); do $(MAKE) $$step || echo " $$step" >> build/signoff-streams.failed; done
-
-.PHONY: signoff-stream-1 signoff-stream-2
-signoff-stream-1:
-	$(call signoff_stream,$(signoff_stream_1))
-
-signoff-stream-2:
-	$(call signoff_stream,$(signoff_stream_2))
 
 # SIGNOFF_FLAGS takes --record to renew runs/signoff.csv, or --release for the release bars
 SIGNOFF_FLAGS ?=
@@ -615,261 +517,7 @@ SIGNOFF_FLAGS ?=
 signoff-run:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
 
-signoff-run-eco1: eco1-cases eco1-timing
-	python3 scripts/eco_except.py $(ECO1_DIR)/removed_cells.txt signoff/$(DESIGN_TOP)_eco1.toml --check
-	$(SIGNOFF_ECO1) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_eco1
-
-# The removed cells of the change, written into the release 1.1 configuration's frozen exceptions
-.PHONY: eco1-except
-eco1-except: eco1-timing
-	python3 scripts/eco_except.py $(ECO1_DIR)/removed_cells.txt signoff/$(DESIGN_TOP)_eco1.toml
-
-# Release 1.1: hand-off views, picture and own checks on the change's database, with the patched copy's RTL
-# for the checks that read it
-ECO1_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) ECO1_BASE=$(BUILD_DIR) FLOW_STAGES=no \
-	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)"
-
-.PHONY: signoff-run-eco1 signoff-checks-eco1 eco1-views eco1-views-commit
-eco1-views: eco1-final eco1-source
-	$(ECO1_SUBMAKE) views picture
-
-eco1-views-commit: eco1-views
-	$(ECO1_SUBMAKE) views-commit
-	cp $(ECO1_DIR)/layout.png doc/layout.png
-
-signoff-checks-eco1: eco1-final eco1-source
-	$(ECO1_SUBMAKE) signoff-checks
-
-# ------------------------------------------------------------------------------------------------------------------
-# Functional ECOs on the routed database
-# ------------------------------------------------------------------------------------------------------------------
-
-include eco/eco1/source.mk
-include eco/eco2/source.mk
-include eco/eco1.mk
-
-# ------------------------------------------------------------------------------------------------------------------
-# Compact derivative of release 1.1 (release 1.2)
-# ------------------------------------------------------------------------------------------------------------------
-
-# The 1.1 source as the change's copy holds it, synthesized afresh with the 1.0 settings and laid out by the same
-# flow from settings of its own, into build/compact. Its own checks add the starting utilization of 60%.
-COMPACT_DIR = build/compact
-COMPACT_SETTINGS = flow/settings/limpkin_compact.tcl
-COMPACT_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(COMPACT_DIR) FLOW_SETTINGS=$(COMPACT_SETTINGS) \
-	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" PLACED_UTILIZATION=60 PLACED_UTILIZATION_TOLERANCE=1 \
-	COMMITTED_VIEW_DIR=views/compact
-SIGNOFF_COMPACT = signoff run signoff/$(DESIGN_TOP)_compact.toml -j $(THREADS)
-
-.PHONY: compact-place compact-route compact-final compact-views compact-views-commit compact-ci-checks
-.PHONY: compact-equivalence signoff-run-compact signoff-checks-compact
-compact-place: eco1-source
-	$(COMPACT_SUBMAKE) place
-
-compact-route: eco1-source
-	$(COMPACT_SUBMAKE) route
-
-compact-final: eco1-source
-	$(COMPACT_SUBMAKE) gds
-
-compact-views: eco1-source
-	$(COMPACT_SUBMAKE) views picture
-
-compact-views-commit: compact-views
-	$(COMPACT_SUBMAKE) views-commit
-	cp $(COMPACT_DIR)/layout.png doc/layout_compact.png
-
-compact-ci-checks: eco1-source
-	$(COMPACT_SUBMAKE) ci-checks
-
-compact-equivalence: eco1-source
-	$(COMPACT_SUBMAKE) equivalence
-
-signoff-run-compact: compact-final compact-views eco1-cases
-	$(SIGNOFF_COMPACT) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_compact
-
-signoff-checks-compact: compact-final
-	$(COMPACT_SUBMAKE) signoff-checks ci-checks
-
-# ------------------------------------------------------------------------------------------------------------------
-# Release 2.0: release 1.1 with clock gating, a drop-in for the compact derivative
-# ------------------------------------------------------------------------------------------------------------------
-
-# The 1.1 source as the change's copy holds it, synthesized with clock gates inferred from its enabled registers,
-# and laid out by the same flow into build/gated in the outline and on the pins of the derivative.
-GATED_DIR = build/gated
-GATED_SETTINGS = flow/settings/limpkin_gated.tcl
-GATED_PLACED_UTILIZATION ?= 57
-GATED_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GATED_DIR) FLOW_SETTINGS=$(GATED_SETTINGS) \
-	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" DONT_USE="$(GATED_DONT_USE)" \
-	DONT_USE_LAYOUT="$(GATED_DONT_USE_LAYOUT)" \
-	CLOCK_GATING="$(GATED_CLOCK_GATING)" PLACED_UTILIZATION=$(GATED_PLACED_UTILIZATION) PLACED_UTILIZATION_TOLERANCE=1 \
-	COMMITTED_VIEW_DIR=views/gated ABSTRACT_REFERENCE=views/compact/limpkin.lef RESET_ON_NETLIST=yes
-SIGNOFF_GATED = signoff run signoff/$(DESIGN_TOP)_gated.toml -j $(THREADS)
-
-.PHONY: gated-synth gated-place gated-route gated-final gated-views gated-views-commit gated-ci-checks
-.PHONY: gated-equivalence gated-gate-timing signoff-run-gated signoff-checks-gated
-gated-synth: eco1-source
-	$(GATED_SUBMAKE) synth
-
-gated-place: eco1-source
-	$(GATED_SUBMAKE) place
-
-gated-route: eco1-source
-	$(GATED_SUBMAKE) route
-
-gated-final: eco1-source
-	$(GATED_SUBMAKE) gds
-
-gated-views: eco1-source
-	$(GATED_SUBMAKE) views picture
-
-gated-views-commit: gated-views
-	$(GATED_SUBMAKE) views-commit
-	cp $(GATED_DIR)/layout.png doc/layout_gated.png
-
-gated-gate-timing: gated-final
-	$(GATED_SUBMAKE) gate-timing
-
-gated-ci-checks: eco1-source
-	$(GATED_SUBMAKE) ci-checks
-
-gated-equivalence: eco1-source
-	$(GATED_SUBMAKE) equivalence
-
-signoff-run-gated: gated-final gated-views eco1-cases
-	$(SIGNOFF_GATED) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_gated
-
-signoff-checks-gated: gated-final
-	$(GATED_SUBMAKE) signoff-checks ci-checks
-
-# ------------------------------------------------------------------------------------------------------------------
-# Release 2.1: release 2.0's netlist with a designed clock tree and spare cells, a drop-in for 1.2 and 2.0
-# ------------------------------------------------------------------------------------------------------------------
-
-# The netlist of 2.0, synthesized again into build/base by the same settings, laid out from settings of its own.
-BASE_DIR = build/base
-BASE_SETTINGS = flow/settings/limpkin_base.tcl
-BASE_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(BASE_DIR) FLOW_SETTINGS=$(BASE_SETTINGS) \
-	RTL_FILES="$(ECO1_RTL_FILES)" RTL_INCLUDES="$(ECO1_RTL_INCLUDES)" DONT_USE="$(GATED_DONT_USE)" \
-	DONT_USE_LAYOUT="$(GATED_DONT_USE_LAYOUT)" \
-	CLOCK_GATING="$(GATED_CLOCK_GATING)" PLACED_UTILIZATION=$(GATED_PLACED_UTILIZATION) PLACED_UTILIZATION_TOLERANCE=1 \
-	COMMITTED_VIEW_DIR=views/base ABSTRACT_REFERENCE=views/compact/limpkin.lef RESET_ON_NETLIST=yes \
-	EXTRA_SIGNOFF_CHECKS=check-clock-tree
-SIGNOFF_BASE = signoff run signoff/$(DESIGN_TOP)_base.toml -j $(THREADS)
-
-.PHONY: base-synth base-place base-cts base-route base-final base-finish base-views base-views-commit base-ci-checks
-.PHONY: base-equivalence base-gate-timing base-port-table base-tree-figures signoff-run-base signoff-checks-base
-base-synth: eco1-source
-	$(BASE_SUBMAKE) synth
-
-base-place: eco1-source
-	$(BASE_SUBMAKE) place
-
-base-cts: eco1-source
-	$(BASE_SUBMAKE) cts
-
-base-route: eco1-source
-	$(BASE_SUBMAKE) route
-
-base-final: eco1-source
-	$(BASE_SUBMAKE) gds
-
-# The final database without its GDS, which release 2.2's change reads
-base-finish: eco1-source
-	$(BASE_SUBMAKE) finish
-
-base-views: eco1-source
-	$(BASE_SUBMAKE) views picture
-
-base-views-commit: base-views
-	$(BASE_SUBMAKE) views-commit
-	cp $(BASE_DIR)/layout.png doc/layout_base.png
-
-base-gate-timing: base-final
-	$(BASE_SUBMAKE) gate-timing
-
-base-port-table: base-views
-	$(BASE_SUBMAKE) port-table
-
-base-tree-figures: base-final
-	$(BASE_SUBMAKE) report-clock-tree tree-power TREE_POWER_RUN=build/signoff/$(DESIGN_TOP)_base
-
-base-ci-checks: eco1-source
-	$(BASE_SUBMAKE) ci-checks
-
-base-equivalence: eco1-source
-	$(BASE_SUBMAKE) equivalence
-
-signoff-run-base: base-final base-views eco1-cases
-	$(SIGNOFF_BASE) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_base
-
-signoff-checks-base: base-final
-	$(BASE_SUBMAKE) signoff-checks ci-checks
-
-# ------------------------------------------------------------------------------------------------------------------
-# Release 2.2: record commands bounded, made on release 2.1's routed database with its spare cells and metal alone
-# ------------------------------------------------------------------------------------------------------------------
-
-# The 2.2 source synthesized with the settings of 2.0 and 2.1 into build/eco2 (files.synth of sign-off), and the
-# metal-only change on 2.1's final database by the stages of eco/eco2.mk.
-ECO2_RTL_FILES = $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
-ECO2_RTL_INCLUDES = $(patsubst rtl%,$(ECO2_SRC)/rtl%,$(RTL_INCLUDES))
-ECO2_BASE = $(BASE_DIR)
-ECO2_SUBMAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) FLOW_SETTINGS=$(BASE_SETTINGS) \
-	RTL_FILES="$(ECO2_RTL_FILES)" RTL_INCLUDES="$(ECO2_RTL_INCLUDES)" DONT_USE="$(GATED_DONT_USE)" \
-	DONT_USE_LAYOUT="$(GATED_DONT_USE_LAYOUT)" \
-	CLOCK_GATING="$(GATED_CLOCK_GATING)" PLACED_UTILIZATION=$(GATED_PLACED_UTILIZATION) PLACED_UTILIZATION_TOLERANCE=1 \
-	COMMITTED_VIEW_DIR=views/eco2 ABSTRACT_REFERENCE=views/compact/limpkin.lef RESET_ON_NETLIST=yes \
-	EXTRA_SIGNOFF_CHECKS=check-clock-tree SPARE_MAPPING=eco/eco2/mapping.tsv
-SIGNOFF_ECO2 = signoff run signoff/$(DESIGN_TOP)_eco2.toml -j $(THREADS)
-
-.PHONY: eco2-synth
-eco2-synth: eco2-source
-	$(ECO2_SUBMAKE) synth
-
-# Scope of the change: 2.2's synthesis against 2.1's register by register, and the hand mapping onto 2.1's spares
-# checked net by net and register by register on random patterns (runs/eco2.rst, section Scope)
-.PHONY: eco2-scope
-eco2-scope: eco2-synth base-finish
-	@$(MAKE) --no-print-directory $(ECO2_DIR)/scope.txt
-
-$(ECO2_DIR)/scope.key: FORCE
-	$(call content_key,$(ECO2_DIR)/synth.v $(ECO2_BASE)/synth.v $(ECO2_BASE)/final.v $(ECO2_BASE)/final.def \
-		eco/eco2/mapping.tsv scripts/eco2_scope.py scripts/eco_patch.py,$(SLOW_LIBS) $(MACRO_LIBS))
-
-$(ECO2_DIR)/scope.txt: $(ECO2_DIR)/scope.key
-	time python3 scripts/eco2_scope.py --base-synth $(ECO2_BASE)/synth.v --synth $(ECO2_DIR)/synth.v \
-		--base-final $(ECO2_BASE)/final.v --base-def $(ECO2_BASE)/final.def \
-		--timing build/signoff/$(DESIGN_TOP)_base/timing/func/SS/sta.tsv --mapping eco/eco2/mapping.tsv \
-		--lib $(SLOW_LIBS) --macro-lib $(MACRO_LIBS) --write-mapped $(ECO2_DIR)/mapped.v > $@.new
-	mv $@.new $@
-	@cat $@
-
-# Equivalence of 2.1's final netlist with the mapping applied and 2.2's synthesis, before any layout
-.PHONY: eco2-scope-equivalence
-eco2-scope-equivalence: $(ECO2_DIR)/scope_equivalence.pass
-
-$(ECO2_DIR)/scope_equivalence.pass: $(ECO2_DIR)/scope.txt
-	@rm -f $@
-	rm -rf $(ECO2_DIR)/scope_equivalence && mkdir -p $(ECO2_DIR)/scope_equivalence/inputs
-	python3 scripts/drop_ports.py $(ECO2_DIR)/synth.v $(ECO2_DIR)/scope_equivalence/inputs/golden.v scan_out
-	python3 scripts/drop_ports.py $(ECO2_DIR)/mapped.v $(ECO2_DIR)/scope_equivalence/inputs/final.v scan_out
-	time $(call eco_equivalence,"$$(realpath $(ECO2_DIR))/scope_equivalence") 2>&1 | tee $(ECO2_DIR)/logs/scope_equivalence.log
-	touch $@
-
-# Sign-off and the own checks of 2.2; the chains are 2.1's
-.PHONY: eco2-chains
-eco2-chains: $(ECO2_DIR)/scan_chains.txt
-
-$(ECO2_DIR)/scan_chains.txt: $(ECO2_BASE)/scan_chains.txt
-	cp $< $@
-
-.PHONY: signoff-run-eco2 signoff-checks-eco2
-signoff-run-eco2: eco2-final eco2-views eco2-cases
-	$(SIGNOFF_ECO2) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_eco2
-
-signoff-checks-eco2: eco2-final eco2-source $(ECO2_DIR)/scan_chains.txt
-	$(ECO2_SUBMAKE) FLOW_STAGES=no signoff-checks
-
-include eco/eco2.mk
+# Clock tree figures at FF and the tree's power by part, from the sign-off run
+.PHONY: tree-figures
+tree-figures: $(BUILD_DIR)/final.odb
+	$(MAKE) report-clock-tree tree-power
