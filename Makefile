@@ -277,9 +277,20 @@ $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP)_physical.v: $(VIEW_DIR)/$(
 	@test -f $@
 
 # Constraints of each mode, written out with the budgets of the built tree
+# The session reads the mode's own file in place of the layout constraints.
 $(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD_DIR)/final.odb flow/view_constraints.tcl flow/setup.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
-	time SDC=constraints/$*.sdc VIEW_MODE=$* $(LAYOUT) flow/view_constraints.tcl
+	time LAYOUT_SDC=constraints/$*.sdc $(LAYOUT) flow/view_constraints.tcl
+
+# Written constraints of each mode against their sources: clocks, case analysis, exceptions and port delays
+.PHONY: check-view-sdc
+check-view-sdc: $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN_TOP)_$(mode).sdc) $(BUILD_DIR)/final.v
+	@failed=; for mode in $(VIEW_MODES); do \
+		echo "=== $$mode"; \
+		tclsh scripts/check_view_sdc.tcl $(VIEW_DIR)/$(DESIGN_TOP)_$$mode.sdc constraints/$$mode.sdc \
+			$(BUILD_DIR)/final.v $(DESIGN_TOP) || failed="$$failed $$mode"; \
+	done; \
+	test -z "$$failed" || { echo "check-view-sdc: failed for$$failed"; exit 1; }
 
 # Timing view and parasitics, one corner a session
 $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: $(BUILD_DIR)/final.odb flow/views.tcl flow/checks.tcl $(VIEW_SDC_FILES)
@@ -338,7 +349,7 @@ CHECK_CORNERS = SS TT FF
 CHECK_MODES = func shift
 clock_slew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/clock_slew_$(corner)_$(mode).pass))
 port_skew_runs = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECK_DIR)/port_skew_$(corner)_$(mode).pass))
-SIGNOFF_CHECKS = check-clock-slew check-port-skew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown \
+SIGNOFF_CHECKS = check-clock-slew check-port-skew check-slvt check-utilization check-floorplan check-scan-shift check-reset-unknown check-view-sdc \
 	$(if $(ABSTRACT_REFERENCE),check-abstract) $(if $(SPARES),check-spares) $(EXTRA_SIGNOFF_CHECKS)
 
 # The designed clock tree's own limits

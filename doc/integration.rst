@@ -861,7 +861,12 @@ check holds them to the build.
      - extracted parasitics
    * - ``build/limpkin/views/limpkin_func.sdc``, ``limpkin_shift.sdc``
      - the block's constraints of each mode, with propagated clocks and the port budgets
-       of the built tree
+       of the built tree. The functional file holds ``scan_en`` low. The shift file holds
+       it high and times both clocks at the shift period (section Scan).
+
+``make check-view-sdc`` compares each written mode file with the constraints that it was
+written from. It fails unless the period and waveform of every clock, the case analysis,
+every exception and every port budget agree.
 
 Outline and placement
 ---------------------
