@@ -303,7 +303,24 @@ row. From the same build, ``signoff run signoff/limpkin_eco2.toml -j 8 --record`
 signoff-14) wrote the row and gave ``SIGNOFF PASS limpkin_eco2: 30 passed; not applicable:
 antenna, levels, faults, record``, the figures equal to release-12's; the row is committed.
 
-Release 2.2 is therefore not signed off: its clean-checkout run failed on the missing
-record row alone, no clean-checkout run has yet passed with the row committed, its
-``--release`` run was not completed, and its own tree check fails on skew, as 2.1's does.
-What stays open is listed in the README.
+A second clean checkout of commit c2f46b7, with that row committed, built 2.1 and 2.2 alone
+(``make eco2-final eco2-views eco2-cases eco2-chains eco2-synth THREADS=8``, 5 minutes for
+the first four; ``eco2-synth``, which gives sign-off's ``files.synth``, was left out at
+first, and the first ``--release`` run was stopped once its ``equiv`` item had failed on the
+missing netlist). ``signoff run signoff/limpkin_eco2.toml -j 8 --release`` on that build
+(run release-14, 23 minutes) passed:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed
+   PASS  goals        11 of 11 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS limpkin_eco2: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal those of release-12 and signoff-14 (setup +41.3 ps, hold +5.1 ps at FF,
+90.34 mW, 80,913 synthesized cells), and its final DEFs are those of the earlier builds
+(2.1 38bc1cb3, 2.2 81b61789). The own checks on the same build (``make
+signoff-checks-eco2``) passed 9 of 10, the tree check failing on the skew of 2.1 as before
+(62.9 ps against 20 ps); the SLVT share is 8.3% and the worst clock-tree pin slew 69.5 ps
+at SS. Release 2.2 is signed off by sign-off at commit c2f46b7; its own tree check stays
+open (``signoff/pending``, row ``clock_tree_skew_eco2``).

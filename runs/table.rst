@@ -771,6 +771,17 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 80,913 synth.
      - 59.7%
 
+   * - release-14
+     - c2f46b7
+     - 2.2, clean checkout, 2.1 and 2.2 built alone, --release: SIGNOFF PASS, 31 passed
+     - +41.3
+     - 0
+     - +5.1 (FF)
+     - –
+     - 0
+     - 80,913 synth.
+     - 59.7%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
