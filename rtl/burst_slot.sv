@@ -94,8 +94,11 @@ module burst_slot #(
   logic [31:0] next_start;
   logic [15:0] next_length;
 
-  // frames into the window while searching, frames to takeover while held
-  logic [5:0]  count;
+  // frames into the window
+  logic [5:0]  search_count;
+
+  // frames to the takeover of the held burst
+  logic [5:0]  hold_count;
 
   // acquisition stage
   logic [15:0] held_length;
@@ -113,8 +116,10 @@ module burst_slot #(
 
   // pending reports, the next stage's first
   logic report_next;
-  logic report_silent;
   logic report_track;
+
+  // report fields of the burst taken over
+  logic [31:0] taken;
 
   // one record read lands for the held burst
   logic reload_accept;
@@ -123,21 +128,20 @@ module burst_slot #(
 
   // tick events, the tracking stage's takeover first
   logic takeover;
-  logic window_start;
   logic search_event;
-  logic missed_event;
   logic silent_event;
   logic detect_event;
   logic freeze_event;
   logic track_start;
   logic track_end;
 
-  assign takeover = tick & held & (count == 6'd0);
-  assign window_start = tick & (next_state == NEXT_WAIT) & (next_start == window_frame);
-  assign search_event = window_start & (~held | takeover);
-  assign missed_event = window_start & held & ~takeover;
-  assign silent_event = tick & (next_state == NEXT_SEARCH) & (count == 6'(SILENT_COUNT));
-  assign detect_event = detect_load & (next_state == NEXT_SEARCH);
+  assign takeover = tick & held & (hold_count == 6'd0);
+  assign search_event = tick & (next_state == NEXT_WAIT) & (next_start == window_frame);
+  assign silent_event = tick & (next_state == NEXT_SEARCH) & (search_count == 6'(SILENT_COUNT));
+
+  // A peak confirmed while the last burst is still held is dropped and the search goes on. The lane clears
+  // its candidate at every confirmation, so the grant's own preamble is still found later in the window.
+  assign detect_event = detect_load & (next_state == NEXT_SEARCH) & ~held;
   assign freeze_event = freeze_load & (track_state == TRACK_DRAIN);
   assign track_start = takeover & (track_state == TRACK_FREE) & reload_done;
   assign track_end = tick & (track_state == TRACK_LIVE) & (remaining[15:1] == 15'd0);
@@ -156,7 +160,7 @@ module burst_slot #(
       if (search_event) begin
         next_state <= NEXT_SEARCH;
       end
-      if (missed_event | silent_event | detect_event) begin
+      if (silent_event | detect_event) begin
         next_state <= NEXT_EMPTY;
       end
 
@@ -168,10 +172,10 @@ module burst_slot #(
       end
 
       if (tick) begin
-        arm <= search_event | ((next_state == NEXT_SEARCH) & (count <= 6'(WINDOW_CLOSE - WINDOW_OPEN)));
+        arm <= search_event | ((next_state == NEXT_SEARCH) & (search_count <= 6'(WINDOW_CLOSE - WINDOW_OPEN)));
       end
 
-      if (missed_event | silent_event) begin
+      if (silent_event) begin
         report_next <= 1'b1;
       end else if (report_taken) begin
         report_next <= 1'b0;
@@ -187,18 +191,16 @@ module burst_slot #(
       next_length <= pop_length;
     end
 
-    if (detect_event) begin
-      count <= 6'(TAKEOVER_COUNT);
-    end else if (search_event) begin
-      count <= 6'd1;
-    end else if (tick & held) begin
-      count <= count - 6'd1;
-    end else if (tick) begin
-      count <= count + 6'd1;
+    if (search_event) begin
+      search_count <= 6'd1;
+    end else if (tick & (next_state == NEXT_SEARCH)) begin
+      search_count <= search_count + 6'd1;
     end
 
-    if (missed_event | silent_event) begin
-      report_silent <= silent_event;
+    if (detect_event) begin
+      hold_count <= 6'(TAKEOVER_COUNT);
+    end else if (tick & held) begin
+      hold_count <= hold_count - 6'd1;
     end
 
     if (detect_event) begin
@@ -264,6 +266,13 @@ module burst_slot #(
     if (takeover) begin
       conflict <= ~track_start;
     end
+
+    // The next burst can be detected before this report leaves, so the report keeps what the tracking stage
+    // does not: the estimate and peak of a burst taken over, or the ONU and start of one that found it busy.
+    if (takeover) begin
+      taken <= track_start ? {7'd0, held_peak, held_freq} : {held_onu, held_start};
+    end
+
     if (track_start) begin
       stale <= ~reload_fresh;
     end
@@ -291,7 +300,7 @@ module burst_slot #(
   // From the deadline on it is read at once, owned or not.
   logic deadline;
 
-  assign deadline = (count < 6'(LATE_COUNT)) | ((count == 6'(LATE_COUNT)) & before_tick);
+  assign deadline = (hold_count < 6'(LATE_COUNT)) | ((hold_count == 6'(LATE_COUNT)) & before_tick);
   // A frozen state is released to later bursts of its ONU at the first release point after the slot's next
   // tick, which puts the release of every slot in the same cycle of a frame. The write-back waits for it, so
   // that no reload of the ONU is served before the release.
@@ -304,7 +313,7 @@ module burst_slot #(
   // The record engine decides a late reload's outcome in the deadline cycle itself, whether or not the slot is
   // free by then, so that the outcome never depends on when other requests are served.
   assign reload_pending = held & ~reload_done;
-  assign reload_deadline = reload_pending & (count == 6'(LATE_COUNT)) & before_tick;
+  assign reload_deadline = reload_pending & (hold_count == 6'(LATE_COUNT)) & before_tick;
 
   // a burst started from a stale record is never written back and owns nothing
   assign track_owner = (track_state != TRACK_FREE) & ~stale;
@@ -312,14 +321,14 @@ module burst_slot #(
   // report fields, the next stage's report first
   // A burst that finds the tracking stage busy, or no record read, is reported missed.
   assign report_request = report_next | report_track;
-  assign report_status = report_next ? (report_silent ? STATUS_NOT_DETECTED : STATUS_MISSED)
+  assign report_status = report_next ? STATUS_NOT_DETECTED
                        : conflict ? STATUS_MISSED
                        : stale ? STATUS_STALE
                        : STATUS_DETECTED;
-  assign report_onu = report_next ? next_onu : held_onu;
-  assign report_frame = report_next ? next_start[23:0] : conflict ? held_start : track_frame[23:0];
-  assign report_freq = (report_next | conflict) ? 16'd0 : held_freq;
-  assign report_peak = (report_next | conflict) ? 9'd0 : held_peak;
+  assign report_onu = report_next ? next_onu : conflict ? taken[31:24] : track_onu;
+  assign report_frame = report_next ? next_start[23:0] : conflict ? taken[23:0] : track_frame[23:0];
+  assign report_freq = (report_next | conflict) ? 16'd0 : taken[15:0];
+  assign report_peak = (report_next | conflict) ? 9'd0 : taken[24:16];
 
   // pops wait for the slot's reports, which keeps each channel's reports in event order
   assign accept = (next_state == NEXT_EMPTY) & ~report_request;

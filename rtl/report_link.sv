@@ -14,37 +14,19 @@ module report_link (
   output logic [63:0] report_data
 );
 
-  // port register for ready
-  logic ready_seen;
+  // The port register takes the next word when it is empty or when its word leaves at this edge. report_ready
+  // is not registered at its pin, because the word must stay offered until it is taken. It passes one gate to
+  // the load enables and selects the queue's next pointer and count.
+  logic take;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_seen <= 1'b0;
-    end else begin
-      ready_seen <= report_ready;
-    end
-  end
-
-  // A word is offered for one cycle and then held back for one while its ready is seen,
-  // because the registered ready arrives a cycle after the edge that moved the word.
-  logic held;
-  logic checking;
-  logic accepted;
-  logic offer_again;
-
-  assign accepted = checking & ready_seen;
-  assign offer_again = checking & ~ready_seen;
-  assign in_take = ~report_valid & in_valid & (~held | accepted);
+  assign take = ~report_valid | report_ready;
+  assign in_take = take & in_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       report_valid <= 1'b0;
-      checking <= 1'b0;
-      held <= 1'b0;
-    end else begin
-      report_valid <= in_take | offer_again;
-      checking <= report_valid;
-      held <= in_take | (held & ~accepted);
+    end else if (take) begin
+      report_valid <= in_valid;
     end
   end
 

@@ -30,6 +30,15 @@ module report_queue (
   assign out_valid = count != 5'd0;
   assign out_word = entry[read_pointer];
 
+  // out_take comes from report_ready late in the cycle, so it only selects between sums formed beforehand
+  logic [3:0] read_pointer_next;
+  logic [4:0] count_kept;
+  logic [4:0] count_taken;
+
+  assign read_pointer_next = read_pointer + 4'd1;
+  assign count_kept = count + {4'd0, write};
+  assign count_taken = count_kept - 5'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= 4'd0;
@@ -37,8 +46,8 @@ module report_queue (
       count <= 5'd0;
     end else begin
       write_pointer <= write_pointer + {3'd0, write};
-      read_pointer <= read_pointer + {3'd0, out_take};
-      count <= count + {4'd0, write} - {4'd0, out_take};
+      read_pointer <= out_take ? read_pointer_next : read_pointer;
+      count <= out_take ? count_taken : count_kept;
     end
   end
 
