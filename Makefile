@@ -499,6 +499,11 @@ UNIT_BENCHES = $(sort $(wildcard tests/unit/run_*.sh))
 unit:
 	@for bench in $(UNIT_BENCHES); do echo "=== $$bench"; bash $$bench || exit 1; done
 
+# Testbench at TAPS = 6 on the runs with the short guard and the report sinks, cases generated into the build
+.PHONY: bench-taps
+bench-taps:
+	TAPS=6 WORK_DIR=$(BUILD_DIR)/bench_taps6 bash scripts/bench_taps.sh
+
 # Sign-off runs, each into its own folder
 SIGNOFF = signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS)
 
@@ -507,6 +512,7 @@ ci:
 	python3 -m pytest -q model/tests
 	python3 model/coefficients.py --check
 	$(MAKE) unit
+	$(MAKE) bench-taps
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) ci-checks

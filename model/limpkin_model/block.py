@@ -56,6 +56,12 @@ RELEASE_FRAMES = (RELEASE_EDGE - FIRST_EDGE) // CYCLES_PER_FRAME - TRACK_FRAME_O
 # on, 513 to 1,024 cycles after its acceptance.
 BOUND_FRAMES = 128
 
+# The acquisition stage holds a detected burst from its detection edge to its
+# takeover edge. A peak of the same slot whose detection edge 4 F + k + 88
+# comes before the takeover edge 4 S + k + 314 of the held burst, that is
+# F <= S + HELD_FRAMES for its first sample S, is discarded.
+HELD_FRAMES = (TAKEOVER_EDGE - DETECTION_EDGE) // CYCLES_PER_FRAME
+
 
 class Burst:
     """A granted burst on its way through the next, acquisition and tracking stages."""
@@ -145,10 +151,16 @@ class Block:
     7. the trackers take data frame m - 78, takeovers first (a burst whose
        channel still holds a burst, or whose write-back lands in frame m or
        later, is reported missed and releases its ONU unwritten)
-    8. windows open for acquisition frame n = m - 14 (missed if the
-       acquisition stage is busy), then the acquisition units take frame n
+    8. windows open for acquisition frame n = m - 14, also while the
+       acquisition stage holds a burst, then the acquisition units take
+       frame n
     9. detection events of acquisition frame m - 16 arrive, and a window
-       with S + 29 = m - 16 ends as not detected
+       with S + 29 = m - 16 ends as not detected. An event whose detection
+       edge comes before the takeover edge of the burst that the channel's
+       acquisition stage holds is discarded, and its window stays armed.
+       One whose detection edge comes after it, in the frame before the
+       tracker takes the held burst over, moves that burst aside for the
+       takeover.
     10. up to four grants pop
     11. grants accepted during frame m join the queue
     12. the MAC takes up to four reports (set_report_drain)
@@ -173,6 +185,8 @@ class Block:
     stays busy, and step 6 never finds a holder. Block.claims lists every
     claim with its edge, its ONU, whether the bound edge forced it, and
     the last edge of the frame in which the model issued the command.
+    Block.discarded lists every peak dropped while its channel's
+    acquisition stage held a burst, as (frame, channel, ONU, detection frame).
 
     Block(taps, records="1.0") keeps the signed-off rules, with steps 4 to
     6 replaced by these:
@@ -238,6 +252,7 @@ class Block:
         self.arrivals = []
         self.next_stage = [None] * CHANNELS
         self.acquisition_stage = [None] * CHANNELS
+        self.taken_over = [None] * CHANNELS
         self.tracking_stage = [None] * CHANNELS
         self.stage_free_from = [0] * CHANNELS
         self.writeback_pending = []
@@ -251,6 +266,7 @@ class Block:
         self.report_events = []
         self.started = []
         self.refused_grants = []
+        self.discarded = []
 
     # public interface
     def reset(self):
@@ -264,7 +280,7 @@ class Block:
         outputs = [entry for entry in self.eq_outputs if entry[0] < cutoff]
         reports = self.reports[:len(self.reports) - self.report_occupancy]
         self.epochs.append({"frames": self.frame_number, "eq_outputs": outputs, "reports": reports,
-                            "dropped": self.dropped, "started": self.started})
+                            "dropped": self.dropped, "started": self.started, "discarded": self.discarded})
         self._clear()
 
     def reset_register_port(self):
@@ -414,7 +430,7 @@ class Block:
         return 1 if (self.perm_request or pending) else 0
 
     def _channel_idle(self, channel):
-        for stage in (self.next_stage, self.acquisition_stage, self.tracking_stage):
+        for stage in (self.next_stage, self.acquisition_stage, self.taken_over, self.tracking_stage):
             if stage[channel] is not None:
                 return False
         return not self._writeback_waiting(channel)
@@ -448,7 +464,8 @@ class Block:
     # reports
     def _report(self, m, channel, onu, status, frame, freq=0, peak=0):
         word = pack_report(channel, onu, status, frame, freq, peak)
-        if self.report_occupancy >= REPORT_DEPTH:
+        # the queue's words and the one offered on the port
+        if self.report_occupancy >= REPORT_DEPTH + 1:
             self.dropped = min(self.dropped + 1, 0xFFFF)
             self.report_events.append((m, word, True))
             return
@@ -459,7 +476,7 @@ class Block:
     # records
     def _owned_onus(self):
         onus = set()
-        for stage in (self.acquisition_stage, self.tracking_stage):
+        for stage in (self.acquisition_stage, self.taken_over, self.tracking_stage):
             for burst in stage:
                 if burst is not None and burst.owner:
                     onus.add(burst.onu)
@@ -535,7 +552,8 @@ class Block:
 
             # a burst that its takeover will report missed holds the record up to that edge
             for burst in [burst for burst in self.holding if burst.takeover_edge <= edge]:
-                if self.acquisition_stage[burst.channel] is burst and self._takeover_missed(burst):
+                if burst in (self.acquisition_stage[burst.channel], self.taken_over[burst.channel]) \
+                        and self._takeover_missed(burst):
                     self.holding.remove(burst)
 
             # a claim forced at this edge counts for the edge's deadlines
@@ -678,9 +696,12 @@ class Block:
             channel = table[slot]
 
             # takeover
-            burst = self.acquisition_stage[channel]
+            burst = self.taken_over[channel] or self.acquisition_stage[channel]
             if burst is not None and burst.first == k:
-                self.acquisition_stage[channel] = None
+                if burst is self.taken_over[channel]:
+                    self.taken_over[channel] = None
+                else:
+                    self.acquisition_stage[channel] = None
                 if self.tracking_stage[channel] is not None or m < self.stage_free_from[channel]:
                     # The stage is free only from the frame after its write-back,
                     # because on one slot the write-back event and a takeover in the
@@ -733,15 +754,9 @@ class Block:
             return
         valid, slots, table = self.lane_frames[n]
 
-        # window opening; a takeover earlier in this frame has freed the stage
-        for channel in range(CHANNELS):
-            burst = self.next_stage[channel]
-            if burst is None or burst.armed or n != burst.start + WINDOW_OPEN:
-                continue
-            if self.acquisition_stage[channel] is not None:
-                self.next_stage[channel] = None
-                self._report(m, channel, burst.onu, STATUS_MISSED, burst.start_word)
-            else:
+        # window opening, whatever the acquisition stage holds
+        for burst in self.next_stage:
+            if burst is not None and n == burst.start + WINDOW_OPEN:
                 burst.armed = True
 
         for slot in range(SLOTS):
@@ -759,6 +774,15 @@ class Block:
             burst = self.next_stage[channel]
             if burst is None or not burst.armed:
                 continue
+
+            # A peak found before the held burst's takeover edge is dropped and the
+            # search goes on. One after it finds the takeover due in the next frame.
+            held = self.acquisition_stage[channel]
+            if held is not None and event.best <= held.first + HELD_FRAMES:
+                self.discarded.append((m, channel, burst.onu, event.best))
+                continue
+            if held is not None:
+                self.taken_over[channel] = held
             burst.best = event.best
             burst.freq = event.freq
             burst.peak = event.peak
