@@ -92,10 +92,57 @@ full-amplitude burst. A star marks a miss.
           8  30 frames ahead        15.1       14.2       12.2       10.1        6.0*
 
 With the loud burst's data under the quiet preamble, what limits detection is the
-spread of its rectangular symbols, which falls off with distance. The interface
-specification now gives the served difference by channel distance from this table.
-The margin at the served levels is small (10.6 at four channels and 12 dB), and only
-six draws were run for each setting.
+spread of its rectangular symbols, which falls off with distance. The margin at the
+served levels is small (10.6 at four channels and 12 dB), and only six draws were run for
+each setting.
+
+These preambles are fitted into each channel's bin by least squares, which is not the
+waveform that an ONU sends, so the table above does not hold for an ONU and the
+specification no longer gives it.
+
+Rectangular symbols
+-------------------
+
+``tests/near_far_levels.py --waveform rectangular`` (run levels-2) sends both bursts as
+an ONU sends them: rectangular QPSK symbols of eight samples, random carrier phase, a
+frequency offset drawn within 0.002 turn a symbol, the quiet burst on channel 7 with its
+symbols changing 3, 4 or 5 samples after the frame boundary in turn, the loud one at
+amplitude 80 LSB with its timing drawn from the same range, and noise of 1 LSB. Each
+setting has 240 trials. It was run twice, with ``--seed 1`` and ``--seed 2`` (about 90 s
+each on four processes). Of seed 1, for a setting, the trials detected in frame S + 19,
+those detected earlier after the plus sign, and the smallest ratio 16 M / max(E, 64) in
+frame S + 19:
+
+.. code-block:: text
+
+   distance  loud preamble              0 dB              12 dB              24 dB
+          0  no loud burst    239/240+1 (12.7)*  239/240+1 (12.7)*  238/240+2 (12.3)*
+          1  same frames        0/240+18( 2.1)*  183/240+0 ( 9.0)*  240/240+0 (11.4)
+          3  same frames      240/240+0 (10.0)    0/240+5 ( 2.8)*   24/240+3 ( 5.0)*
+          5  same frames      238/240+2 (11.1)*  56/240+5 ( 7.0)*    4/240+4 ( 3.3)*
+          8  30 frames ahead  238/240+2 (12.5)*  240/240+0 (10.4)    2/240+3 ( 0.4)*
+
+Noise alone makes about one preamble in 100 qualify before its own frame (the first row),
+so no setting has every trial detected in its frame, and the table of levels served is
+taken by the smallest level difference at which frame S + 19 fails to qualify in some
+trial. The lower of the two seeds at each point (seed 2 was 3 dB lower at five channels in
+the same frames and four channels under data, 3 dB higher at two and six channels under
+data):
+
+.. code-block:: text
+
+   loud preamble            1       2       3       4       5       6       7       8
+   same frames           none    3 dB    0 dB    9 dB    3 dB   12 dB    6 dB   12 dB
+   30 frames ahead       none    0 dB    3 dB    6 dB    6 dB    9 dB    9 dB   12 dB
+
+The interface specification gives this table (section Acquisition, Levels between
+simultaneous ONUs). The levels are far below those of the fitted preambles: a preamble
+three channels from a burst 24 dB louder in the same frames is detected in 24 of 240
+trials, and five apart in 4. With symbol offsets 1 to 7 drawn in turn (``--offsets 1-7``)
+no level is served at any distance, because a burst alone already misses at offsets 1 and
+7 from 6 dB down. Not run: shaped symbols, other thresholds than the reset value, larger
+frequency offsets, and the RTL on these settings (the model is bit-exact with it on the
+bench's runs).
 
 Not run: shaped (root-raised-cosine) symbols, which would spread less; other
 thresholds than the reset value.
