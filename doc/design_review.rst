@@ -28,7 +28,15 @@ a release and a write-back, commands on idle ONUs, the clock leaf of the spare f
 new paths' timing through the requirements, the specification, the RTL patch and the first
 mapping, in a directed simulation of its own and in timing on 2.1's extracted layout with
 estimated wires for the changed nets, except R-35, which was found by reasoning on the RTL,
-and R-36, which the 2.2 testbench found. Each row gives the
+and R-36, which the 2.2 testbench found. R-38 to R-45 come from an independent review of
+release 2.3's repair of the grant guard and the report link (interface specification,
+sections Ports, Grants and Reports), which worked bursts on both sides of the hold, the
+reload deadline while a slot searches and holds at once, report order at legal and
+illegal spacing, resets in the middle of a hold, the lane's candidate after a passed-over
+peak at ``TAPS`` = 3 and 6, the report link under every ready pattern and a full queue,
+and the budget of ``report_ready`` through the requirements, the plan, the specification
+and the RTL change, in directed simulations of its own and a timing estimate of the
+report queue and link. Each row gives the
 failing case, its severity, the fix that the design now carries and the test or run in
 this repository that shows it. Test names
 are runs of the top-level testbench (``tb/limpkin_tb.sv``, plusarg ``+test=``) unless
@@ -437,3 +445,68 @@ stated otherwise.
      - none
      - none needed; the final mapping joins ``clock_leaf_157`` instead
      - the review's directed simulation and timing
+   * - R-38
+     - The report of a burst taken over read the acquisition stage's fields, which the
+       next burst's detection overwrites; with the window now searched during the hold,
+       that detection can come 0 to 7 ticks after the takeover, and a report that lost its
+       first picks to other slots left with the next burst's ONU, estimate and peak
+       (channel 5, bursts at the 32-frame guard, a lower lane reporting at the same edge).
+     - high
+     - The report keeps its own copy at the takeover: the estimate and peak of a burst
+       taken over (the ONU and frame come from the tracking stage), or the ONU and start
+       of one that found the tracking stage busy.
+     - ``silent_near_far``, the minimum-guard segment (channel 12 failed on the first
+       mend)
+   * - R-39
+     - The reference model, ``silent_near_far`` and the ctrl unit test still expected a
+       grant whose window opens during a hold to be reported missed.
+     - high
+     - The model searches during the hold and passes over a peak found before the held
+       burst's takeover; the cases and the unit test follow it.
+     - ``make ci`` (model tests, unit benches, bench)
+   * - R-40
+     - A legal grant whose preamble comes early in its window (A 5 frames late, B 3 frames
+       early, peaks 40 frames apart) has its true peak passed over while A is held, and is
+       reported not detected.
+     - medium
+     - None in the RTL: the specification states the pass-over rule, which this case
+       follows. A second acquisition entry, counted by the record engine while it waits,
+       would serve it and is not built. Listed in the README.
+     - the review's directed simulation; ``silent_near_far`` (the boundary at S + 56 and
+       S + 57)
+   * - R-41
+     - The specification said that a burst of a grant that breaks the guard reports 1 or
+       is missed; with the pass-over it is reported not detected (status 3) unless its
+       peak comes after the earlier burst's takeover.
+     - medium
+     - The specification's paragraph on guard errors says so.
+     - ``silent_near_far``, channel 8
+   * - R-42
+     - The specification did not say that a confirmation clears the candidate, which now
+       decides whether a grant's own peak is found after a passed-over one.
+     - low
+     - The specification says so (section Acquisition, Threshold and peak).
+     - ``silent_near_far``, the rounds with a passed-over early peak
+   * - R-43
+     - Two reports of one channel decided at the same edge (a takeover and a not-detected
+       window, at illegal spacing) left in the opposite order to the model's.
+     - low
+     - The specification leaves the order of two reports decided at the same edge free;
+       at legal spacing they are at least 8 ticks apart.
+     - none (reasoning and the review's directed simulation)
+   * - R-44
+     - ``report_ready`` now reaches the report queue's pointer and count through an adder
+       (estimate: −122 ps at SS with RVT cells, no wires), and those registers join the
+       port registers under the 30 ps skew bound.
+     - medium
+     - The queue forms both next pointers and counts beforehand and ``report_ready`` only
+       selects between them; sign-off's port budgets and the own port skew check judge the
+       layout.
+     - sign-off ``slack`` and ``make check-port-skew`` (runs/repair.rst)
+   * - R-45
+     - The report queue keeps 17 words with the one on the port, the model 16, so the
+       two differed in DROPPED (3 against 4 for 20 reports held).
+     - medium
+     - The specification states 16 words besides the one offered, and the model counts
+       the port's word.
+     - ``dr7_dr8``, the segment held low past the queue's depth (DROPPED 3)

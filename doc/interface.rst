@@ -17,7 +17,9 @@ Ports
 -----
 
 Every port is registered next to its pin with no logic in between, so each input is
-sampled at a rising edge of its clock and each output changes just after one.
+sampled at a rising edge of its clock and each output changes just after one. The one
+exception is ``report_ready``, which reaches the report port's registers and the report
+queue's read pointer and count through logic in the cycle in which it is sampled.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +107,9 @@ sampled at a rising edge of its clock and each output changes just after one.
      - chains 0 to 15 on ``clk``, chain 16 on ``reg_clk``
 
 Both links use valid and ready in the usual way: a word moves at a rising edge where
-both are high. The block accepts no grant and offers no report while ``rst_n`` is
-asserted.
+both are high. Once ``report_valid`` is high, it stays high and ``report_data`` stays
+unchanged until the word moves, and ``report_ready`` may wait for ``report_valid``. The
+block accepts no grant and offers no report while ``rst_n`` is asserted.
 
 Cycle numbering and latency
 ---------------------------
@@ -133,9 +136,12 @@ Filter
 ------
 
 The filter is a 2x oversampled polyphase filterbank of 16 branches with ``TAPS`` taps
-each (``TAPS`` = 4 in this design, see the plan). Its prototype h[n], n = 0 to
-16·TAPS−1, holds 12-bit signed coefficients, which ``model/coefficients.py``
-generates from a Kaiser-windowed sinc and commits to ``rtl/pfb_coefficients.svh``.
+each, and ``TAPS`` = 3 in this design. Its prototype h[n], n = 0 to 16·TAPS−1, holds
+12-bit signed coefficients: h[n] is 2047·v[n] / max\|v\| rounded half away from zero,
+where v[n] = sinc((n − (16·TAPS − 1)/2) / 8), with sinc x = sin(πx)/(πx), under a Kaiser
+window of length 16·TAPS and beta 7. No branch's sum of magnitudes then exceeds 4095.
+``model/coefficients.py`` generates them and commits them to
+``rtl/pfb_coefficients.svh``.
 
 For branch p (0 to 15) of frame m, with I and Q taken separately::
 
@@ -181,6 +187,13 @@ Acquisition
 Each slot looks for the preamble of the burst that a grant announces. Let y[n] be the
 slot's sample of frame n.
 
+An ONU sends its preamble and data as rectangular QPSK symbols of eight samples, one a
+frame. Detection serves symbols that change 1 to 7 samples after a frame boundary, best 4
+(the levels below hold for 3 to 5). A preamble whose symbols change at the boundary is
+not detected. At the served timing, a preamble whose first symbol is in frame S is
+detected in frame S + TAPS + 16 (S + 19), and its first tracked sample is in frame
+S + TAPS.
+
 Differential product and quantization
    Each sample is first scaled to 8 bits by its own size: with a = max(\|yI\|, \|yQ\|),
    b the bit length of a (0 for a = 0) and s = max(0, b − 7), w[n] = (yI >> s,
@@ -211,19 +224,21 @@ Threshold and peak
    from the THRESHOLD register, and M[n] is greater than the candidate held (if any). A
    qualifying frame becomes the candidate. If the four frames after the candidate bring
    no qualifying frame, the peak is confirmed four frames after it (up to S+28), and its
-   frame is the detection frame.
+   frame is the detection frame. A confirmation clears the candidate.
 
 Levels between simultaneous ONUs
    The scaling makes detection independent of a burst's own level, so a quiet burst is
    limited only by what other channels put into its bin. The prototype passes the
    centre of the neighbouring channel at −6 dB and rejects everything from two channels
-   away by at least 71.7 dB at ``TAPS`` = 3 (68.0 dB at 4). An ONU's rectangular data
-   symbols spread further than the filter does: at five channels away they arrive about
-   18 dB below their own bin. The level difference that detection serves at the reset
-   threshold of 10 is given below for a preamble under the data symbols of a louder
-   burst on another channel. Preambles that fall in the same frames are served to 24 dB
-   from three channels apart. Bursts on adjacent channels at the same time are not
-   served.
+   away by at least 71.7 dB. An ONU's rectangular symbols spread much further than the
+   filter does, with nulls at even channel distances, so the level difference that
+   detection serves depends on the distance and on what of the louder burst lies under
+   the preamble. The table gives it at the reset threshold of 10, for symbols that
+   change 3 to 5 samples after a frame boundary, frequency offsets up to 0.002 turn a
+   symbol, the louder burst near the top of the input range and noise of 1 LSB: at the
+   level given and every smaller one, frame S + 19 qualifies in every trial. Noise alone
+   makes about 1 preamble in 100 qualify earlier, at S + 8 to S + 14, where it is then
+   detected. Bursts on adjacent channels at the same time are not served.
 
    .. list-table::
       :header-rows: 1
@@ -232,14 +247,29 @@ Levels between simultaneous ONUs
         - 1
         - 2
         - 3
-        - 4 and 5
+        - 4
+        - 5
+        - 6
+        - 7
         - 8
-      * - Level difference served
+      * - Preambles in the same frames
         - none
+        - 3 dB
         - 0 dB
+        - 9 dB
+        - 3 dB
+        - 12 dB
         - 6 dB
         - 12 dB
-        - 18 dB
+      * - Preamble under the louder burst's data
+        - none
+        - 0 dB
+        - 3 dB
+        - 6 dB
+        - 6 dB
+        - 9 dB
+        - 9 dB
+        - 12 dB
 
 Frequency estimate
    An 8-step CORDIC gives the angle of C at the peak as a 16-bit signed value F in
@@ -286,6 +316,10 @@ KP and KI come from the LOOP register. After the last burst sample L two more up
 run, with e[L−1] and e[L]. The result is the slot's frozen state, which is written back
 to the ONU's record. Between bursts the state does not change.
 
+The tracker runs on every burst sample, those of invalid frames included, whose bins
+are computed with the invalid input samples taken as zero. Only the outputs show them
+as 0. Where the whole filter window is invalid the sample is 0 and its error 0.
+
 The output for a burst sample of a valid frame has ``eqL_valid`` = 1, ``eqL_i`` = outI,
 ``eqL_q`` = outQ, ``eqL_chan`` the slot's channel, ``eqL_onu`` the burst's ONU and
 ``eqL_start`` = 1 on the first sample. In every other output cycle all ``eqL_`` outputs
@@ -317,19 +351,31 @@ Grants
      - reserved
      - ignored
 
-The MAC sends grants in start order. A grant must be accepted at the port at least 128
-frames before its start (S − arrival frame ≥ 128, modulo 2^32), or it is late. The
-queue holds 128 grants in arrival order. Grants of one channel must be at least 32
-frames apart (end of one burst to the start of the next), which is the 128-cycle guard.
+The MAC sends grants in start order. A grant arrives in the frame of the input cycle
+sampled at the edge where it moves (edge 5 + t is in frame t div 4), which is the frame
+before TIMEBASE steps at that edge. S − arrival frame, read as a signed 32-bit number,
+must be at least 128 and less than 2^31 − 32. A smaller value, a start in the past
+included, makes the grant late, and larger values are not allowed. The queue holds 129
+grants in arrival order, which QUEUE counts, and the port two more, so ``grant_ready``
+falls once 131 grants wait behind the next stages (132 grants of one channel). Grants of
+one channel must be at least 32 frames apart (end of one burst to the start of the
+next), which is the 128-cycle guard.
 
 Each channel has three stages: next, acquisition and tracking. The grant at the head of
 the queue moves to its channel's next stage when that stage is empty, so a grant can
 wait behind another channel's. A grant that is late, or that reaches the head after its
-window has opened, is reported missed. The acquisition stage takes the grant from the
-next stage and arms the window. On detection it holds the burst's data and frees the
-next stage. If the window closes with no peak, the block reports the grant as not
-detected, frees the next stage and starts no tracking. The tracking stage takes the
-burst over at its first sample and drives the outputs and the record write-back.
+window has opened, is reported missed. A late grant, like any other, waits at the head
+for its channel's next stage, which frees at detection or when the previous grant is
+decided not detected, so it holds up the grants behind it meanwhile. The acquisition
+stage takes the grant from the next stage and arms the window. On detection it holds the
+burst's data and frees the next stage. The next grant's window opens and is searched
+while the acquisition stage still holds a burst. A peak that is confirmed then, with a
+detection frame no later than 40 frames after that of the burst held, is passed over and
+the search goes on. If the window closes with no peak, the block decides the grant not
+detected after frame S + 28, where a peak of frame S + 24 would be confirmed (edge 4S +
+k + 187 for a slot output in cycle k), reports it, frees the next stage and starts no
+tracking. The tracking stage takes the burst over at its first sample and drives the
+outputs and the record write-back.
 
 Reports
 -------
@@ -364,9 +410,12 @@ Reports
      - 0
 
 A detected burst is reported when tracking takes it over. Missed and not-detected
-grants are reported when the block decides. Reports of one channel leave in that order.
-The order across channels is free. The report queue holds 16 words. When it is full,
-a report is dropped and counted in DROPPED.
+grants are reported when the block decides. Reports of one channel leave in that order,
+and two decided at the same edge in either order. The order across channels is free.
+With the report queue empty, a report decided at takeover edge T can move at edge T + 5,
+and each further report decided at the same edge follows 4 cycles later. The report
+queue holds 16 words besides the one offered on the port, so with ``report_ready`` low
+the 18th report held is dropped and counted in DROPPED.
 
 ONU records
 -----------
@@ -386,11 +435,11 @@ Each of the 256 ONU IDs has a 128-bit record:
    * - 59:48
      - gain g
    * - 63:60
-     - 0
+     - 0 after a write-back, otherwise as a write command last stored it
    * - 95:64
      - timing: detection frame of the ONU's last tracked burst
    * - 127:96
-     - 0
+     - 0 after a write-back, otherwise as a write command last stored it
 
 Records are not reset. Write them through the register port before the ONU's first
 burst.
@@ -400,8 +449,9 @@ stale, writes its own state back after its last sample. Bursts of one ONU may fo
 each other on any channels. The rules below decide from which state each burst starts,
 and they follow from the grants and the register accesses alone, never from the order
 in which the block serves its requests. Edges are counted as in section `Cycle numbering
-and latency`_. For a burst whose first sample is in frame S and whose last sample is in
-frame L, on a slot that is output in cycle k of each frame:
+and latency`_. For a burst whose first tracked sample is in frame S (detection frame
+− 16) and whose last is in frame L = S + length − 1, on a slot that is output in cycle k
+of each frame:
 
 .. list-table:: Record events of one burst
    :header-rows: 1
@@ -468,22 +518,24 @@ If bursts of one ONU overlap (the next one starts before the last sample of the 
 before), which is a grant error, at most one of them starts fresh and the others report
 1. Which one starts fresh is not defined.
 
-On one channel the guard keeps bursts at least 32 frames apart. If a grant breaks it, a
-later burst of the same ONU within 15 frames reports 1 as above, but it starts from the
-earlier burst's state, because the slot writes that back before it can read the record.
-If the slot has not issued that write-back when the new burst is due to start, the new
-burst is reported missed instead, and which of the two happens for such a grant is not
-defined.
+On one channel the guard keeps bursts at least 32 frames apart. If a grant breaks it,
+the later burst's peak is passed over while the earlier burst is held (section
+`Grants`_), and the later grant is reported not detected unless its peak comes after
+that. A later burst of the same ONU within 15 frames that is detected reports 1 as
+above, but it starts from the earlier burst's state, because the slot writes that back
+before it can read the record. If the slot has not issued that write-back when the new
+burst is due to start, the new burst is reported missed instead, and which of the two
+happens for such a grant is not defined.
 
-A record command is accepted at the ``clk`` edge after the one from which REC_STATUS reads
-it busy. It claims its ONU at the first edge after its acceptance at which no burst of that ONU is
-pending or holds the record, and at the latest at its bound edge: the first edge more
-than 512 cycles after the acceptance edge at which TIMEBASE steps to a multiple of 128.
-Those steps come at edges 512n + 4, so the bound edge lies 513 to 1,024 cycles after the
-acceptance edge, and it depends on the acceptance edge alone. At the bound edge the
-command claims its ONU whatever the ONU's bursts are doing. A burst detected at the
-claim's edge counts as detected after it, and a claim at a burst's deadline edge counts
-for that burst's outcome, as a release at that edge does.
+A record command is accepted at the ``clk`` edge after the one from which REC_STATUS
+reads it busy. It claims its ONU at the first edge after its acceptance at which no
+burst of that ONU is pending or holds the record, and at the latest at its bound edge:
+the first edge more than 512 cycles after the acceptance edge at which TIMEBASE steps to
+a multiple of 128. Those steps come at edges 512n + 4, so the bound edge lies 513 to
+1,024 cycles after the acceptance edge, and it depends on the acceptance edge alone. At
+the bound edge the command claims its ONU whatever the ONU's bursts are doing. A burst
+detected at the claim's edge counts as detected after it, and a claim at a burst's
+deadline edge counts for that burst's outcome, as a release at that edge does.
 
 From its claim on, a command is served once the ONU's last write-back has been issued,
 and every burst of the ONU falls under one of these rules:
@@ -618,7 +670,15 @@ time, because no access waits for a burst. No read has a side effect.
      - RW
      - record bits [31:0] to [127:96]: data for a write, result of a read
 
-Unlisted addresses read 0 and ignore writes. A record command is acknowledged at once.
+Unlisted addresses read 0 and ignore writes. The ``clk`` side performs each access at one
+edge E, once the request has passed its synchronizer, and a read from E on returns a
+write's new value. A THRESHOLD write acts at once on every slot, bursts in progress
+included: it decides acquisition frames n with 4n + 65 ≥ E. A LOOP write acts on every
+loop update made from edge E + 2 on, in every slot and burst, because each update takes
+KP and KI when it forms its error term. The update that forms φ[n+1] and f[n+1] for a
+sample in frame m, on a slot output in cycle k, is made at edge 4m + k + 321.
+
+A record command is acknowledged at once.
 It then claims its ONU, at most 1,025 cycles after REC_STATUS first reads it busy, and
 waits for the ONU's bursts as section `ONU records`_ describes,
 and REC_STATUS shows it busy, so poll REC_STATUS before you read REC_DATA or start the
