@@ -19,6 +19,14 @@ RTL_INCLUDES := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 RTL_HEADERS := $(foreach folder,$(RTL_INCLUDES),$(wildcard $(folder)/*.svh $(folder)/*.vh))
 
+# Testbench, cases and model
+# model/, tb/ and tests/ hold the frozen files of release 1.0, which sign-off's lock holds to their locked copies.
+# This release's model, testbench, case generator and unit benches are those files with the patches in patches/
+# applied, in a copy under build/src beside the RTL, and its cases are generated into that copy.
+SRC_DIR = build/src
+SOURCE_PATCHES = patches/model.patch patches/bench.patch
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.split("=", 1)[1] for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+
 # Layout settings: outline, regions, grid, clock tree, spare cells and repair margins
 FLOW_SETTINGS ?= flow/settings/limpkin_base.tcl
 
@@ -66,6 +74,43 @@ export SYNTH_SDC = $(SDC)
 export SYNTH_NETLIST = $(BUILD_DIR)/synth.v
 
 .PHONY: synth floorplan grid place cts route eco ci-flow equivalence clean FORCE
+
+# Copy of the sources with the patches applied exactly, and the cases generated into it. A hunk that does not
+# apply without fuzz stops the build. Cases generated before are kept, because the cases have their own key.
+SOURCE_INPUTS = $(SOURCE_PATCHES) \
+	$(sort $(shell find rtl sim tb tests model -type f -not -path 'tests/cases/*/*' -not -path '*/__pycache__/*' -not -name '*.pyc'))
+BENCH_CASES = $(foreach run,$(BENCH_RUNS),$(SRC_DIR)/tests/cases/$(run)/info.txt)
+
+.PHONY: source cases
+source: $(SRC_DIR)/source.stamp
+cases: $(BENCH_CASES)
+
+$(SRC_DIR)/source.key: FORCE
+	$(call content_key,$(SOURCE_INPUTS),)
+
+$(SRC_DIR)/source.stamp: $(SRC_DIR)/source.key
+	rm -rf $@ build/cases.kept
+	if [ -d $(SRC_DIR)/tests/cases ]; then mv $(SRC_DIR)/tests/cases build/cases.kept; fi
+	rm -rf $(SRC_DIR)/rtl $(SRC_DIR)/sim $(SRC_DIR)/tb $(SRC_DIR)/tests $(SRC_DIR)/model
+	cp -r rtl sim tb tests model $(SRC_DIR)/
+	find $(SRC_DIR)/tests/cases -mindepth 1 -maxdepth 1 -type d -exec rm -rf {} +
+	find $(SRC_DIR) -name __pycache__ -type d -prune -exec rm -rf {} +
+	for patch in $(SOURCE_PATCHES); do \
+		patch -d $(SRC_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch \
+			|| { echo "source: $$patch does not apply"; exit 1; }; \
+	done
+	if [ -d build/cases.kept ]; then \
+		find build/cases.kept -mindepth 1 -maxdepth 1 -type d -exec mv -t $(SRC_DIR)/tests/cases {} +; \
+		rm -rf build/cases.kept; fi
+	touch $@
+
+# The cases' key is the copy's generator and model, read once the copy is up to date.
+$(SRC_DIR)/cases.key: $(SRC_DIR)/source.stamp FORCE
+	$(call content_key,$(sort $(wildcard $(SRC_DIR)/tests/*.py $(SRC_DIR)/model/limpkin_model/*.py)),$(BENCH_RUNS))
+
+$(BENCH_CASES) &: $(SRC_DIR)/cases.key
+	time python3 $(SRC_DIR)/tests/gen_cases.py $(BENCH_RUNS)
+	touch $(BENCH_CASES)
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
@@ -492,24 +537,24 @@ ci-checks: $(BUILD_DIR)/placed.odb
 model:
 	$(MAKE) -C model/murphi THREADS=4 BUILD_DIR=$(abspath $(BUILD_DIR))/model/murphi
 
-# Unit benches
-UNIT_BENCHES = $(sort $(wildcard tests/unit/run_*.sh))
+# Unit benches, from the copy
+UNIT_BENCHES = $(patsubst tests/%,$(SRC_DIR)/tests/%,$(sort $(wildcard tests/unit/run_*.sh)))
 
 .PHONY: unit
-unit:
+unit: source
 	@for bench in $(UNIT_BENCHES); do echo "=== $$bench"; bash $$bench || exit 1; done
 
 # Testbench at TAPS = 6 on the runs with the short guard and the report sinks, cases generated into the build
 .PHONY: bench-taps
-bench-taps:
-	TAPS=6 WORK_DIR=$(BUILD_DIR)/bench_taps6 bash scripts/bench_taps.sh
+bench-taps: source
+	TAPS=6 SRC_DIR=$(SRC_DIR) WORK_DIR=$(BUILD_DIR)/bench_taps6 bash scripts/bench_taps.sh
 
 # Sign-off runs, each into its own folder
 SIGNOFF = signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS)
 
 .PHONY: ci signoff signoff-run
-ci:
-	python3 -m pytest -q model/tests
+ci: cases
+	python3 -m pytest -q $(SRC_DIR)/model/tests
 	python3 model/coefficients.py --check
 	$(MAKE) unit
 	$(MAKE) bench-taps
@@ -521,7 +566,7 @@ ci:
 
 # Everything from a clean checkout to GDS and the hand-off views, then the sign-off command and the own checks. Both
 # run to their end, and the target fails if either failed.
-signoff: $(BUILD_DIR)/final.gds views
+signoff: $(BUILD_DIR)/final.gds views cases
 	@failed=; \
 	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
 	$(MAKE) signoff-checks || failed="$$failed signoff-checks"; \

@@ -75,11 +75,11 @@
  "bench": {
   "top": "limpkin_tb",
   "files": [
-   "tb/limpkin_tb.sv"
+   "build/src/tb/limpkin_tb.sv"
   ],
   "inc": [],
   "data": [
-   "tests/cases"
+   "build/src/tests/cases"
   ],
   "seconds": 40,
   "timescale": "1ns/1fs",
@@ -99,7 +99,7 @@
   ]
  },
  "spec": "doc/interface.rst",
- "model": "model/limpkin_model/block.py",
+ "model": "build/src/model/limpkin_model/block.py",
  "macros": [
   "fakeregfile_128x64",
   "fakeram7_128x64",

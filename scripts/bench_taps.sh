@@ -8,9 +8,10 @@ fail() {
   exit 1
 }
 
-# filter length, runs and work folder
+# filter length, runs, sources and work folder
 TAPS=${TAPS:-6}
 RUNS=${RUNS:-silent_near_far dr7_dr8}
+SRC_DIR=${SRC_DIR:-build/src}
 WORK_DIR=${WORK_DIR:-build/bench_taps$TAPS}
 PERIOD_NS=${PERIOD_NS:-0.889}
 rm -rf "$WORK_DIR"
@@ -18,7 +19,7 @@ mkdir -p "$WORK_DIR"
 
 # cases for this TAPS
 echo "bench taps: generating $RUNS at TAPS $TAPS"
-python3 tests/gen_cases.py --taps "$TAPS" --out "$WORK_DIR/cases" $RUNS > "$WORK_DIR/cases.log" 2>&1 \
+python3 "$SRC_DIR/tests/gen_cases.py" --taps "$TAPS" --out "$WORK_DIR/cases" $RUNS > "$WORK_DIR/cases.log" 2>&1 \
   || { cat "$WORK_DIR/cases.log"; fail "the generator stopped"; }
 
 # sources of design.json, with the project's models of the memories and the clock gate
@@ -27,7 +28,7 @@ read -r -a includes < <(python3 -c 'import json; print(" ".join("-I" + f for f i
 [ ${#rtl_files[@]} -gt 0 ] || fail "design.json names no RTL file"
 
 # The sign-off bench may not set the design's parameters, so a copy of it passes its own TAPS to the instance.
-sed 's/^  limpkin dut ($/  limpkin #(.TAPS(TAPS)) dut (/' tb/limpkin_tb.sv > "$WORK_DIR/limpkin_tb.sv"
+sed 's/^  limpkin dut ($/  limpkin #(.TAPS(TAPS)) dut (/' "$SRC_DIR/tb/limpkin_tb.sv" > "$WORK_DIR/limpkin_tb.sv"
 [ "$(grep -c '^  limpkin #(.TAPS(TAPS)) dut ($' "$WORK_DIR/limpkin_tb.sv")" = 1 ] || fail "no instance of limpkin found in the bench"
 
 echo "bench taps: building with TAPS $TAPS"

@@ -1,12 +1,11 @@
 # Block model: burst control, registers and timing
 
-import cmath
 import time
 
 import pytest
 
 from limpkin_model import Block, Tracker, frequency_from_estimate, pack_grant, pack_record, unpack_record
-from limpkin_model import preamble_symbols, unpack_report
+from limpkin_model import unpack_report
 from limpkin_model.stimulus import add_burst, add_noise, burst_symbols, to_cycles
 from scene import Scene, lane_samples
 
@@ -134,66 +133,19 @@ def test_late_missed_and_not_detected():
     assert [event[0] for event in block.report_events] == [61, 300 + 45]
 
 
-@pytest.mark.parametrize("length", range(17, 35))
-def test_grant_at_minimum_guard_after_short_burst(length):
-    # B starts 32 frames after A's last frame, and up to length 28 its window
-    # opens while A is still held. Without noise no early peak can be found.
-    second = 196 + length - 1 + 32
-    scene = Scene(second + 200, noise=0.0)
-    scene.burst(3, 200, length)
-    scene.burst(3, second + 4, 40)
-    scene.grant(pack_grant(3, 1, 196, length), 20)
-    scene.grant(pack_grant(3, 2, second, 40), 30)
+def test_busy_acquisition_stage_misses_next_grant():
+    scene = Scene(420)
+    scene.burst(3, 200, 60)
+    scene.burst(3, 244, 60)
+    scene.grant(pack_grant(3, 1, 196, 40), 20)
+    scene.grant(pack_grant(3, 2, 240, 60), 30)
+    scene.write(0, THRESHOLD, 12)
     block = scene.run()
     reports = reports_of(block)
-    assert [(r.onu, r.status, r.frame) for r in reports] == [(1, 0, 216), (2, 0, second + 20)]
-    assert [entry[6] for entry in block.eq_outputs] == [1] * length + [2] * 40
-    starts = [entry[0] for entry in block.eq_outputs if entry[5]]
-    assert starts == [4 * 200 + 3 + 320, 4 * (second + 4) + 3 + 320]
-    assert block.discarded == []
 
-
-def test_detection_while_held_is_discarded():
-    # A preamble-shaped signal peaks as B's window opens (frame 252), four frames
-    # before A's takeover edge would allow it (first 200 + 56), so it is dropped.
-    # B's own preamble follows it, starting on the signal's last symbol, and is
-    # detected at the end of the window.
-    preamble = preamble_symbols()
-    scene = Scene(500, noise=0.0)
-    scene.burst(3, 200, 17)
-    scene.burst(3, 236, 16)
-    turn = complex(*preamble[16]) / complex(*preamble[0])
-    scene.burst(3, 252, 40, phase=cmath.phase(turn))
-    scene.grant(pack_grant(3, 1, 196, 17), 20)
-    scene.grant(pack_grant(3, 2, 244, 40), 30)
-    block = scene.run()
-    assert [entry[1:] for entry in block.discarded] == [(3, 2, 252)]
-    reports = reports_of(block)
-    assert [(r.onu, r.status, r.frame) for r in reports] == [(1, 0, 216), (2, 0, 268)]
-    assert [entry[6] for entry in block.eq_outputs] == [1] * 17 + [2] * 40
-    assert [entry[0] for entry in block.eq_outputs if entry[5]] == [4 * 200 + 3 + 320, 4 * 252 + 3 + 320]
-
-
-@pytest.mark.parametrize("first, discarded", [(240, True), (241, False)])
-def test_detection_against_takeover_edge(first, discarded):
-    # A's takeover edge is 4 * 200 + k + 314. B's peak in frame 256 has its
-    # detection edge 2 edges before it, in frame 257 2 edges after it.
-    scene = Scene(500, noise=0.0)
-    scene.burst(3, 200, 17)
-    scene.burst(3, first, 40)
-    scene.grant(pack_grant(3, 1, 196, 17), 20)
-    scene.grant(pack_grant(3, 2, 244, 40), 30)
-    block = scene.run()
-    reports = reports_of(block)
-    best = first + 16
-    if discarded:
-        assert [entry[1:] for entry in block.discarded] == [(3, 2, best)]
-        assert [(r.onu, r.status, r.frame) for r in reports] == [(1, 0, 216), (2, 3, 244)]
-        assert [entry[6] for entry in block.eq_outputs] == [1] * 17
-    else:
-        assert block.discarded == []
-        assert [(r.onu, r.status, r.frame) for r in reports] == [(1, 0, 216), (2, 0, best)]
-        assert [entry[6] for entry in block.eq_outputs] == [1] * 17 + [2] * 40
+    # the first burst's takeover (acquisition frame 264) comes after the second window opens (248)
+    assert [(r.onu, r.status) for r in reports] == [(2, 2), (1, 0)]
+    assert [event[0] for event in block.report_events] == [240 + 8 + 14, 216 + 62]
 
 
 def test_back_to_back_bursts_keep_their_state_apart():
@@ -241,9 +193,9 @@ def test_report_queue_drops_when_full():
     block = Block(4)
     block.set_report_drain(0)
     scene.run(block)
-    assert len(block.reports) == 17
-    assert block.read_register(DROPPED) == 3
-    assert [unpack_report(word).onu for word in block.reports] == list(range(17))
+    assert len(block.reports) == 16
+    assert block.read_register(DROPPED) == 4
+    assert [unpack_report(word).onu for word in block.reports] == list(range(16))
 
 
 def test_queue_register_counts_waiting_grants():

@@ -169,13 +169,14 @@
 
   // acquisition busy at S + 8, and a silent ONU followed by a detected one
   task automatic test_busy_and_silent();
-    start_test("window open while a burst is held, silent ONU");
+    start_test("missed at window open, silent ONU");
     initialize_records(30, 5);
     grant(3, 30, 200, 17, 14, OUTCOME_DETECTED);
     grant(6, 33, 200, 40, 0, OUTCOME_SILENT);
-    grant(3, 31, 249, 20, 11, OUTCOME_DETECTED);
+    grant(3, 31, 249, 20, 0, OUTCOME_MISSED);
     grant(6, 34, 260, 30, 4, OUTCOME_DETECTED);
     grant(3, 32, 300, 20, 2, OUTCOME_DETECTED);
+    swap_expected(3, 0, 1);
     wait_frame(420);
     finish_test();
     check_records(30, 5);
