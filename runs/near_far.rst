@@ -103,7 +103,8 @@ specification no longer gives it.
 Rectangular symbols
 -------------------
 
-``tests/near_far_levels.py --waveform rectangular`` (run levels-2) sends both bursts as
+``build/src/tests/near_far_levels.py --waveform rectangular`` (run levels-2, the script with
+``patches/bench.patch`` applied) sends both bursts as
 an ONU sends them: rectangular QPSK symbols of eight samples, random carrier phase, a
 frequency offset drawn within 0.002 turn a symbol, the quiet burst on channel 7 with its
 symbols changing 3, 4 or 5 samples after the frame boundary in turn, the loud one at
