@@ -8,17 +8,18 @@ samples to the equalizer on the south edge, talks to the MAC and the host on the
 edge, and has its test port on the west edge. This guide gives you what you need to
 place the instances, join them to the chip's grid and clock tree, and time them.
 
-The block is signed off: the full sign-off run signoff-4, made from a clean checkout of
-commit 3e46f68, gave SIGNOFF PASS. The figures come from that run and from views-3, which
-wrote the views and the port timing of the same design, and each table names its run.
-Sign-off's ``rebuilt`` check in signoff-4 found the views of views-3 equal to the ones
-that it built. The records Closing sign-off and Hand-off views in ``runs/`` describe both
-runs.
+The current release is 2.3 (section Grant guard and report link), whose views are in
+``views/``; sign-off run signoff-15 gave SIGNOFF PASS for it, and its own tree check fails on skew
+(``signoff/pending``). The sections on earlier releases give their own figures, and
+each table names its run. The figures of the sections from Views on come from release
+1.0's sign-off run signoff-4 (commit 3e46f68) and from views-3, which wrote the views and
+the port timing of the same design, unless a table names a later run. The records Closing
+sign-off and Hand-off views in ``runs/`` describe both runs.
 
 Releases
 --------
 
-Six releases exist. Release 1.1 changes how the block hands an ONU's record from one
+Seven releases exist. Release 1.1 changes how the block hands an ONU's record from one
 burst to the next when the ONU moves between channels, and is built as a functional
 ECO on the routed database of release 1.0. Release 1.2 adds a derivative of 1.1 in a
 narrower outline (section Compact derivative). Release 2.0 is a clock-gated drop-in for
@@ -26,10 +27,11 @@ the derivative (section Clock-gated netlist). Release 2.1 is 2.0's netlist with 
 designed clock tree and spare cells, the base for later metal-only changes (section
 Designed clock tree and spare cells). Release 2.2 bounds the wait of a record command,
 made on 2.1's routed database with its spare cells and metal alone (section Bounded record
-commands). Use release 1.1, or its derivative where the narrower outline is wanted, and
-release 2.0 in the derivative's place for its lower power once its open power goals are
-settled; releases 2.1 and 2.2 draw more power than 2.0, and 2.1 is not signed off on its
-power goals. Use 2.2 where software must see every record command end in bounded time.
+commands). Release 2.3 is 2.2's function with two repairs, laid out afresh with 2.1's
+settings in the same outline and pins (section Grant guard and report link). Use release
+2.3: releases 1.0 to 2.2 report a grant at the minimum guard after a short burst as
+missed, withdraw ``report_valid`` before its word is taken, and hand off shift-mode
+constraints that are the layout view (``clk`` at 888.9 ps, ``scan_en`` free).
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +65,9 @@ power goals. Use 2.2 where software must see every record command end in bounded
      - 2.1 with record commands bounded: a command claims its ONU at most 1,025 cycles
        after REC_STATUS first reads it busy, whatever the ONU's bursts are doing. Made on
        2.1's database in metal alone.
+   * - 2.3
+     - 2.2's function with the grant guard and the report link repaired, laid out afresh
+       in the same outline and pins; the mode constraints of its views are each mode's own.
 
 Release 1.1 changes nothing at the ports: the pins, the outline and the power pins are
 those of 1.0, and the abstract that ``make eco1-views`` writes from the 1.1 database is
@@ -836,6 +841,89 @@ joins the pins that the mean is taken over. Keep the margin of section Clocks fo
 timing at the chip. The one new register, ``command_armed`` on spare flop
 ``spare_09_0_0``, is on no scan chain, so the chains are 2.1's.
 
+Grant guard and report link (release 2.3)
+-----------------------------------------
+
+Release 2.3 changes two behaviours that the MAC sees (interface specification, sections
+Ports, Grants and Reports). A grant at the minimum guard of 32 frames after a burst of any
+legal length is now searched, detected and tracked; in releases 1.0 to 2.2 a grant whose
+window opened while the slot still held the previous burst for its takeover, which every
+first burst of 17 to 26 samples caused at that guard, was reported missed. A peak found
+while the previous burst is still held is passed over, so a preamble that arrives early
+in its window at the minimum guard can still be reported not detected. And
+``report_valid`` stays high with its word until an edge where ``report_ready`` is high,
+so a sink may wait for ``report_valid`` before it raises ``report_ready``; releases 1.0
+to 2.2 offered each word for one cycle and withdrew it for one, and a sink whose ready
+followed valid a cycle late took one report in twenty. The report queue and DROPPED are
+unchanged: 16 words besides the one offered on the port.
+
+``report_ready`` is now the one port that reaches logic before a register: it selects the
+report queue's next read pointer and count and the load of the port register in the cycle
+in which it is sampled. Its budget is still 490 ps, and its setup at the block's pin is
+the one port figure that moves much (``make port-table`` on the 2.3 views):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - ``report_ready``
+     - SS (ps)
+     - FF (ps)
+     - Register
+   * - setup, release 2.3
+     - 39.6
+     - −18.0
+     - ``u_ctrl.u_report_queue.count[4]``
+   * - setup, release 1.0 (views-3)
+     - −71.1
+     - −60.2
+     - ``u_ctrl.u_report_link.ready_seen``
+   * - hold, release 2.3
+     - 159.7
+     - 138.8
+     - ``u_ctrl.u_report_queue.count[4]``
+
+Under the constraints' derates the timing models agree with the flat block to 0.6 ps on
+every port; the figures as the Liberty files hold them, without derates, lie up to 27.2 ps
+from it (``reg_ack``).
+
+The block is laid out afresh from its own synthesis with the settings of 2.1, so every
+cell may have moved. Its boundary is 1.2's to 2.2's: ``make check-abstract`` holds
+``views/limpkin.lef`` to 1.2's to the nanometre. The mode constraints in
+``build/limpkin/views`` are now each mode's own (section Views), and the chains keep 16
+chains on ``clk`` and one on ``reg_clk``. The figures come from sign-off run signoff-15
+on the database of run repair-3 and from its own checks; 2.2's from signoff-13 and
+release-14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - Abstract and timing models
+     - ``views/eco2/``
+     - ``views/limpkin.lef`` (equal to 1.2's), ``limpkin_ss.lib``, ``limpkin_ff.lib``
+   * - Outline, signal pins, supply pins
+     - 1.2's
+     - the same, every shape equal
+   * - Register skew on ``clk``, port registers from the mean arrival
+     - 53.2 ps, 25.0 ps
+     - 63.4 ps, 27.0 ps
+   * - Setup at SS, hold at FF (both modes)
+     - +41.3 ps, +5.1 ps
+     - +41.3 ps, +8.0 ps
+   * - Static IR drop inside the block, worst rail
+     - 2.16%
+     - 2.15%
+   * - Power on the workload, of which the SRAMs (estimate)
+     - 90.34 mW, 62.25 mW
+     - 90.46 mW, 62.25 mW
+   * - Spare cells
+     - 8 used, 784 left
+     - 792, all tied (``views/spare_cells.tsv``)
+
 Views
 -----
 
@@ -1098,7 +1186,8 @@ inputs.
 Ports and budgets
 -----------------
 
-Every port is registered next to its pin. The outside budget is what the block's
+Every port is registered next to its pin, except ``report_ready`` in release 2.3 (section
+Grant guard and report link). The outside budget is what the block's
 constraints leave to the chip: the delay from the chip's launching clock edge to an input
 pin, or from an output pin to the chip's capturing edge, counted from the mean clock
 arrival at the block's registers, with every minimum at 0. The block figures are those

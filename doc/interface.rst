@@ -227,17 +227,18 @@ Threshold and peak
    frame is the detection frame. A confirmation clears the candidate.
 
 Levels between simultaneous ONUs
-   The scaling makes detection independent of a burst's own level, so a quiet burst is
-   limited only by what other channels put into its bin. The prototype passes the
-   centre of the neighbouring channel at −6 dB and rejects everything from two channels
-   away by at least 71.7 dB. An ONU's rectangular symbols spread much further than the
-   filter does, with nulls at even channel distances, so the level difference that
-   detection serves depends on the distance and on what of the louder burst lies under
-   the preamble. The table gives it at the reset threshold of 10, for symbols that
-   change 3 to 5 samples after a frame boundary, frequency offsets up to 0.002 turn a
-   symbol, the louder burst near the top of the input range and noise of 1 LSB: at the
-   level given and every smaller one, frame S + 19 qualifies in every trial. Noise alone
-   makes about 1 preamble in 100 qualify earlier, at S + 8 to S + 14, where it is then
+   The scaling makes detection independent of a burst's own level, so a quiet burst
+   is limited only by what other channels put into its bin. The prototype passes the
+   centre of the neighbouring channel at −6 dB and rejects everything from two
+   channels away by at least 71.7 dB. An ONU's rectangular symbols spread much
+   further than the filter does, with nulls at even channel distances, so the level
+   difference that detection serves depends on the distance and on what of the louder
+   burst lies under the preamble. The table gives it at the reset threshold of 10,
+   for symbols that change 3 to 5 samples after a frame boundary, frequency offsets
+   up to 0.002 turn a symbol, the louder burst near the top of the input range and
+   noise of 1 LSB, measured on the reference model (run levels-2): at the level given
+   and every smaller one, frame S + 19 qualifies in every trial. Noise alone makes
+   about 1 preamble in 100 qualify earlier, at S + 8 to S + 14, where it is then
    detected. Bursts on adjacent channels at the same time are not served.
 
    .. list-table::

@@ -925,3 +925,28 @@ what exercise them. The chains keep release 2.1's lengths (1,365 or 1,366 flops 
 The change joins or leaves the pins of 20 nets: eight new ones, nine nets of 2.1 that
 gain or lose a pin, the OR5's output, which loses its load, and the group's two tie nets.
 Sign-off's goal for rerouted nets is twice that, 40.
+
+Release 2.3
+-----------
+
+Release 2.3 is laid out afresh from its own synthesis with the settings of release 2.1
+(``flow/settings/limpkin_base.tcl``) unchanged: the same outline, pins and supply pins as
+1.2 to 2.2, the designed clock tree and 792 spare cells. Its RTL is 2.2's with two
+repairs in the burst controller.
+
+Each slot's acquisition stage has two counters. ``search_count`` counts the frames into
+the window of the grant in the next stage, and ``hold_count`` the frames to the takeover
+of the burst that the stage holds, which also times the reload deadline. A window
+therefore opens while a burst is held. A detection that reaches the slot while it holds a
+burst is dropped, so it cannot overwrite the held burst, and the lane keeps searching. The
+next burst can now be detected before the report of the burst taken over has left, so that
+report keeps its own 32-bit copy from the takeover: the estimate and peak of a burst taken
+over (its ONU and frame are the tracking stage's), or the ONU and start of one that found
+the tracking stage busy. The copy costs 512 flops, and synthesis gives 83,068 cells
+against 2.2's 80,913.
+
+The report link keeps ``report_valid`` and its word until an edge with ``report_ready``
+high. ``report_ready`` is therefore not registered at its pin. It passes one gate to the
+load enables of the port register and selects the report queue's next read pointer and
+count, which are formed beforehand. The registers that it reaches count as port registers
+for the skew bound of 30 ps. The layout's runs and figures are in ``runs/repair.rst``.

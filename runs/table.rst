@@ -782,6 +782,61 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 80,913 synth.
      - 59.7%
 
+   * - repair-0
+     - dbb7e54
+     - 2.2 RTL folded, 2.1 settings: final database
+     - +39.4
+     - 0
+     - +10.1
+     - –
+     - 0
+     - –
+     - –
+
+   * - repair-1
+     - (cfd2df4 without the report copy)
+     - guard and link mended: final database
+     - +32.8
+     - 0
+     - +10.1
+     - –
+     - 0
+     - 80,889 synth.
+     - –
+
+   * - repair-2
+     - (57-bit report copy)
+     - final database
+     - +29.4
+     - 0
+     - +10.1
+     - –
+     - 0
+     - 84,471 synth.
+     - –
+
+   * - repair-3
+     - cfd2df4
+     - final database, GDS and views of release 2.3
+     - +33.6
+     - 0
+     - +10.1
+     - –
+     - 0
+     - 83,068 synth.
+     - 61.2%
+
+   * - signoff-15
+     - 98ed3fd (repair-3's database)
+     - 2.3, --record: SIGNOFF PASS, 29 passed
+     - +41.3
+     - 0
+     - +8.0 (FF)
+     - –
+     - 0
+     - 83,061 synth.
+     - 61.2%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
@@ -789,4 +844,4 @@ The signoff rows are sign-off's timing on its own parasitics; the slack rows are
 sign-off runs. The views-1 row is the layout tool's timing on its own extraction, one corner a session, in
 the sessions that write the timing models.
 
-Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`, :doc:`compact`, :doc:`gating_analysis`, :doc:`gated`, :doc:`reset_trace`, :doc:`base`, :doc:`eco2`, :doc:`eco2_bench`.
+Records: :doc:`eco1`, :doc:`eco1_layout`, :doc:`trial_placement`, :doc:`rtl_freeze`, :doc:`first_signoff`, :doc:`second_signoff`, :doc:`mutants`, :doc:`views`, :doc:`near_far`, :doc:`rtl_register_names`, :doc:`closing_signoff`, :doc:`release`, :doc:`compact`, :doc:`gating_analysis`, :doc:`gated`, :doc:`reset_trace`, :doc:`base`, :doc:`eco2`, :doc:`eco2_bench`, :doc:`repair`.
