@@ -657,7 +657,7 @@ time, because no access waits for a burst. No read has a side effect.
    * - 0x0009
      - QUEUE
      - RO
-     - [7:0] grants queued
+     - [7:0] grants in the queue, up to 129 (not those in the port or the next stages)
    * - 0x0010
      - REC_CMD
      - WO
