@@ -40,7 +40,9 @@ report queue and link. Each row gives the
 failing case, its severity, the fix that the design now carries and the test or run in
 this repository that shows it. Test names
 are runs of the top-level testbench (``tb/limpkin_tb.sv``, plusarg ``+test=``) unless
-stated otherwise.
+stated otherwise. In release 2.3's testbench, ``dr1_guard`` is the first segment of
+``dr1_claim_bound``, and ``silent_levels`` and ``near_far`` are the first two segments of
+``silent_near_far``.
 
 .. list-table::
    :header-rows: 1
