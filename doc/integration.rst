@@ -9,7 +9,8 @@ edge, and has its test port on the west edge. This guide gives you what you need
 place the instances, join them to the chip's grid and clock tree, and time them.
 
 The current release is 2.3 (section Grant guard and report link), whose views are in
-``views/``; sign-off run signoff-15 gave SIGNOFF PASS for it, and its own tree check fails on skew
+``views/``. It is signed off: the release run release-15, made from a clean checkout of
+commit e663548, gave SIGNOFF PASS, and its own tree check fails on skew
 (``signoff/pending``). The sections on earlier releases give their own figures, and
 each table names its run. The figures of the sections from Views on come from release
 1.0's sign-off run signoff-4 (commit 3e46f68) and from views-3, which wrote the views and

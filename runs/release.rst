@@ -324,3 +324,14 @@ signoff-checks-eco2``) passed 9 of 10, the tree check failing on the skew of 2.1
 (62.9 ps against 20 ps); the SLVT share is 8.3% and the worst clock-tree pin slew 69.5 ps
 at SS. Release 2.2 is signed off by sign-off at commit c2f46b7; its own tree check stays
 open (``signoff/pending``, row ``clock_tree_skew_eco2``).
+
+Release 2.3
+-----------
+
+Release 2.3 is commit e663548. Its clean-checkout run (release-15) is described in
+``runs/repair.rst``: ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` gave SIGNOFF PASS
+for ``limpkin`` with the release bars (30 passed) and the own checks 10 of 11, the tree
+check failing on skew (``signoff/pending``, row ``clock_tree_skew_23``). The target exits
+with status 2 on that check. The build makes release 2.3 alone; releases 1.0 to 2.2 are
+built and signed off at commit c2f46b7.
+

@@ -98,3 +98,22 @@ now include the report queue's pointer and count behind ``report_ready``; the wo
 still a grant link register, 29.5 ps from the mean at FF, 0.5 ps inside the bound. The
 layout took 6,200 hold buffers over its stages (cts 60, route 6,051, eco 89), against
 2.1's 5,356.
+
+Clean checkout
+--------------
+
+A clean clone of commit e663548 (the row of signoff-15 committed) ran ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` (run release-15) in 31 minutes: the flow, GDS and
+views in about 5, sign-off with the release bars in 24, the own checks in the rest. The
+final DEF and the abstract are byte for byte repair-3's (sha256 06664d52), and the own
+checks gave the same figures and the same failure of the tree check:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS limpkin: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff checks failed: check-clock-tree
+   10 passed, 1 failed
+   make signoff failed: signoff-checks
+

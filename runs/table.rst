@@ -837,6 +837,17 @@ route overflow in tracks. A dash means the stage did not produce the figure.
      - 83,061 synth.
      - 61.2%
 
+   * - release-15
+     - e663548
+     - 2.3, clean checkout, make signoff --release: SIGNOFF PASS, 30 passed; own checks 10 of 11
+     - +41.3
+     - 0
+     - +8.0 (FF)
+     - –
+     - 0
+     - 83,061 synth.
+     - 61.2%
+
 The freeze and final rows use the flow's own extraction after routing; signoff-1 is
 sign-off's timing on its own parasitics, with cells counted by sign-off.
 
