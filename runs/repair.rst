@@ -55,6 +55,12 @@ found the tracking stage busy, since the tracking stage holds the ONU and frame 
 that it takes over. The queue's change follows the review's estimate of ``report_ready``'s
 path (R-44). Routing ended with 0 violations in every run.
 
+The testbench's check of the report link fails on the unmended RTL for a withdrawn
+``report_valid``. Its branch for a word that changes while it waits was seen to fail on a
+copy of the mended RTL whose port register loads the queue's head whenever the queue
+holds a word (run probe-data, ``dr7_dr8`` alone): ``ERROR protocol: report_data changed
+from 000000000007a0ad to 000000000007e0b2 while it was not taken``, BENCH FAIL.
+
 Sign-off
 --------
 
