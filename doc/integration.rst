@@ -891,8 +891,9 @@ from it (``reg_ack``).
 The block is laid out afresh from its own synthesis with the settings of 2.1, so every
 cell may have moved. Its boundary is 1.2's to 2.2's: ``make check-abstract`` holds
 ``views/limpkin.lef`` to 1.2's to the nanometre. The mode constraints in
-``build/limpkin/views`` are now each mode's own (section Views), and the chains keep 16
-chains on ``clk`` and one on ``reg_clk``. The figures come from sign-off run signoff-15
+``build/limpkin/views`` are now each mode's own (section Views). The 16 chains on ``clk``
+hold 1,402 or 1,403 flops each (22,440 in all) and the chain on ``reg_clk`` 139, with the
+spare flops off the chains. The figures come from sign-off run signoff-15
 on the database of run repair-3 and from its own checks; 2.2's from signoff-13 and
 release-14.
 
