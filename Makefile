@@ -525,7 +525,9 @@ signoff-checks: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v
 	test $$failed = 0
 
 # Floorplan and scan targets on the placed design, with the utilization of the starting placement
-PLACED_UTILIZATION ?= 57
+# The outline is the compact derivative's, sized for 60% with release 1.1's netlist. This netlist starts at 58.5% in
+# it (run repair-3), and the check holds it within a point of that, so that a change of the netlist's size shows.
+PLACED_UTILIZATION ?= 58.5
 PLACED_UTILIZATION_TOLERANCE ?= 1
 
 ci-checks: $(BUILD_DIR)/placed.odb
