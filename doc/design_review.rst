@@ -467,13 +467,15 @@ stated otherwise. In release 2.3's testbench, ``dr1_guard`` is the first segment
        burst's takeover; the cases and the unit test follow it.
      - ``make ci`` (model tests, unit benches, bench)
    * - R-40
-     - A legal grant whose preamble comes early in its window (A 5 frames late, B 3 frames
-       early, peaks 40 frames apart) has its true peak passed over while A is held, and is
-       reported not detected.
-     - medium
-     - None in the RTL: the specification states the pass-over rule, which this case
-       follows. A second acquisition entry, counted by the record engine while it waits,
-       would serve it and is not built. Listed in the README.
+     - Two bursts of one channel that are not at their granted starts (A 5 frames late,
+       B 3 frames early at the minimum guard) reach the input 24 frames apart, inside the
+       32-frame guard; B's peak, 40 frames after A's, is passed over while A is held, and
+       B is reported not detected.
+     - low
+     - None in the RTL: the bursts break the guard at the input, and the specification's
+       paragraph on guard errors (section ONU records) gives this outcome. With both
+       bursts at their granted starts the later peak comes at least 48 frames after the
+       earlier one's and is not passed over.
      - the review's directed simulation; ``silent_near_far`` (the boundary at S + 56 and
        S + 57)
    * - R-41

@@ -850,8 +850,11 @@ Ports, Grants and Reports). A grant at the minimum guard of 32 frames after a bu
 legal length is now searched, detected and tracked; in releases 1.0 to 2.2 a grant whose
 window opened while the slot still held the previous burst for its takeover, which every
 first burst of 17 to 26 samples caused at that guard, was reported missed. A peak found
-while the previous burst is still held is passed over, so a preamble that arrives early
-in its window at the minimum guard can still be reported not detected. And
+while the previous burst is still held is passed over. Bursts at their granted starts
+and the guard put the next peak at least 48 frames after the held one, where it is never
+passed over; only bursts that reach the input closer than the guard, which is a guard
+error, are reported not detected for it (interface specification, section ONU records).
+And
 ``report_valid`` stays high with its word until an edge where ``report_ready`` is high,
 so a sink may wait for ``report_valid`` before it raises ``report_ready``; releases 1.0
 to 2.2 offered each word for one cycle and withdrew it for one, and a sink whose ready

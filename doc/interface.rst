@@ -519,10 +519,13 @@ If bursts of one ONU overlap (the next one starts before the last sample of the 
 before), which is a grant error, at most one of them starts fresh and the others report
 1. Which one starts fresh is not defined.
 
-On one channel the guard keeps bursts at least 32 frames apart. If a grant breaks it,
-the later burst's peak is passed over while the earlier burst is held (section
-`Grants`_), and the later grant is reported not detected unless its peak comes after
-that. A later burst of the same ONU within 15 frames that is detected reports 1 as
+On one channel the guard keeps bursts at least 32 frames apart at the input, so that the
+later burst's peak comes at least 48 frames after the earlier one's and is never passed
+over. If a grant breaks the guard, or two bursts reach the input closer than it because
+they are not at their granted starts (one 5 frames late followed at the minimum guard by
+one 3 frames early reaches it 24 frames after the first), the later burst's peak is
+passed over while the earlier burst is held (section `Grants`_), and the later grant is
+reported not detected unless its peak comes after that. A later burst of the same ONU within 15 frames that is detected reports 1 as
 above, but it starts from the earlier burst's state, because the slot writes that back
 before it can read the record. If the slot has not issued that write-back when the new
 burst is due to start, the new burst is reported missed instead, and which of the two
