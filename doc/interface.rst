@@ -236,10 +236,17 @@ Levels between simultaneous ONUs
    burst lies under the preamble. The table gives it at the reset threshold of 10,
    for symbols that change 3 to 5 samples after a frame boundary, frequency offsets
    up to 0.002 turn a symbol, the louder burst near the top of the input range and
-   noise of 1 LSB, measured on the reference model (run levels-2): at the level given
-   and every smaller one, frame S + 19 qualifies in every trial. Noise alone makes
-   about 1 preamble in 100 qualify earlier, at S + 8 to S + 14, where it is then
-   detected. Bursts on adjacent channels at the same time are not served.
+   noise of 1 LSB, measured on the reference model with the louder burst above and
+   below the quieter channel, in 9,600 trials on each side at each level in steps of
+   3 dB (run levels-3). A preamble counts as detected if it is detected in frame
+   S + 19 or earlier. "No miss" gives the level at which, and at every smaller one,
+   every trial on both sides was detected and frame S + 19 qualified; a miss there is
+   rarer than 1 in 3,200 (95% confidence). "99 in 100" gives the level at which, and
+   at every smaller one, the misses on each side were few enough (at most 79 of 9,600)
+   to put the share detected at 99 in 100 or more (95% confidence). Noise alone makes
+   about 4 preambles in 1,000 qualify earlier, at S + 8 to S + 14, where they are then
+   detected; at the levels of the table fewer than 1 in 100 do. Bursts on adjacent
+   channels at the same time are not served.
 
    .. list-table::
       :header-rows: 1
@@ -253,22 +260,40 @@ Levels between simultaneous ONUs
         - 6
         - 7
         - 8
-      * - Preambles in the same frames
+      * - Preambles in the same frames, no miss
         - none
+        - 0 dB
+        - none
+        - 6 dB
         - 3 dB
+        - 9 dB
+        - 6 dB
+        - 9 dB
+      * - Preambles in the same frames, 99 in 100
+        - none
+        - 0 dB
         - 0 dB
         - 9 dB
         - 3 dB
         - 12 dB
         - 6 dB
         - 12 dB
-      * - Preamble under the louder burst's data
+      * - Preamble under the louder burst's data, no miss
         - none
         - 0 dB
         - 3 dB
         - 6 dB
+        - 3 dB
+        - 9 dB
         - 6 dB
         - 9 dB
+      * - Preamble under the louder burst's data, 99 in 100
+        - none
+        - 3 dB
+        - 3 dB
+        - 9 dB
+        - 9 dB
+        - 12 dB
         - 9 dB
         - 12 dB
 

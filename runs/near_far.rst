@@ -136,8 +136,8 @@ data):
    same frames           none    3 dB    0 dB    9 dB    3 dB   12 dB    6 dB   12 dB
    30 frames ahead       none    0 dB    3 dB    6 dB    6 dB    9 dB    9 dB   12 dB
 
-The interface specification gives this table (section Acquisition, Levels between
-simultaneous ONUs). The levels are far below those of the fitted preambles: a preamble
+The interface specification gave this table (section Acquisition, Levels between
+simultaneous ONUs) until run levels-3 below, which replaced it. The levels are far below those of the fitted preambles: a preamble
 three channels from a burst 24 dB louder in the same frames is detected in 24 of 240
 trials, and five apart in 4. With symbol offsets 1 to 7 drawn in turn (``--offsets 1-7``)
 no level is served at any distance, because a burst alone already misses at offsets 1 and
@@ -147,3 +147,99 @@ bench's runs).
 
 Not run: shaped (root-raised-cosine) symbols, which would spread less; other
 thresholds than the reset value.
+
+Both sides
+----------
+
+Run levels-2 put the louder burst only above channel 7 (channel 7 + distance) and took
+240 trials a seed, and its table sat on the edge of what detection gives: at three
+channels apart in the same frames its smallest ratio was 10.0, the threshold. Run
+levels-3 measures both sides. The script's rectangular mode (commit e532d71, in
+``patches/bench.patch``) puts the louder burst 1 to 8 channels above and 1 to 7 below
+(eight apart is channel 15 either way), at the levels 0 to 30 dB in steps of 3 dB, with
+the conditions of levels-2 otherwise. Each setting counts the trials detected in frame
+S + 19, those detected earlier, those missed (not detected by S + 19) and those in which
+frame S + 19 does not qualify. Run levels-3 is ``THREADS=14
+build/src/tests/near_far_levels.py --waveform rectangular --trials 4800 --seed 1,2``,
+which adds the trials of both seeds: 9,600 on each side at each level (23 min 46 s on
+14 processes). The trials of a seed are drawn from (seed, trial) alone, so seed 1's
+first 240 are levels-2's.
+
+Missed trials of 9,600, above / below channel 7, at the levels that decide the table:
+
+.. code-block:: text
+
+   distance  loud preamble      0 dB        3 dB        6 dB        9 dB       12 dB
+          2  same frames       0 / 0       1 / 169   760 / 2337
+          3  same frames      20 / 2     720 / 268
+          4  same frames       0 / 0       0 / 0       0 / 0       1 / 10    135 / 498
+          5  same frames       0 / 0       0 / 0     122 / 34
+          6  same frames       0 / 0       0 / 0       0 / 0       0 / 0       7 / 23
+          7  same frames       0 / 0       0 / 0       0 / 0    1379 / 1307
+          8  same frames       0           0           0           0           1
+          2  30 frames ahead   0 / 0      54 / 33
+          3  30 frames ahead   0 / 0       0 / 0     127 / 104
+          4  30 frames ahead   0 / 0       0 / 0       0 / 0      14 / 8     536 / 497
+          5  30 frames ahead   0 / 0       0 / 0       1 / 0      68 / 56
+          6  30 frames ahead   0 / 0       0 / 0       0 / 0       0 / 0      23 / 14
+          7  30 frames ahead   0 / 0       0 / 0       0 / 0       3 / 3     430 / 431
+          8  30 frames ahead   0           0           0           0           5
+
+At one channel apart every level misses in most trials. With no louder burst, 31 and 33
+of 9,600 trials were detected early (0 and 3 dB) and none was missed; at the levels of
+the table at most 70 of 9,600 were detected early (seven apart below, under data, 0 dB).
+An ad-hoc probe of three settings (no louder burst; seven below under data at 0 dB;
+five above in the same frames at 3 dB), on the same trials and not kept, found those early
+detections in frames S + 8 to S + 12.
+
+The end of its output, by side (each title wrapped here before "at it"):
+
+.. code-block:: text
+
+   level difference served, no miss: every trial detected in frame S + 19 or earlier and frame S + 19 qualifying in every trial,
+     at it and every smaller one, with the loud burst on the side given
+   side           loud preamble            1       2       3       4       5       6       7       8
+   above          same frames           none    0 dB    none    6 dB    3 dB    9 dB    6 dB    9 dB
+   below          same frames           none    0 dB    none    6 dB    3 dB    9 dB    6 dB    9 dB
+   either side    same frames           none    0 dB    none    6 dB    3 dB    9 dB    6 dB    9 dB
+   above          30 frames ahead       none    0 dB    3 dB    6 dB    3 dB    9 dB    6 dB    9 dB
+   below          30 frames ahead       none    0 dB    3 dB    6 dB    6 dB    9 dB    6 dB    9 dB
+   either side    30 frames ahead       none    0 dB    3 dB    6 dB    3 dB    9 dB    6 dB    9 dB
+   level difference served, 99 in 100: misses few enough that an exact binomial test rejects a miss rate of 1 in 100 or more at 5%,
+     at it and every smaller one, with the loud burst on the side given
+   side           loud preamble            1       2       3       4       5       6       7       8
+   above          same frames           none    3 dB    0 dB    9 dB    3 dB   12 dB    6 dB   12 dB
+   below          same frames           none    0 dB    0 dB    9 dB    6 dB   12 dB    6 dB   12 dB
+   either side    same frames           none    0 dB    0 dB    9 dB    3 dB   12 dB    6 dB   12 dB
+   above          30 frames ahead       none    3 dB    3 dB    9 dB    9 dB   12 dB    9 dB   12 dB
+   below          30 frames ahead       none    3 dB    3 dB    9 dB    9 dB   12 dB    9 dB   12 dB
+   either side    30 frames ahead       none    3 dB    3 dB    9 dB    9 dB   12 dB    9 dB   12 dB
+
+The specification's table (section Acquisition, Levels between simultaneous ONUs) now
+gives two rows for each case, both for either side:
+
+.. code-block:: text
+
+   loud preamble                 1       2       3       4       5       6       7       8
+   same frames, no miss       none    0 dB    none    6 dB    3 dB    9 dB    6 dB    9 dB
+   same frames, 99 in 100     none    0 dB    0 dB    9 dB    3 dB   12 dB    6 dB   12 dB
+   under data, no miss        none    0 dB    3 dB    6 dB    3 dB    9 dB    6 dB    9 dB
+   under data, 99 in 100      none    3 dB    3 dB    9 dB    9 dB   12 dB    9 dB   12 dB
+
+"No miss" is the largest level at which, and at every smaller one, no trial on either
+side was missed and frame S + 19 qualified in every trial; with none missed in 9,600 a
+miss rate of 1 in 3,200 or more would leave none with probability below 5% (the rule of
+three). "99 in 100" is the largest level at which, and at every smaller one, each side
+missed at most 79 of 9,600, the largest count for which an exact binomial test rejects
+a miss rate of 1 in 100 or more at 5%. The script prints both. Two earlier runs of
+the same settings, one seed each (commit e22c1f2, 4,800 trials, seven processes each
+side by side, 25 min), gave no-miss levels up to 3 dB apart at a few points (seed 1:
+9 dB at eight apart in the same frames; seed 2: 12 dB there), so "no miss" lies within
+one step of where misses begin. "99 in 100" is one step above it at nine points, equal
+at four, and two steps above at five apart under data.
+
+Below channel 7 the louder burst costs more at two and four apart in the same frames
+(169 and 10 misses against 1 and 1), above it at three apart (20 against 2) and at
+five apart (122 against 34). Not run: thresholds other than the reset value, offsets
+outside 3 to 5, shaped symbols, levels between the 3 dB steps, and the RTL on these
+settings.
